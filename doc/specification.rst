@@ -1,0 +1,441 @@
+.. ============================================================================
+.. specification.rst
+.. Galjoen-RF block specification
+.. ============================================================================
+
+==========================
+Galjoen-RF specification
+==========================
+
+1. Design
+=========
+
+Galjoen-RF is the operand register file of one GPU sub-core, built in ASAP7 for
+a clock period of 850 ps (1.18 GHz). It holds 16 resident warps of 32
+registers. Each register is 32 lanes of 32 bits, so the main register file
+(MRF) holds 512 warp registers, 64 KB. Two flop caches sit in front of the MRF
+for the active warps: the last-result file (LRF, one entry a warp) and the
+operand file (ORF, four entries a warp). The number of active warps is
+``ACTIVE_WARPS`` in ``galjoen_pkg`` (accepted range 3 to 8).
+
+The block accepts one decoded warp instruction a cycle and delivers its three
+source operands, 3,072 bits, four cycles later. It takes back one ALU result
+(1,024 bits) a cycle and a masked load write-back (1,024 bits) on
+valid/ready handshakes, and has an APB slave for configuration and event
+counters.
+
+The design has two levels. The top, ``galjoen_rf``, holds the spine logic and
+eight copies of the hardened partition ``grf_slice`` (``u_slice0`` to
+``u_slice7``). Partition p serves lanes 4p to 4p+3. The spine tags the cached
+entries, picks each operand's source, arbitrates the banks, chooses victims
+and broadcasts one decision word a cycle. The partitions hold the data.
+
+The caches are write-through. Every ALU result and every load is written to
+the MRF, so a cached entry is never dirty, and an eviction or invalidation
+never writes back.
+
+2. Main register file and memories
+==================================
+
+Warp w, register r lives in bank (r + w) mod 4, row 8w + r/4 (integer
+division). A row therefore holds exactly one register of one warp, and
+registers r to r+3 of one warp fall in four different banks.
+
+Each partition holds eight ``fakeregfile_128x64`` macros (128 rows of 64 bits,
+one read port, one write port, a bit write mask). Bank b of partition p is
+``u_mrf_b<b>_h0`` (lanes 4p and 4p+1) and ``u_mrf_b<b>_h1`` (lanes 4p+2 and
+4p+3). Lane 4p+2h+i of a macro row is bits 32i+31 to 32i. Each macro sits in a
+``grf_sram_128x64`` wrapper. Its read clock is gated by the bank's read enable
+and its write clock by the bank's write enable, through ``grf_clock_gate``.
+
+A macro reads its row at the rising edge of its read clock and drives the data
+until its next read. A write lands at the rising edge of its write clock. A row
+is never read and written at the same edge: the tag stage schedules no such
+pair (section 5.2), and the simulation model returns unknown data if it
+happens.
+
+3. Top-level interface
+======================
+
+3.1 Ports
+---------
+
+The ports are listed below by interface. Lane l of a 1,024-bit bus is bits
+32l+31 to 32l.
+
+============================ ===== ====== ========================================
+Port                         Dir   Width  Function
+============================ ===== ====== ========================================
+``clk``                      in    1      main clock, 850 ps
+``rst_n``                    in    1      main reset, asynchronous assert, low
+``iss_valid``                in    1      issue word valid
+``iss_ready``                out   1      issue word accepted at this edge
+``iss_instr``                in    64     issue word (section 3.2)
+``res_valid``                in    1      ALU result valid
+``res_ready``                out   1      ALU result accepted at this edge
+``res_warp``                 in    4      result warp
+``res_reg``                  in    5      result register
+``res_data``                 in    1024   result, all 32 lanes
+``ld_valid``                 in    1      load write-back valid
+``ld_ready``                 out   1      load accepted at this edge
+``ld_warp``                  in    4      load warp
+``ld_reg``                   in    5      load register
+``ld_mask``                  in    32     lane write mask, bit l for lane l
+``ld_data``                  in    1024   load data
+``opd_valid``                out   1      one cycle high for each instruction
+``opd_tag``                  out   7      tag of the instruction on ``opd_src*``
+``opd_src0`` .. ``opd_src2`` out   1024   source operands
+``apb_clk``                  in    1      APB clock, 5 ns, asynchronous to clk
+``apb_rst_n``                in    1      APB reset, asynchronous assert, low
+``apb_psel``                 in    1      APB select
+``apb_penable``              in    1      APB enable
+``apb_pwrite``               in    1      APB write
+``apb_paddr``                in    12     APB byte address
+``apb_pwdata``               in    32     APB write data
+``apb_prdata``               out   32     APB read data
+``apb_pready``               out   1      APB ready
+``apb_pslverr``              out   1      APB error
+``scan_en``                  in    1      scan shift enable
+``test_mode``                in    1      test mode
+``scan_in``                  in    36     scan chain inputs
+``scan_out``                 out   36     scan chain outputs
+============================ ===== ====== ========================================
+
+A transfer on ``iss``, ``res`` or ``ld`` completes at a rising edge of ``clk``
+at which valid and ready are both 1. Every ready output comes from a register.
+``opd_valid`` is 1 for exactly one cycle for each accepted instruction, and
+``opd_src0..2`` and ``opd_tag`` are meaningful only in that cycle.
+
+3.2 Issue word
+--------------
+
+The issue word ``iss_instr`` has the fields below. Source s occupies bits
+7s+10 to 7s+4.
+
+=========== ======= ==========================================================
+Field       Bits    Meaning
+=========== ======= ==========================================================
+warp        3:0     warp number, 0 to 15
+src0 reg    8:4     source 0 register
+src0 mode   10:9    source 0 mode
+src1 reg    15:11   source 1 register
+src1 mode   17:16   source 1 mode
+src2 reg    22:18   source 2 register
+src2 mode   24:23   source 2 mode
+tag         31:25   returned on ``opd_tag``
+immediate   63:32   driven to every lane by the immediate mode
+=========== ======= ==========================================================
+
+The source modes are listed below.
+
+==== ================ =========================================================
+Code Mode             Operand
+==== ================ =========================================================
+0    unused           zero in every lane
+1    register         the register; a main-file read allocates an ORF entry
+2    immediate        the immediate field in every lane
+3    register, no ORF the register; a main-file read allocates no ORF entry
+==== ================ =========================================================
+
+4. Pipeline
+===========
+
+The stages count clock edges from the edge at which the issue handshake
+completes (edge k).
+
+==== ===== ===================================================================
+Edge Stage Action
+==== ===== ===================================================================
+k    I     issue word in the two-entry issue skid buffer
+k+1  T     slot lookup, tag compare, source choice, ORF allocation, bank read
+           arbitration, tag update; decision word in the spine's register
+k+2  B     decision word in every partition's ``dec_`` registers
+k+3  R     macros capture the read rows; per-source selects registered
+k+4  O     LRF, ORF and macro data muxed into the operand registers; ORF
+           fills written; ``opd_valid`` and ``opd_tag`` registered
+==== ===== ===================================================================
+
+An instruction whose sources need no more than one read of each bank leaves
+T in one cycle, and its operands are at the pins after edge k+4. Each further
+read of one bank holds the instruction in T for one more cycle. Each cycle in
+T produces one decision word, which serves the sources that it can: every
+source that hits the LRF or ORF, is immediate or unused, and the first main-file
+read of each bank in source order. The operand registers of a partition keep
+the sources already served until the last word arrives, and ``opd_valid`` rises
+with the last word's O edge. Sources that name one register count as one read
+and one ORF allocation.
+
+A result is accepted at edge r. Its control is in the spine and its data in
+each partition's result input register at r. The T cycle that closes at r+1
+installs it in the warp's LRF tag, invalidates every ORF copy of the register,
+and schedules its MRF write. The partition moves the data through two more
+registers and writes the LRF entry and the macro row at edge r+3. A result
+therefore reaches the operand pins at edge r+3 at the latest (section 5.1).
+
+5. Ordering and visibility
+==========================
+
+5.1 Results
+-----------
+
+A decision word that leaves T at edge e sees every result accepted at or
+before e. Results accepted at e-1 or earlier are seen through the tags, which
+T compares after this cycle's result install (next-state tags). A result
+accepted at e itself is compared in the following cycle with the word that
+left at e; where a served register source names the result's register, the
+late bypass select (``dec_late``) makes the operand take the result data from
+the partition's last result register in that word's O cycle.
+
+An instruction issued at edge k leaves its first word at k+1 or later, so it
+sees every result accepted at or before k+1. For a result accepted after the
+edge at which a source's word left T, the operand is either the old or the new
+value, whole for each operand. The scheduler must not rely on which.
+
+Cached copies follow these rules in every T cycle.
+
+* A result installs its register in the LRF entry of its warp's slot, if the
+  warp holds a slot, and invalidates every ORF copy of the register, including
+  an entry whose fill is still in flight.
+* A source is taken from the LRF if the LRF tag matches, else from the ORF if
+  an ORF tag matches, else from the MRF.
+* The tag stage never schedules an MRF read of a row that a result write
+  scheduled in the same T cycle targets. Such a source (a result to a warp
+  without a slot, met by that warp's first instruction) waits one cycle.
+
+5.2 Loads
+---------
+
+A load is accepted at edge l into the two-entry load buffer at the east edge.
+From the T cycle that starts at l+1 its register is pending: its LRF and ORF
+copies are invalidated, and every source that names it waits in T. Pending is
+recorded for every accepted load, whether its data is still in the load buffer
+or already in the partitions' load registers.
+
+The oldest pending load takes a bank write port in a T cycle in which no
+result writes that bank; its macro rows are written two edges later with
+``ld_mask`` applied. In the T cycle in which it wins the port, its register's
+LRF and ORF copies are invalidated again, with priority over an install in
+that cycle, so a result that installed the register while the load was pending
+leaves no stale copy. Its register stops being pending after that T cycle, and
+a waiting source then reads the merged row from the macro. A load is never
+forwarded to an operand.
+
+A load that has lost its bank's write port to a result in four consecutive T
+cycles takes it in the next T cycle that begins with no result. For this
+``res_ready`` is 0 for one cycle. A load that finds ``ld_ready`` high is thus
+written within a bounded time.
+
+An instruction issued at l+1 or later sees the load. An instruction issued at
+l or earlier does not see it, except that a source still waiting in T or in
+the issue buffer at edge l+1 may see either value, whole for each operand.
+
+Writes to one register take effect in the order in which they win a write
+port. The scheduler must not have a result and a load for one register in
+flight if it depends on their order.
+
+The load path sustains one load every two cycles. ``ld_ready`` is 0 while the
+load buffer is full.
+
+5.3 Slots and victims
+---------------------
+
+Each of the ``ACTIVE_WARPS`` slots holds one warp, its LRF entry and four ORF
+entries. An instruction whose warp holds no slot takes the slot of least recent
+issue in its first T cycle. All the slot's tags are invalidated at once and
+nothing is written back. Older instructions still read the old entries, because
+every array write that follows the reassignment lands after their O cycle.
+
+An ORF allocation picks the least recently used of the warp's four entries
+among those that the same decision word neither reads nor allocates. An entry
+becomes most recently used when a word reads or allocates it.
+
+5.4 Meetings of requests
+------------------------
+
+The interface document lists the outcome of every case in which requests
+meet on one register or resource.
+
+6. Partition interface
+======================
+
+6.1 Ports
+---------
+
+``grf_slice`` has the ports below. Every ``dec_`` input comes from a spine
+register and is registered in the partition at the next edge (B). Source s
+occupies bits [3s+2:3s] of ``dec_src_sel``, [5s+4:5s] of ``dec_src_index``,
+[2s+1:2s] of ``dec_src_bank`` and bit s of the one-bit-a-source fields.
+
+===================== ===== ===== ============================================
+Port                  Dir   Width Function
+===================== ===== ===== ============================================
+``clk``               in    1     main clock
+``rst_n``             in    1     synchronous reset, low
+``dec_src_sel``       in    9     operand select: 0 zero, 1 immediate, 2 LRF,
+                                  3 ORF, 4 MRF
+``dec_src_load``      in    3     load the source's operand register
+``dec_src_index``     in    15    LRF slot, ORF entry (4 x slot + way), or
+                                  the ORF entry to fill for an MRF source
+``dec_src_bank``      in    6     bank of an MRF source
+``dec_src_fill``      in    3     write the MRF data into the ORF entry
+``dec_imm``           in    32    immediate
+``dec_rd_en``         in    4     bank read enable
+``dec_rd_row``        in    28    bank read row, 7 bits a bank
+``dec_res_take``      in    1     a result was accepted two edges ago
+``dec_res_wr``        in    1     write the last result register to the MRF
+``dec_res_bank``      in    2     result bank
+``dec_res_row``       in    7     result row
+``dec_res_lrf``       in    1     write the last result register to the LRF
+``dec_res_slot``      in    3     LRF slot
+``dec_ld_wr``         in    1     write the load register to the MRF
+``dec_ld_bank``       in    2     load bank
+``dec_ld_row``        in    7     load row
+``dec_late``          in    3     late bypass select for the word in R
+``ld_capture``        in    1     capture ``ld_data`` and ``ld_mask`` at the
+                                  next edge
+``ld_data``           in    128   load data for lanes 4p to 4p+3
+``ld_mask``           in    4     load lane mask for lanes 4p to 4p+3
+``res_data``          in    128   result data for lanes 4p to 4p+3
+``opd_src0..2``       out   128   operand registers
+``scan_en``           in    1     scan shift enable
+``test_mode``         in    1     test mode
+``scan_in``           in    4     scan chain inputs
+``scan_out``          out   4     scan chain outputs
+===================== ===== ===== ============================================
+
+6.2 Timing of the partition fields
+----------------------------------
+
+The table below gives, for a decision word that leaves T at edge e, a result
+accepted at edge r and a load register write won at T edge t, the edge at
+which each field acts inside the partition.
+
+=========================== =============================================
+Field                       Acts at
+=========================== =============================================
+``dec_rd_en``, ``dec_rd_row`` macro read at e+2
+``dec_src_*``, ``dec_imm``  operand register and ORF fill at e+3
+``dec_late``                from the spine at r+1, for the word in R,
+                            operand register at r+3
+``res_data``                result input register at r (every edge)
+``dec_res_take``            from the spine at r, last result register
+                            loaded at r+2
+``dec_res_*``               from the spine at r+1, LRF and macro write
+                            at r+3
+``dec_ld_*``                from the spine at t, macro write at t+2
+``ld_capture``              from the spine at c, load register loaded
+                            at c+1 (not registered at B)
+=========================== =============================================
+
+7. Configuration and counters
+=============================
+
+The APB slave (APB3, ``apb_clk``) has the registers below. Addresses are byte
+addresses. An access to any other address, or to an address with
+``apb_paddr[1:0]`` not zero, and a write to a read-only register, end with
+``apb_pslverr`` at 1 and change nothing. Every access ends with
+``apb_pready`` at 1; register accesses complete in their first access cycle,
+counter reads after the crossing.
+
+========== ========= ====== ====== ============================================
+Address    Name      Access Reset  Contents
+========== ========= ====== ====== ============================================
+0x000      ID        RO     --     0x4752, version 0x01, ``ACTIVE_WARPS``
+0x004      CTRL      RW     0x3    bit 0 ORF allocation enable, bit 1 counter
+                                   enable; other bits read 0
+0x008      STATUS    RO     --     bit 0 core in reset, bit 1 CTRL transfer in
+                                   flight
+0x100+4i   COUNT i   RO     0      event counter i, i = 0 to 8
+========== ========= ====== ====== ============================================
+
+The ID register reads {8'h47, 8'h52, 8'h01, ACTIVE_WARPS}. With the ORF
+allocation enable at 0, mode 1 behaves as mode 3. With the counter enable at
+0, the counters hold.
+
+CTRL crosses into ``clk`` by a four-phase request and acknowledge handshake,
+with the value held stable in ``apb_clk`` while the request is up. A write to
+CTRL completes at once, and a newer value follows when the transfer in flight
+ends. When either reset ends, the APB side sends the whole configuration again,
+so both domains agree after every reset. Until it arrives, the core uses the
+reset value after its own reset, and keeps its last value during and after an
+APB reset.
+
+The counters are 32 bits, wrap, are cleared by the core reset, and count in
+``clk`` as listed below.
+
+=== ============== ===============================================================
+i   Counter        Increment
+=== ============== ===============================================================
+0   issued         each accepted instruction
+1   conflicts      each T cycle that ends with a source held by a bank conflict
+2   LRF hits       each source operand served from the LRF
+3   ORF hits       each source operand served from the ORF
+4   MRF reads      each bank read
+5   results        each accepted result
+6   loads          each load written to the MRF
+7   load stalls    each cycle with ``ld_valid`` at 1 and ``ld_ready`` at 0
+8   reassignments  each slot given to a new warp
+=== ============== ===============================================================
+
+A counter read crosses by a four-phase handshake: the APB side raises a
+request with the counter number, the core copies the counter into a snapshot
+register and acknowledges, and the APB side returns the snapshot. The snapshot
+register is not cleared by the core reset, so an acknowledged read stays
+stable.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+``clk`` runs at 850 ps and ``apb_clk`` at 5 ns, asynchronous to each other.
+Only CTRL, the counter read handshake and the core's reset state cross between
+them, each through two-flop synchronizers (``grf_sync``).
+
+8.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through ``grf_reset_sync``
+in ``clk``, then pipelined to each partition's ``rst_n`` pin. ``iss_ready``,
+``res_ready`` and ``ld_ready`` are cleared asynchronously by ``rst_n`` itself,
+so no transfer completes at an edge at which ``rst_n`` is low, and are released
+by a reset synchronizer stage one edge after the partitions leave reset. The
+first transfer after a reset can complete at the first edge at which a ready
+output is 1. ``apb_rst_n`` does the same in ``apb_clk``, and holds
+``apb_pready`` at 0.
+
+A reset of one domain alone leaves the other running.
+
+* ``rst_n`` alone clears the spine, the partitions, the counters and the
+  core's copy of CTRL, and discards every instruction, result and load in
+  flight. The MRF contents are kept. A counter read pending or started while
+  the core is in reset ends with ``apb_pslverr``.
+* ``apb_rst_n`` alone returns CTRL to its reset value in ``apb_clk``, ends any
+  APB access, and leaves the core running on its last CTRL value until the
+  resent configuration arrives.
+
+The minimum lengths below cover the reset pipeline to the partitions and the
+crossing of the core's reset state into ``apb_clk``. Both clocks must run
+during a reset.
+
+=============== ===============================================================
+Reset           Minimum assertion
+=============== ===============================================================
+``rst_n``       18 cycles of ``clk`` and 3 cycles of ``apb_clk`` (15 ns)
+``apb_rst_n``   3 cycles of ``apb_clk`` and 3 cycles of ``clk``
+=============== ===============================================================
+
+8.3 Modes
+---------
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, both clocks run at 10 ns, and every flop but the
+synchronizers and the asynchronously cleared ready flops is on a chain. Chains
+stay inside one clock domain. ``test_mode`` bypasses the reset synchronizers
+and turns on every clock gate. ASAP7's scan flops have no asynchronous reset,
+so every other flop resets synchronously.
+
+The top has 36 chains: chains 0 to 2 hold the spine's ``clk`` flops, chain 3
+its ``apb_clk`` flops, and chain 4p+c+4 is chain c of partition p, passed
+through the top.
