@@ -1,0 +1,66 @@
+# =============================================================================
+# grf_slice.func.sdc
+# Partition, functional mode
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Clock
+# =============================================================================
+create_clock -name clk -period 850 [get_ports clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# =============================================================================
+# On-chip variation
+# =============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register file macro has a single Liberty view, so it carries 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# =============================================================================
+# Drive and load
+# =============================================================================
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+# Shares of the 850 ps period given to the spine, derived in the specification
+# (section 11): the spine launches dec_ and rst_n from its decision and reset
+# registers 460 um away at most, the load bus from the east end 540 um away,
+# and the top's lane pins stand on this partition's outer pins.
+set outside [at_mean_arrival clk]
+
+# Decision word and reset from the spine
+set_input_delay  {*}$outside -max 450 [get_ports {dec_* rst_n}]
+set_input_delay  {*}$outside -min 0   [get_ports {dec_* rst_n}]
+
+# Load write-back from the east end
+set_input_delay  {*}$outside -max 500 [get_ports {ld_capture ld_data[*] ld_mask[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {ld_capture ld_data[*] ld_mask[*]}]
+
+# Results at the outer edge
+set_input_delay  {*}$outside -max 400 [get_ports {res_data[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {res_data[*]}]
+
+# Operands at the outer edge
+set_output_delay {*}$outside -max 320 [get_ports {opd_src0[*] opd_src1[*] opd_src2[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {opd_src0[*] opd_src1[*] opd_src2[*]}]
+
+# Scan ports, timed as ordinary clk ports once the chains are stitched
+set_input_delay  {*}$outside -max 425 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 425 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

@@ -1,0 +1,48 @@
+# =============================================================================
+# grf_slice.shift.sdc
+# Partition, scan shift mode
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Clock
+# =============================================================================
+create_clock -name clk -period 10000 [get_ports clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Shift with every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# =============================================================================
+# On-chip variation
+# =============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# =============================================================================
+# Drive and load
+# =============================================================================
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
+
+# =============================================================================
+# Ports
+# =============================================================================
+set outside [at_mean_arrival clk]
+
+set data_inputs [get_ports {dec_* rst_n ld_capture ld_data[*] ld_mask[*] res_data[*] scan_in[*]}]
+set data_outputs [get_ports {opd_src0[*] opd_src1[*] opd_src2[*] scan_out[*]}]
+
+set_input_delay  {*}$outside -max 2000 $data_inputs
+set_input_delay  {*}$outside -min 0    $data_inputs
+set_output_delay {*}$outside -max 2000 $data_outputs
+set_output_delay {*}$outside -min 0    $data_outputs
