@@ -1,0 +1,585 @@
+// =============================================================================
+// grf_tag_unit.sv
+// Slot map, cache tags and operand source choice
+// =============================================================================
+
+module grf_tag_unit
+  import galjoen_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cfg_orf_alloc,
+
+  input  logic        head_valid,
+  input  logic [63:0] head_instr,
+  output logic        head_done,
+
+  input  logic        res_t_valid,
+  input  logic [3:0]  res_t_warp,
+  input  logic [4:0]  res_t_reg,
+
+  input  logic [2:0]  pend_valid,
+  input  logic [11:0] pend_warp,
+  input  logic [14:0] pend_reg,
+  input  logic        new_valid,
+  input  logic [3:0]  new_warp,
+  input  logic [4:0]  new_reg,
+  input  logic        cand_valid,
+  input  logic [3:0]  cand_warp,
+  input  logic [4:0]  cand_reg,
+  output logic        ld_win,
+  output logic        ld_lost,
+
+  output logic [8:0]  dec_src_sel,
+  output logic [2:0]  dec_src_load,
+  output logic [14:0] dec_src_index,
+  output logic [5:0]  dec_src_bank,
+  output logic [2:0]  dec_src_fill,
+  output logic [31:0] dec_imm,
+  output logic [3:0]  dec_rd_en,
+  output logic [27:0] dec_rd_row,
+  output logic        dec_res_wr,
+  output logic [1:0]  dec_res_bank,
+  output logic [6:0]  dec_res_row,
+  output logic        dec_res_lrf,
+  output logic [2:0]  dec_res_slot,
+  output logic        dec_ld_wr,
+  output logic [1:0]  dec_ld_bank,
+  output logic [6:0]  dec_ld_row,
+
+  output logic        word_last,
+  output logic [6:0]  word_tag,
+  output logic [2:0]  word_regread,
+  output logic [3:0]  word_src_warp,
+  output logic [14:0] word_src_reg,
+
+  output logic        ev_conflict,
+  output logic [1:0]  ev_lrf_hits,
+  output logic [1:0]  ev_orf_hits,
+  output logic [2:0]  ev_mrf_reads,
+  output logic        ev_reassign
+);
+
+  // ---------------------------------------------------------------------------
+  // Sizes and order encoding
+  // ---------------------------------------------------------------------------
+  localparam int SLOTS      = ACTIVE_WARPS;
+  localparam int SLOT_PAIRS = SLOTS * (SLOTS - 1) / 2;
+  localparam int WAY_PAIRS  = ORF_WAYS * (ORF_WAYS - 1) / 2;
+  localparam int WAY_BITS   = ENTRY_BITS - SLOT_BITS;
+  localparam int LOADS      = 3;
+
+  // Recency orders are triangles of pair bits. A set bit means that the lower
+  // numbered member of the pair was used less recently than the other.
+  function automatic int pair_index(input int first, input int second, input int count);
+    return first * (2 * count - first - 1) / 2 + second - first - 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
+  logic [SLOTS-1:0]      slot_valid;
+  logic [3:0]            slot_warp  [SLOTS];
+  logic [SLOT_PAIRS-1:0] slot_order;
+
+  logic [SLOTS-1:0]      lrf_valid;
+  logic [4:0]            lrf_reg    [SLOTS];
+
+  logic [ORF_WAYS-1:0]   orf_valid  [SLOTS];
+  logic [4:0]            orf_reg    [SLOTS][ORF_WAYS];
+  logic [WAY_PAIRS-1:0]  way_order  [SLOTS];
+
+  logic [SOURCES-1:0]    served;
+
+  // ---------------------------------------------------------------------------
+  // Head instruction fields
+  // ---------------------------------------------------------------------------
+  logic [3:0] head_warp;
+  logic [4:0] source_reg  [SOURCES];
+  logic [1:0] source_mode [SOURCES];
+  logic [1:0] source_bank [SOURCES];
+  logic [6:0] source_row  [SOURCES];
+
+  always_comb begin
+    head_warp = head_instr[ISS_WARP_LSB +: 4];
+
+    for (int s = 0; s < SOURCES; s++) begin
+      source_reg[s]  = head_instr[ISS_SRC_LSB + ISS_SRC_BITS * s +: 5];
+      source_mode[s] = head_instr[ISS_SRC_LSB + ISS_SRC_BITS * s + 5 +: 2];
+      source_bank[s] = bank_of(head_warp, source_reg[s]);
+      source_row[s]  = row_of(head_warp, source_reg[s]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot lookup
+  // ---------------------------------------------------------------------------
+  logic             slot_older [SLOTS][SLOTS];
+  logic [SLOTS-1:0] slot_hit;
+  logic [SLOTS-1:0] slot_victim;
+  logic [SLOTS-1:0] slot_select;
+  logic [SLOTS-1:0] slot_cleared;
+  logic             slot_found;
+  logic             reassign;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        if (i < j) begin
+          slot_older[i][j] = slot_order[pair_index(i, j, SLOTS)];
+        end else if (i > j) begin
+          slot_older[i][j] = !slot_order[pair_index(j, i, SLOTS)];
+        end else begin
+          slot_older[i][j] = 1'b1;
+        end
+      end
+    end
+
+    // Least recent issue
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_victim[i] = 1'b1;
+      for (int j = 0; j < SLOTS; j++) begin
+        slot_victim[i] &= slot_older[i][j];
+      end
+    end
+
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_hit[k] = slot_valid[k] && slot_warp[k] == head_warp;
+    end
+
+    slot_found   = |slot_hit;
+    reassign     = head_valid && !slot_found;
+    slot_select  = slot_found ? slot_hit : slot_victim;
+    slot_cleared = reassign ? slot_victim : '0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Results and loads against the current slot map
+  // ---------------------------------------------------------------------------
+  // Copies of a loaded register are invalidated when the load wins its port,
+  // and new_ is left unused. Until then the register is pending, so no source
+  // reads a copy and none is allocated, and an earlier invalidation would
+  // change no decision. A result never installs the register of the winning
+  // load in the same cycle, because both would need one bank.
+  logic [SLOTS-1:0] result_slot;
+  logic [SLOTS-1:0] cand_slot;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      result_slot[k] = slot_valid[k] && slot_warp[k] == res_t_warp;
+      cand_slot[k]   = slot_valid[k] && slot_warp[k] == cand_warp;
+    end
+
+    ld_win  = cand_valid && !(res_t_valid && bank_of(res_t_warp, res_t_reg) == bank_of(cand_warp, cand_reg));
+    ld_lost = cand_valid && !ld_win;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tag compare for the head
+  // ---------------------------------------------------------------------------
+  // Sources are compared against every slot in parallel with the slot lookup
+  // and picked by the hit vector, to keep the lookup out of the compare path.
+  // The winning load is still in pend_, so its invalidation can be left out
+  // of the next-state view.
+  logic                result_to_head;
+  logic [SOURCES-1:0]  lrf_current_hit;
+  logic [SOURCES-1:0]  lrf_hit;
+  logic [SOURCES-1:0]  orf_hit;
+  logic [ORF_WAYS-1:0] orf_way_hit [SOURCES];
+  logic [SOURCES-1:0]  result_same;
+  logic [SOURCES-1:0]  pending;
+
+  always_comb begin
+    result_to_head = res_t_valid && res_t_warp == head_warp && slot_found;
+
+    for (int s = 0; s < SOURCES; s++) begin
+      lrf_current_hit[s] = 1'b0;
+      orf_way_hit[s]     = '0;
+
+      for (int k = 0; k < SLOTS; k++) begin
+        lrf_current_hit[s] |= slot_hit[k] && lrf_valid[k] && lrf_reg[k] == source_reg[s];
+        for (int w = 0; w < ORF_WAYS; w++) begin
+          orf_way_hit[s][w] |= slot_hit[k] && orf_valid[k][w] && orf_reg[k][w] == source_reg[s];
+        end
+      end
+
+      lrf_hit[s]     = result_to_head ? res_t_reg == source_reg[s] : lrf_current_hit[s];
+      orf_hit[s]     = |orf_way_hit[s];
+      result_same[s] = res_t_valid && res_t_warp == head_warp && res_t_reg == source_reg[s];
+
+      pending[s] = 1'b0;
+      for (int i = 0; i < LOADS; i++) begin
+        pending[s] |= pend_valid[i] && pend_warp[4*i +: 4] == head_warp && pend_reg[5*i +: 5] == source_reg[s];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Source choice and bank reads
+  // ---------------------------------------------------------------------------
+  logic [SOURCES-1:0] is_register;
+  logic [SOURCES-1:0] usable;
+  logic [SOURCES-1:0] lrf_take;
+  logic [SOURCES-1:0] orf_take;
+  logic [SOURCES-1:0] need_read;
+  logic [SOURCES-1:0] bank_read;
+  logic [SOURCES-1:0] read_shared;
+  logic [SOURCES-1:0] bank_conflict;
+  logic [SOURCES-1:0] served_now;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      is_register[s] = source_mode[s] == MODE_REG || source_mode[s] == MODE_NOALLOC;
+      usable[s]      = head_valid && !served[s] && is_register[s] && !pending[s];
+      lrf_take[s]    = usable[s] && lrf_hit[s];
+      orf_take[s]    = usable[s] && !lrf_hit[s] && orf_hit[s];
+
+      // A source whose row this cycle's result writes waits one cycle, since
+      // the macro cannot read and write one row at one edge.
+      need_read[s]   = usable[s] && !lrf_hit[s] && !orf_hit[s] && !result_same[s];
+    end
+
+    // First reader of a bank in source order
+    for (int s = 0; s < SOURCES; s++) begin
+      bank_read[s]     = need_read[s];
+      read_shared[s]   = 1'b0;
+      bank_conflict[s] = 1'b0;
+      for (int t = 0; t < s; t++) begin
+        if (bank_read[t] && source_bank[t] == source_bank[s]) begin
+          bank_read[s]     = 1'b0;
+          read_shared[s]   = need_read[s] && source_reg[t] == source_reg[s];
+          bank_conflict[s] = need_read[s] && source_reg[t] != source_reg[s];
+        end
+      end
+    end
+
+    for (int s = 0; s < SOURCES; s++) begin
+      served_now[s] = head_valid && !served[s]
+                   && (!is_register[s] || lrf_take[s] || orf_take[s] || bank_read[s] || read_shared[s]);
+    end
+
+    head_done = head_valid && &(served | served_now);
+  end
+
+  // ---------------------------------------------------------------------------
+  // ORF allocation
+  // ---------------------------------------------------------------------------
+  // Ways are ranked by age among those that no source of this word reads, and
+  // the n-th allocating source in source order takes the way of rank n. The
+  // ranks do not depend on which sources allocate, so both sides settle in
+  // parallel.
+  logic [SOURCES-1:0]   allocate;
+  logic [ORF_WAYS-1:0]  way_read;
+  logic [WAY_PAIRS-1:0] head_way_order;
+  logic                 way_older          [ORF_WAYS][ORF_WAYS];
+  logic [1:0]           way_rank           [ORF_WAYS];
+  logic [ORF_WAYS-1:0]  way_pick           [SOURCES];
+  logic [1:0]           allocations_before [SOURCES];
+  logic [ORF_WAYS-1:0]  allocation_way     [SOURCES];
+  logic [ORF_WAYS-1:0]  way_touch          [SOURCES];
+
+  always_comb begin
+    way_read       = '0;
+    head_way_order = '0;
+
+    for (int s = 0; s < SOURCES; s++) begin
+      allocate[s] = bank_read[s] && source_mode[s] == MODE_REG && cfg_orf_alloc;
+      way_read   |= orf_take[s] ? orf_way_hit[s] : '0;
+    end
+
+    for (int k = 0; k < SLOTS; k++) begin
+      head_way_order |= slot_select[k] ? way_order[k] : '0;
+    end
+
+    for (int i = 0; i < ORF_WAYS; i++) begin
+      for (int j = 0; j < ORF_WAYS; j++) begin
+        if (i < j) begin
+          way_older[i][j] = head_way_order[pair_index(i, j, ORF_WAYS)];
+        end else if (i > j) begin
+          way_older[i][j] = !head_way_order[pair_index(j, i, ORF_WAYS)];
+        end else begin
+          way_older[i][j] = 1'b0;
+        end
+      end
+    end
+
+    // Rank among free ways
+    for (int w = 0; w < ORF_WAYS; w++) begin
+      way_rank[w] = '0;
+      for (int j = 0; j < ORF_WAYS; j++) begin
+        way_rank[w] += 2'(!way_read[j] && way_older[j][w]);
+      end
+    end
+
+    for (int n = 0; n < SOURCES; n++) begin
+      for (int w = 0; w < ORF_WAYS; w++) begin
+        way_pick[n][w] = !way_read[w] && way_rank[w] == 2'(n);
+      end
+    end
+
+    allocations_before[0] = 2'd0;
+    for (int s = 1; s < SOURCES; s++) begin
+      allocations_before[s] = allocations_before[s-1] + 2'(allocate[s-1]);
+    end
+
+    for (int s = 0; s < SOURCES; s++) begin
+      allocation_way[s] = allocate[s] ? way_pick[allocations_before[s]] : '0;
+      way_touch[s]      = allocation_way[s] | (orf_take[s] ? orf_way_hit[s] : '0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Next state
+  // ---------------------------------------------------------------------------
+  logic [SLOTS-1:0]      slot_valid_next;
+  logic [3:0]            slot_warp_next [SLOTS];
+  logic [SLOT_PAIRS-1:0] slot_order_next;
+  logic [SLOTS-1:0]      lrf_valid_next;
+  logic [4:0]            lrf_reg_next   [SLOTS];
+  logic [ORF_WAYS-1:0]   orf_valid_next [SLOTS];
+  logic [4:0]            orf_reg_next   [SLOTS][ORF_WAYS];
+  logic [WAY_PAIRS-1:0]  way_order_next [SLOTS];
+  logic [ORF_WAYS-1:0]   way_allocated;
+  logic [4:0]            allocation_reg [ORF_WAYS];
+
+  always_comb begin
+    for (int w = 0; w < ORF_WAYS; w++) begin
+      way_allocated[w]  = 1'b0;
+      allocation_reg[w] = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        way_allocated[w]  |= allocation_way[s][w];
+        allocation_reg[w] |= allocation_way[s][w] ? source_reg[s] : '0;
+      end
+    end
+
+    // Slot map and issue order
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_valid_next[k] = slot_valid[k] || slot_cleared[k];
+      slot_warp_next[k]  = slot_cleared[k] ? head_warp : slot_warp[k];
+    end
+
+    slot_order_next = slot_order;
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = i + 1; j < SLOTS; j++) begin
+        if (head_valid && slot_select[i]) begin
+          slot_order_next[pair_index(i, j, SLOTS)] = 1'b0;
+        end else if (head_valid && slot_select[j]) begin
+          slot_order_next[pair_index(i, j, SLOTS)] = 1'b1;
+        end
+      end
+    end
+
+    for (int k = 0; k < SLOTS; k++) begin
+
+      // LRF tag
+      lrf_valid_next[k] = lrf_valid[k];
+      lrf_reg_next[k]   = lrf_reg[k];
+      if (slot_cleared[k]) begin
+        lrf_valid_next[k] = 1'b0;
+      end else if (res_t_valid && result_slot[k]) begin
+        lrf_valid_next[k] = 1'b1;
+        lrf_reg_next[k]   = res_t_reg;
+      end else if (ld_win && cand_slot[k] && cand_reg == lrf_reg[k]) begin
+        lrf_valid_next[k] = 1'b0;
+      end
+
+      // ORF tags
+      for (int w = 0; w < ORF_WAYS; w++) begin
+        orf_valid_next[k][w] = orf_valid[k][w];
+        orf_reg_next[k][w]   = orf_reg[k][w];
+        if (slot_select[k] && way_allocated[w]) begin
+          orf_valid_next[k][w] = 1'b1;
+          orf_reg_next[k][w]   = allocation_reg[w];
+        end else if (slot_cleared[k]
+                  || (res_t_valid && result_slot[k] && res_t_reg == orf_reg[k][w])
+                  || (ld_win && cand_slot[k] && cand_reg == orf_reg[k][w])) begin
+          orf_valid_next[k][w] = 1'b0;
+        end
+      end
+
+      // Way use order, in source order
+      way_order_next[k] = way_order[k];
+      if (slot_select[k]) begin
+        for (int s = 0; s < SOURCES; s++) begin
+          for (int i = 0; i < ORF_WAYS; i++) begin
+            for (int j = i + 1; j < ORF_WAYS; j++) begin
+              if (way_touch[s][i]) begin
+                way_order_next[k][pair_index(i, j, ORF_WAYS)] = 1'b0;
+              end else if (way_touch[s][j]) begin
+                way_order_next[k][pair_index(i, j, ORF_WAYS)] = 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // State registers
+  // ---------------------------------------------------------------------------
+  // Slot 0 and way 0 start as the least recently used.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_order <= '1;
+      lrf_valid  <= '0;
+      served     <= '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        orf_valid[k] <= '0;
+        way_order[k] <= '1;
+      end
+    end else begin
+      slot_valid <= slot_valid_next;
+      slot_order <= slot_order_next;
+      lrf_valid  <= lrf_valid_next;
+      served     <= head_done ? '0 : served | served_now;
+      for (int k = 0; k < SLOTS; k++) begin
+        orf_valid[k] <= orf_valid_next[k];
+        way_order[k] <= way_order_next[k];
+      end
+    end
+  end
+
+  // Tag contents, no reset
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_warp[k] <= slot_warp_next[k];
+      lrf_reg[k]   <= lrf_reg_next[k];
+      for (int w = 0; w < ORF_WAYS; w++) begin
+        orf_reg[k][w] <= orf_reg_next[k][w];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision word
+  // ---------------------------------------------------------------------------
+  logic [SLOT_BITS-1:0] slot_number;
+  logic [SLOT_BITS-1:0] result_slot_number;
+  logic [WAY_BITS-1:0]  way_number [SOURCES];
+  logic [2:0]           select     [SOURCES];
+  logic [3:0]           read_enable;
+  logic [6:0]           read_row   [BANKS];
+
+  always_comb begin
+    slot_number        = '0;
+    result_slot_number = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_number        |= slot_select[k] ? SLOT_BITS'(k) : '0;
+      result_slot_number |= result_slot[k] ? SLOT_BITS'(k) : '0;
+    end
+
+    for (int s = 0; s < SOURCES; s++) begin
+      way_number[s] = '0;
+      for (int w = 0; w < ORF_WAYS; w++) begin
+        way_number[s] |= way_touch[s][w] ? WAY_BITS'(w) : '0;
+      end
+
+      if (source_mode[s] == MODE_UNUSED) begin
+        select[s] = SEL_ZERO;
+      end else if (source_mode[s] == MODE_IMM) begin
+        select[s] = SEL_IMM;
+      end else if (lrf_hit[s]) begin
+        select[s] = SEL_LRF;
+      end else if (orf_hit[s]) begin
+        select[s] = SEL_ORF;
+      end else begin
+        select[s] = SEL_MRF;
+      end
+    end
+
+    for (int b = 0; b < BANKS; b++) begin
+      read_enable[b] = 1'b0;
+      read_row[b]    = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        read_enable[b] |= bank_read[s] && source_bank[s] == 2'(b);
+        read_row[b]    |= bank_read[s] && source_bank[s] == 2'(b) ? source_row[s] : '0;
+      end
+    end
+  end
+
+  // Control fields
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_src_load <= '0;
+      dec_src_fill <= '0;
+      dec_rd_en    <= '0;
+      dec_res_wr   <= 1'b0;
+      dec_res_lrf  <= 1'b0;
+      dec_ld_wr    <= 1'b0;
+      word_last    <= 1'b0;
+      word_regread <= '0;
+    end else begin
+      dec_src_load <= served_now;
+      dec_src_fill <= allocate;
+      dec_rd_en    <= read_enable;
+      dec_res_wr   <= res_t_valid;
+      dec_res_lrf  <= res_t_valid && |result_slot;
+      dec_ld_wr    <= ld_win;
+      word_last    <= head_done;
+      word_regread <= served_now & is_register;
+    end
+  end
+
+  // Data fields, no reset
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SOURCES; s++) begin
+      dec_src_sel[3*s +: 3]   <= select[s];
+      dec_src_index[5*s +: 5] <= lrf_take[s] ? ENTRY_BITS'(slot_number) : {slot_number, way_number[s]};
+      dec_src_bank[2*s +: 2]  <= source_bank[s];
+      word_src_reg[5*s +: 5]  <= source_reg[s];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      dec_rd_row[7*b +: 7] <= read_row[b];
+    end
+    dec_imm       <= head_instr[ISS_IMM_LSB +: 32];
+    dec_res_bank  <= bank_of(res_t_warp, res_t_reg);
+    dec_res_row   <= row_of(res_t_warp, res_t_reg);
+    dec_res_slot  <= result_slot_number;
+    dec_ld_bank   <= bank_of(cand_warp, cand_reg);
+    dec_ld_row    <= row_of(cand_warp, cand_reg);
+    word_tag      <= head_instr[ISS_TAG_LSB +: 7];
+    word_src_warp <= head_warp;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Events
+  // ---------------------------------------------------------------------------
+  // Three sources read at most three banks, so the top bit of ev_mrf_reads
+  // is always 0 and has no register.
+  logic [1:0] lrf_count;
+  logic [1:0] orf_count;
+  logic [1:0] read_count;
+  logic [1:0] read_events;
+
+  always_comb begin
+    lrf_count  = '0;
+    orf_count  = '0;
+    read_count = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      lrf_count  += 2'(lrf_take[s]);
+      orf_count  += 2'(orf_take[s]);
+      read_count += 2'(bank_read[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_conflict  <= 1'b0;
+      ev_lrf_hits  <= '0;
+      ev_orf_hits  <= '0;
+      read_events  <= '0;
+      ev_reassign  <= 1'b0;
+    end else begin
+      ev_conflict  <= |bank_conflict;
+      ev_lrf_hits  <= lrf_count;
+      ev_orf_hits  <= orf_count;
+      read_events  <= read_count;
+      ev_reassign  <= reassign;
+    end
+  end
+
+  assign ev_mrf_reads = {1'b0, read_events};
+
+endmodule
