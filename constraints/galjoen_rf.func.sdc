@@ -59,12 +59,20 @@ set_output_delay {*}$outside -min 0   [get_ports ld_ready]
 set_output_delay {*}$outside -max 300 [get_ports {opd_valid opd_tag[*] opd_src0[*] opd_src1[*] opd_src2[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {opd_valid opd_tag[*] opd_src0[*] opd_src1[*] opd_src2[*]}]
 
-# Scan ports carry no functional data, but they are timed as ordinary clk ports
-# so that no endpoint is left unconstrained once the chains are stitched.
-set_input_delay  {*}$outside -max 425 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 425 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+# Scan ports carry no functional data, but they are timed as ordinary ports of
+# their chain's clock so that no endpoint is left open once the chains are
+# stitched. Chain 3 shifts on apb_clk.
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    if {$chain == 3} continue
+    lappend clk_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$outside -max 425 $clk_scan_in
+set_input_delay  {*}$outside -min 0   $clk_scan_in
+set_output_delay {*}$outside -max 425 $clk_scan_out
+set_output_delay {*}$outside -min 0   $clk_scan_out
 
 # =============================================================================
 # apb_clk interface
@@ -75,6 +83,12 @@ set_input_delay  {*}$apb_outside -max 2500 [get_ports {apb_psel apb_penable apb_
 set_input_delay  {*}$apb_outside -min 0    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$apb_outside -max 2500 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -min 0    [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# Scan chain 3
+set_input_delay  {*}$apb_outside -max 2500 [get_ports {scan_in[3]}]
+set_input_delay  {*}$apb_outside -min 0    [get_ports {scan_in[3]}]
+set_output_delay {*}$apb_outside -max 2500 [get_ports {scan_out[3]}]
+set_output_delay {*}$apb_outside -min 0    [get_ports {scan_out[3]}]
 
 # =============================================================================
 # Resets

@@ -38,17 +38,17 @@ set_load 4 [all_outputs]
 # Port budgets
 # =============================================================================
 # Shares of the 850 ps period given to the spine, derived in the specification
-# (section 11): the spine launches dec_ and rst_n from its decision and reset
-# registers 460 um away at most, the load bus from the east end 540 um away,
+# (section 11): the spine's decision and reset registers and the east-end load
+# buffer reach the farthest partition within 650 ps at the slow corner,
 # and the top's lane pins stand on this partition's outer pins.
 set outside [at_mean_arrival clk]
 
 # Decision word and reset from the spine
-set_input_delay  {*}$outside -max 450 [get_ports {dec_* rst_n}]
+set_input_delay  {*}$outside -max 650 [get_ports {dec_* rst_n}]
 set_input_delay  {*}$outside -min 0   [get_ports {dec_* rst_n}]
 
 # Load write-back from the east end
-set_input_delay  {*}$outside -max 500 [get_ports {ld_capture ld_data[*] ld_mask[*]}]
+set_input_delay  {*}$outside -max 650 [get_ports {ld_capture ld_data[*] ld_mask[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {ld_capture ld_data[*] ld_mask[*]}]
 
 # Results at the outer edge
