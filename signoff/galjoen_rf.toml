@@ -1,0 +1,35 @@
+# =============================================================================
+# galjoen_rf.toml
+# Sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/galjoen_rf.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/galjoen_rf/1_synth.v"
+def   = "build/galjoen_rf/3_3_place.def"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/galjoen_rf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/galjoen_rf.shift.sdc"]
+
+# =============================================================================
+# Hardened partition and macros
+# =============================================================================
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "grf_slice"
+lef  = "build/grf_slice/views/grf_slice.lef"
+lib  = { slow = "build/grf_slice/views/grf_slice_ss.lib", typical = "build/grf_slice/views/grf_slice_tt.lib", fast = "build/grf_slice/views/grf_slice_ff.lib" }

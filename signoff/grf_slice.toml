@@ -1,0 +1,58 @@
+# =============================================================================
+# grf_slice.toml
+# Sign-off configuration of the partition
+# =============================================================================
+
+include = "signoff/grf_slice.limits.toml"
+design  = "designs/grf_slice.json"
+
+[files]
+synth = "build/grf_slice/1_synth.v"
+def   = "build/grf_slice/3_3_place.def"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/grf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/grf_slice.shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+# Shares of the period derived in the specification (section 11)
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "dec_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+
+[[timing.port]]
+name      = "ld_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+
+[[timing.port]]
+name      = "res_data*"
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+
+[[timing.port]]
+name      = "opd_*"
+modes     = ["func"]
+output_ns = [0.0, 0.32]
