@@ -1,0 +1,34 @@
+# =============================================================================
+# setup.tcl
+# Top-level settings shared by every stage
+# =============================================================================
+
+# =============================================================================
+# Routing
+# =============================================================================
+# Signals up to M7
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# =============================================================================
+# Scan
+# =============================================================================
+# Synchronizers stay off the chains. The ready flops and reset synchronizers
+# have an asynchronous clear, so they have no scan version anyway.
+set scan_exclude {*u_sync_*}
+
+# =============================================================================
+# Power grid
+# =============================================================================
+# The spine's M6 straps stand at twice the partition's pitch, to leave its
+# horizontal tracks to signals
+#                    layer  width  spacing  pitch   offset
+set spine_straps {
+                     M5     0.120  0.120    6.480   1.080
+                     M6     0.288  0.160    8.960   2.208
+}
+set top_straps {
+                     M7     0.544  0.224    10.880  2.720
+                     M8     1.600  1.000    21.600  5.400
+                     M9     1.600  1.000    21.600  5.400
+}

@@ -1,0 +1,37 @@
+# =============================================================================
+# place.tcl
+# Partition placement, repair and legalization
+# =============================================================================
+
+source flow/lib/stage.tcl
+source flow/grf_slice/setup.tcl
+
+open_stage
+
+# =============================================================================
+# Global placement
+# =============================================================================
+# The density is just above the cells' share of the free rows, so that the
+# logic spreads a little and leaves the pin channels room for hold buffers.
+set density 0.65
+
+global_placement -timing_driven -routability_driven -density $density
+
+# =============================================================================
+# Repair
+# =============================================================================
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup
+
+# =============================================================================
+# Legalization
+# =============================================================================
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+
+save_stage
+report_stage
