@@ -14,8 +14,9 @@ create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Scan and test controls are held off in the functional mode
+# Scan shift is off in the functional mode
 set_case_analysis 0 [get_ports scan_en]
+# Test mode is off, so the reset synchronizers and clock gates work
 set_case_analysis 0 [get_ports test_mode]
 
 # =============================================================================

@@ -14,8 +14,9 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Shift with every clock gate open and the reset synchronizers bypassed
+# Every chain shifts
 set_case_analysis 1 [get_ports scan_en]
+# Test mode opens every clock gate and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 # =============================================================================

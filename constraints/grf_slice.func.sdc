@@ -13,7 +13,9 @@ create_clock -name clk -period 850 [get_ports clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Scan shift is off in the functional mode
 set_case_analysis 0 [get_ports scan_en]
+# Test mode is off, so the clock gates follow their enables
 set_case_analysis 0 [get_ports test_mode]
 
 # =============================================================================

@@ -13,8 +13,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Shift with every clock gate open
+# Every chain shifts
 set_case_analysis 1 [get_ports scan_en]
+# Test mode opens every clock gate
 set_case_analysis 1 [get_ports test_mode]
 
 # =============================================================================

@@ -8,7 +8,7 @@ package galjoen_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int ACTIVE_WARPS = 6;
+  localparam int ACTIVE_WARPS = 8;
 
   localparam int WARPS       = 16;
   localparam int REGS        = 32;

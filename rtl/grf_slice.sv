@@ -40,6 +40,17 @@ module grf_slice
 );
 
   // ---------------------------------------------------------------------------
+  // Reset register
+  // ---------------------------------------------------------------------------
+  // The reset arrives late from the spine and fans out to every control flop,
+  // so it is registered once at the pin and the register drives the fan-out.
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Decision word registers (B)
   // ---------------------------------------------------------------------------
   logic [3*SOURCES-1:0]          dec_src_sel_q;
@@ -63,7 +74,7 @@ module grf_slice
 
   // Enables
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       dec_src_load_q <= '0;
       dec_src_fill_q <= '0;
       dec_rd_en_q    <= '0;
@@ -144,7 +155,7 @@ module grf_slice
 
   // Enables
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       opd_load_q <= '0;
       orf_fill_q <= '0;
     end else begin

@@ -38,6 +38,11 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+
+[[timing.port]]
 name      = "dec_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.65]
@@ -56,3 +61,16 @@ input_ns  = [0.0, 0.40]
 name      = "opd_*"
 modes     = ["func"]
 output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+# Shift mode: every port at a fifth of the 10 ns shift period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
