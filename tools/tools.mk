@@ -24,3 +24,17 @@ pnr_run = $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 # =============================================================================
 # $(call sim_run,sources,top,seed,log): exits 1 on an $error
 sim_run = $(SIM) sim $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# =============================================================================
+# Gate-level simulation
+# =============================================================================
+# $(call netlist_sim_run,sources,top,seed,log): cell models without their
+# timing, so the netlist runs at zero delay
+netlist_sim_run = $(SIM) sim -nospecify $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# =============================================================================
+# Routing
+# =============================================================================
+# Settings of the router's own that the routing scripts source after reading
+# the database
+export ROUTE_HOOK := tools/route_hook.tcl
