@@ -60,21 +60,6 @@ set_output_delay {*}$outside -min 0   [get_ports ld_ready]
 set_output_delay {*}$outside -max 300 [get_ports {opd_valid opd_tag[*] opd_src0[*] opd_src1[*] opd_src2[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {opd_valid opd_tag[*] opd_src0[*] opd_src1[*] opd_src2[*]}]
 
-# Scan ports carry no functional data, but they are timed as ordinary ports of
-# their chain's clock so that no endpoint is left open once the chains are
-# stitched. Chain 3 shifts on apb_clk.
-set clk_scan_in  {}
-set clk_scan_out {}
-for {set chain 0} {$chain < 36} {incr chain} {
-    if {$chain == 3} continue
-    lappend clk_scan_in  [get_ports "scan_in\[$chain\]"]
-    lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
-}
-set_input_delay  {*}$outside -max 425 $clk_scan_in
-set_input_delay  {*}$outside -min 0   $clk_scan_in
-set_output_delay {*}$outside -max 425 $clk_scan_out
-set_output_delay {*}$outside -min 0   $clk_scan_out
-
 # =============================================================================
 # apb_clk interface
 # =============================================================================
@@ -84,12 +69,6 @@ set_input_delay  {*}$apb_outside -max 2500 [get_ports {apb_psel apb_penable apb_
 set_input_delay  {*}$apb_outside -min 0    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$apb_outside -max 2500 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -min 0    [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-
-# Scan chain 3
-set_input_delay  {*}$apb_outside -max 2500 [get_ports {scan_in[3]}]
-set_input_delay  {*}$apb_outside -min 0    [get_ports {scan_in[3]}]
-set_output_delay {*}$apb_outside -max 2500 [get_ports {scan_out[3]}]
-set_output_delay {*}$apb_outside -min 0    [get_ports {scan_out[3]}]
 
 # =============================================================================
 # Resets
@@ -111,3 +90,12 @@ set_max_delay 850 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay 850 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+
+# =============================================================================
+# Scan ports
+# =============================================================================
+# scan_en is held at 0 above, so every scan flop captures its D input and the
+# chains' inputs and outputs carry nothing in this mode. The shift mode times
+# them at the shift period.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

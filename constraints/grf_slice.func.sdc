@@ -61,8 +61,11 @@ set_input_delay  {*}$outside -min 0   [get_ports {res_data[*]}]
 set_output_delay {*}$outside -max 320 [get_ports {opd_src0[*] opd_src1[*] opd_src2[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {opd_src0[*] opd_src1[*] opd_src2[*]}]
 
-# Scan ports, timed as ordinary clk ports once the chains are stitched
-set_input_delay  {*}$outside -max 425 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 425 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+# =============================================================================
+# Scan ports
+# =============================================================================
+# scan_en is held at 0 above, so every scan flop captures its D input and the
+# chains' inputs and outputs carry nothing in this mode. The shift mode times
+# them at the shift period.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

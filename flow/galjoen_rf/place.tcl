@@ -132,6 +132,9 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Scan chains by location
+source flow/lib/scan_stitch.tcl
+
 # =============================================================================
 # Repair
 # =============================================================================

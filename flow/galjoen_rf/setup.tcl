@@ -17,6 +17,12 @@ set clock_layers  M4-M7
 # have an asynchronous clear, so they have no scan version anyway.
 set scan_exclude {*u_sync_*}
 
+# Chains of each clock. Chains 4 to 35 pass through the partitions.
+set scan_chains {
+  clk      {0 1 2}
+  apb_clk  {3}
+}
+
 # =============================================================================
 # Power grid
 # =============================================================================

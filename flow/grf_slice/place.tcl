@@ -17,6 +17,9 @@ set density 0.65
 
 global_placement -timing_driven -routability_driven -density $density
 
+# Scan chains by location
+source flow/lib/scan_stitch.tcl
+
 # =============================================================================
 # Repair
 # =============================================================================

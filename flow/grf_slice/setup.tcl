@@ -9,3 +9,8 @@ set clock_layers  M4-M6
 
 # Flops kept off the chains
 set scan_exclude {}
+
+# Chains of each clock
+set scan_chains {
+  clk      {0 1 2 3}
+}
