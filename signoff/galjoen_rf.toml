@@ -33,3 +33,12 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "grf_slice"
 lef  = "build/grf_slice/views/grf_slice.lef"
 lib  = { slow = "build/grf_slice/views/grf_slice_ss.lib", typical = "build/grf_slice/views/grf_slice_tt.lib", fast = "build/grf_slice/views/grf_slice_ff.lib" }
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement; the RTL leaves the chain inputs open and ties the outputs to 0"

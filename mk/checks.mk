@@ -1,0 +1,35 @@
+# =============================================================================
+# checks.mk
+# Floorplan checks and the integration run
+# =============================================================================
+
+.PHONY: ci check-floorplan-mutant $(addprefix check-floorplan-,$(LEVELS))
+
+# =============================================================================
+# Floorplan and scan targets
+# =============================================================================
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+floorplan_lefs.grf_slice  := $(wildcard $(KIT_LEF)/asap7_tech_1x_*.lef $(KIT_LEF)/asap7sc7p5t_28_*_1x_*.lef) \
+                             $(KIT_LEF)/asap7sc7p5t_DFFHQNV2X.lef $(KIT_LEF)/fakeregfile_128x64.lef
+floorplan_lefs.galjoen_rf := $(floorplan_lefs.grf_slice) $(BUILD)/grf_slice/views/grf_slice.lef
+
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/3_3_place.def
+	python3 scripts/check_floorplan.py $* $< $(floorplan_lefs.$*) --setup flow/$*/setup.tcl \
+	  > $(BUILD)/$*/reports/check_floorplan.txt; status=$$?; \
+	  grep -v '^PASS' $(BUILD)/$*/reports/check_floorplan.txt; exit $$status
+
+# A placed partition with one macro of a facing pair turned the wrong way
+# must fail the check.
+check-floorplan-mutant: $(BUILD)/grf_slice/3_3_place.def
+	sed -E 's/(u_mrf_b1_h0\.u_macro fakeregfile_128x64 \+ (PLACED|FIXED) \( -?[0-9]+ -?[0-9]+ \)) N /\1 FN /' $< \
+	  > $(BUILD)/grf_slice/3_3_place_bad_orient.def
+	! python3 scripts/check_floorplan.py grf_slice $(BUILD)/grf_slice/3_3_place_bad_orient.def \
+	  $(floorplan_lefs.grf_slice) --setup flow/grf_slice/setup.tcl > $(BUILD)/grf_slice/reports/check_floorplan_bad.txt
+	grep -q 'FAIL pair' $(BUILD)/grf_slice/reports/check_floorplan_bad.txt
+
+# =============================================================================
+# Integration
+# =============================================================================
+ci:
+	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/ci.sh

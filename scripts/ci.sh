@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh
+# Integration checks of both levels
+# =============================================================================
+set -uo pipefail
+
+THREADS=${THREADS:-8}
+BUILD=${BUILD:-build}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED ($((SECONDS - started)) s)"
+    fi
+}
+
+# Function: benches and mutants on the RTL
+step "signoff grf_slice lock,design,bench,mutants" \
+    signoff run signoff/grf_slice.toml --only lock,design,bench,mutants -j "$THREADS" --out "$BUILD/ci/grf_slice"
+step "signoff galjoen_rf lock,design,bench,mutants" \
+    signoff run signoff/galjoen_rf.toml --only lock,design,bench,mutants -j "$THREADS" --out "$BUILD/ci/galjoen_rf"
+
+# Layout of the partition, its views, then the top
+step "flow grf_slice" make place-grf_slice views-grf_slice BUILD="$BUILD" THREADS=4
+step "flow galjoen_rf" make place-galjoen_rf BUILD="$BUILD" THREADS=4
+
+# Constraints and taps on the placed layouts
+step "early grf_slice" \
+    signoff run signoff/grf_slice.toml --early "$BUILD/grf_slice/3_3_place.def" -j "$THREADS" --out "$BUILD/ci/grf_slice.early"
+step "early galjoen_rf" \
+    signoff run signoff/galjoen_rf.toml --early "$BUILD/galjoen_rf/3_3_place.def" -j "$THREADS" --out "$BUILD/ci/galjoen_rf.early"
+
+# Floorplan and scan targets, and the check seen to fail on a bad layout
+step "floorplan grf_slice" make check-floorplan-grf_slice BUILD="$BUILD"
+step "floorplan galjoen_rf" make check-floorplan-galjoen_rf BUILD="$BUILD"
+step "floorplan check on a bad layout" make check-floorplan-mutant BUILD="$BUILD"
+
+# Scan shift and four-state reset simulations
+step "scan shift grf_slice" make scan-sim-grf_slice BUILD="$BUILD" THREADS=4
+step "scan shift galjoen_rf" make scan-sim-galjoen_rf BUILD="$BUILD" THREADS=4
+step "reset check grf_slice" make xcheck-grf_slice BUILD="$BUILD"
+step "reset check galjoen_rf" make xcheck-galjoen_rf BUILD="$BUILD"
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
