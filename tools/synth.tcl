@@ -70,7 +70,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # =============================================================================
 # Build and reports
 # =============================================================================
-synthesize
+# Inner stages beside the netlist, as eqcheck's hints
+synthesize -stages [file rootname $netlist]_stages
 
 write_netlist $netlist
 

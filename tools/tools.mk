@@ -1,6 +1,6 @@
 # =============================================================================
 # tools.mk
-# Command lines of synthesis, layout and simulation
+# Command lines of synthesis, layout, simulation and equivalence
 # =============================================================================
 
 SYNTH := gatesyn
@@ -38,3 +38,40 @@ netlist_sim_run = $(SIM) sim -nospecify $(1) --top $(2) --seed $(3) > $(4) 2>&1
 # Settings of the router's own that the routing scripts source after reading
 # the database
 export ROUTE_HOOK := tools/route_hook.tcl
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+EQUIV := eqcheck
+
+# Seconds of search that a job allows, and after which its run is ended
+EQUIV_BUDGET := 900
+EQUIV_LIMIT  := 960
+
+# Exit code of a proved difference
+EQUIV_DIFFERENT := 1
+
+# $(call equiv_reference,top,libraries,boxes,sources,output): the RTL as one
+# flat module, with the ports of the black boxes in output.boxes
+equiv_reference = $(SYNTH) ref --top $(1) $$(sed 's/^/--lib /' $(2)) $(addprefix --blackbox ,$(3)) \
+  --ignore-assertions --findings $(5).findings -o $(5) $(4) > $(5).log 2>&1
+
+# $(call equiv_job,folder,top,reference,netlist,libraries,stages,options):
+# the inputs are copied into folder/in, beside the job file
+equiv_job = python3 tools/equiv_job.py --work $(1) --top $(2) --reference $(3) --netlist $(4) \
+  --libraries $(5) --stages $(6) --budget $(EQUIV_BUDGET) --threads $(THREADS) $(7)
+
+# $(call equiv_search,folder,title): runs the job in its real folder, prints
+# the verdict and the time, and leaves the exit code in $$status. A run that
+# is ended gives no verdict and a code of 124.
+equiv_search = status=125 && cd $$(readlink -f $(1)) && start=$$(date +%s.%N) && \
+  { timeout $(EQUIV_LIMIT) $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; } && \
+  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") && \
+  verdict=$$(sed -n 's/^.*Verdict: //p' eqcheck.out | tail -n 1) && \
+  echo "$(2): $${verdict:-no verdict, exit $$status}; $$seconds s" | tee result.txt
+
+# $(call equiv_run,folder,title): exit 0 only when the netlist is proved equal
+equiv_run = $(call equiv_search,$(1),$(2)); exit $$status
+
+# $(call equiv_differs,folder,title): exit 0 only when a difference is proved
+equiv_differs = $(call equiv_search,$(1),$(2)); test $$status -eq $(EQUIV_DIFFERENT)
