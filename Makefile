@@ -159,8 +159,8 @@ $(BUILD)/$(1)/views/$(1).sdc: $($(1).sdc)
 	@mkdir -p $$(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
 
-$(BUILD)/$(1)/views/$(1).stamp: $(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/views/$(1).sdc FORCE
-	$$(call stamp,$(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/views/$(1).sdc flow/lib/views.tcl \
+$(BUILD)/$(1)/views/$(1).stamp: $(BUILD)/$(1)/4_clock.odb $(BUILD)/$(1)/views/$(1).sdc FORCE
+	$$(call stamp,$(BUILD)/$(1)/4_clock.odb $(BUILD)/$(1)/views/$(1).sdc flow/lib/views.tcl \
 	  flow/$(1)/setup.tcl $(FLOW_LIB),$(FLOW_HOME))
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).stamp
@@ -172,7 +172,7 @@ endef
 
 views_step = mkdir -p $(BUILD)/$(1)/logs && \
   LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS='$($(1).macros)' SDC_FILE=$(BUILD)/$(1)/views/$(1).sdc \
-  VIEW_CORNER=$(2) STAGE_IN=$(BUILD)/$(1)/3_3_place.odb STAGE_OUT=$(3) \
+  VIEW_CORNER=$(2) STAGE_IN=$(BUILD)/$(1)/4_clock.odb STAGE_OUT=$(3) \
   $(call pnr_run,flow/lib/views.tcl,$(BUILD)/$(1)/logs/views_$(2).log)
 
 $(foreach block,$(HARDENED),$(eval $(call views_rules,$(block))))

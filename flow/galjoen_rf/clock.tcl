@@ -1,4 +1,370 @@
 # =============================================================================
 # clock.tcl
-# Top clock H-tree and hold repair
+# Top clock H-tree, spine trees and repair
 # =============================================================================
+
+source flow/lib/stage.tcl
+source flow/galjoen_rf/setup.tcl
+source flow/lib/block_clock.tcl
+
+# Slow and fast corners
+open_stage {SS FF}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Tree cells
+# =============================================================================
+#                  cell
+set trunk_cell     BUFx16f_ASAP7_75t_L
+set tap_cell       BUFx12f_ASAP7_75t_L
+set delay_cell     BUFx4f_ASAP7_75t_L
+set spine_buffers  {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Longest unbuffered run of the trunk, in microns
+set repeater_pitch 100
+
+# =============================================================================
+# Procedures
+# =============================================================================
+proc um {length} {
+  expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# A tree buffer on the free row site nearest to a point, held there
+proc place_buffer {name cell x y} {
+  global db block
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best          $row
+      set best_distance $distance
+    }
+  }
+  set row_box [$best getBBox]
+  set site    [[$best getSite] getWidth]
+  set master  [$db findMaster $cell]
+  set width   [$master getWidth]
+
+  # Fixed cells in the row: taps, end caps and the tree so far
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && [$box yMin] == [$row_box yMin]} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  # Sites outward from the point, alternately either side
+  set start [expr {[$row_box xMin] + ($x - $width / 2 - [$row_box xMin]) / $site * $site}]
+  for {set step 0} {$step < 1000} {incr step} {
+    set left [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
+    if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} {
+      continue
+    }
+    set free 1
+    foreach span $taken {
+      if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      break
+    }
+  }
+
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $left [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+# A new clock net from a buffer's output to the given pins
+proc drive {driver name loads} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
+}
+
+# =============================================================================
+# Geometry
+# =============================================================================
+# Partitions by column, north row first, with their clock pins
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend columns [list $x [expr {[$box yMin] > [[$block getDieArea] yMax] / 2}] $pin]
+  }
+}
+set columns [lsort -integer -index 0 [lsort -integer -decreasing -index 1 $columns]]
+set column_x {}
+foreach {north south} $columns {
+  lappend column_x [lindex $north 0]
+}
+if {[llength $column_x] != 4} {
+  error "expected four columns of partitions, found [llength $column_x]"
+}
+
+# The spine lies between the rows of partitions.
+set spine_south 0
+set spine_north [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] == 0} {
+      set spine_south [expr {max($spine_south, [$box yMax])}]
+    } else {
+      set spine_north [expr {min($spine_north, [$box yMin])}]
+    }
+  }
+}
+set spine_y [expr {($spine_south + $spine_north) / 2}]
+
+# Rows nearest each edge of the spine
+set row_bottom $spine_north
+set row_top    $spine_south
+foreach row [$block getRows] {
+  set row_bottom [expr {min($row_bottom, [[$row getBBox] yMin])}]
+  set row_top    [expr {max($row_top, [[$row getBBox] yMin])}]
+}
+
+# The tree is symmetric about the die's centre line.
+lassign $column_x column0 column1 column2 column3
+set root_x  [expr {($column0 + $column3) / 2}]
+set halves  [list [expr {($column0 + $column1) / 2}] [expr {($column2 + $column3) / 2}]]
+
+set clock_port [$block findBTerm clk]
+set pin_box    [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x      [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+puts [format "Spine: %.3f to %.3f um, centre line %.3f um" [um $spine_south] [um $spine_north] [um $spine_y]]
+puts [format "Columns: %s um, root at %.3f um" [join [lmap x $column_x {format %.3f [um $x]}] " "] [um $root_x]]
+
+# =============================================================================
+# Sinks
+# =============================================================================
+set clock_net [$clock_port getNet]
+set spine_registers {}
+foreach iterm [$clock_net getITerms] {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend spine_registers $iterm
+  }
+}
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+puts [format "Sinks: %d partitions, %d spine registers" [llength $columns] [llength $spine_registers]]
+
+# =============================================================================
+# Trunk
+# =============================================================================
+# From the corner pin up the west edge, over the partitions, to the first row
+# of the spine, then along the spine's centre line to the root. The run over
+# the partitions has no buffer, since no cell can stand there.
+set entry  [place_buffer clock_entry $trunk_cell $pin_x $row_bottom]
+[$entry findITerm A] connect $clock_net
+
+set length   [expr {($spine_y - $row_bottom) + ($root_x - $pin_x)}]
+set segments [expr {int(ceil(double($length) / ($repeater_pitch * $dbu)))}]
+set driver   $entry
+for {set index 1} {$index < $segments} {incr index} {
+  set along [expr {$length * $index / $segments}]
+  if {$along <= $spine_y - $row_bottom} {
+    set point [list $pin_x [expr {$row_bottom + $along}]]
+  } else {
+    set point [list [expr {$pin_x + $along - ($spine_y - $row_bottom)}] $spine_y]
+  }
+  set repeater [place_buffer clock_trunk_$index $trunk_cell {*}$point]
+  drive $driver clock_trunk_${index}_in [list [$repeater findITerm A]]
+  set driver $repeater
+}
+
+set root [place_buffer clock_root $trunk_cell $root_x $spine_y]
+drive $driver clock_root_in [list [$root findITerm A]]
+
+# =============================================================================
+# H-tree
+# =============================================================================
+# Root to the centres of the halves, then to the four column centres
+set half_buffers {}
+foreach x $halves side {west east} {
+  lappend half_buffers [place_buffer clock_half_$side $trunk_cell $x $spine_y]
+}
+drive $root clock_root_out [lmap buffer $half_buffers {$buffer findITerm A}]
+
+set column_buffers {}
+foreach x $column_x index {0 1 2 3} {
+  lappend column_buffers [place_buffer clock_column_$index $trunk_cell $x $spine_y]
+}
+foreach half $half_buffers side {west east} pair {{0 1} {2 3}} {
+  drive $half clock_half_${side}_out [lmap index $pair {[lindex $column_buffers $index] findITerm A}]
+}
+
+# Spine registers by nearest column
+set tap_loads {}
+foreach iterm $spine_registers {
+  set box     [[$iterm getInst] getBBox]
+  set x       [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest 0
+  foreach centre $column_x index {0 1 2 3} {
+    if {abs($x - $centre) < abs($x - [lindex $column_x $nearest])} {
+      set nearest $index
+    }
+  }
+  dict lappend tap_loads $nearest $iterm
+}
+
+# Each column centre feeds a tap at each partition's pin, and one beside it
+# for the spine's registers of that column if it has any.
+set spine_taps {}
+foreach {north south} $columns buffer $column_buffers index {0 1 2 3} {
+  set x         [lindex $north 0]
+  set north_tap [place_buffer clock_tap_${index}_north $tap_cell $x $row_top]
+  set south_tap [place_buffer clock_tap_${index}_south $tap_cell $x $row_bottom]
+  drive $north_tap clock_tap_${index}_north_out [list [lindex $north 2]]
+  drive $south_tap clock_tap_${index}_south_out [list [lindex $south 2]]
+  set loads [list [$north_tap findITerm A] [$south_tap findITerm A]]
+
+  if {[dict exists $tap_loads $index]} {
+    set spine_tap [place_buffer clock_tap_${index}_spine $tap_cell [expr {$x + 2 * $dbu}] $spine_y]
+    drive $spine_tap clock_tap_${index}_spine_out [dict get $tap_loads $index]
+    lappend loads [$spine_tap findITerm A]
+    dict set spine_taps $index $spine_tap
+  }
+  drive $buffer clock_column_${index}_out $loads
+}
+dict for {index loads} $tap_loads {
+  puts [format "Spine tap %d: %d registers" $index [llength $loads]]
+}
+
+# Double width and spacing from the corner to the taps
+create_ndr -name clock_double -width *2 -spacing *2
+foreach net [$block getNets] {
+  if {[string match clock_* [$net getName]] && ![string match clock_tap_*_spine_out [$net getName]]} {
+    assign_ndr -ndr clock_double -net [$net getName]
+  }
+}
+assign_ndr -ndr clock_double -net [$clock_net getName]
+
+detailed_placement
+
+# =============================================================================
+# Spine trees
+# =============================================================================
+# The tree builder works on the spine taps and the APB clock alone, so the
+# H-tree above stays as placed.
+set apb_net [[$block findBTerm apb_clk] getNet]
+set tap_nets [lmap index [dict keys $spine_taps] {format clock_tap_%d_spine_out $index}]
+clock_tree_synthesis -clk_nets [concat $tap_nets [$apb_net getName]] \
+  -buf_list $spine_buffers -root_buf [lindex $spine_buffers end]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# =============================================================================
+# Balance
+# =============================================================================
+# Latest arrival at the register clock pins behind a net
+proc latest_behind {net_name} {
+  set latest 0.0
+  foreach pin [get_fanout -from [get_nets $net_name] -endpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
+# The partitions' latest register: the pin plus the tree inside, which the
+# slow view gives at the pin's slew
+set target 0.0
+foreach column $columns {
+  set inst   [[lindex $column 2] getInst]
+  set pin    [get_pins [$inst getName]/clk]
+  set inside [block_latency [[$inst getMaster] getName] SS max_clock_tree_path [get_property $pin slew_max]]
+  set target [expr {max($target, [get_property $pin arrival_max_rise] + $inside)}]
+}
+puts [format "Balance: partitions' latest register at %.1f ps" $target]
+
+# Delay buffers go ahead of a spine tap until its latest register sees the
+# edge with the partitions' latest.
+dict for {index tap} $spine_taps {
+  set input  [$tap findITerm A]
+  set feed   [$input getNet]
+  set added  0
+  set latest [latest_behind clock_tap_${index}_spine_out]
+  set step   0.0
+  while {$target - $latest > $step / 2} {
+    set before $latest
+    set delay  [place_buffer clock_delay_${index}_[incr added] $delay_cell \
+                  [lindex [$tap getLocation] 0] [lindex [$tap getLocation] 1]]
+    [$delay findITerm A] connect $feed
+    set feed   [drive $delay clock_delay_${index}_${added}_out [list $input]]
+    estimate_parasitics -placement
+    set latest [latest_behind clock_tap_${index}_spine_out]
+    set step   [expr {$latest - $before}]
+  }
+  puts [format "Balance: spine tap %d latest at %.1f ps after %d delay buffers" $index $latest $added]
+}
+
+detailed_placement
+check_placement -verbose
+
+# The whole clock network stays as built through the repairs.
+set tree_cells {}
+foreach clock_port {clk apb_clk} {
+  foreach cell [get_fanout -from [get_ports $clock_port] -only_cells] {
+    if {[get_full_name $cell] ne "" && ![get_property $cell is_sequential] && ![get_property $cell is_macro]} {
+      lappend tree_cells $cell
+    }
+  }
+}
+set_dont_touch $tree_cells
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $tree_cells -filter "direction == output"]]
+
+# =============================================================================
+# Clock timing
+# =============================================================================
+# Port budgets count from the mean clock arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+estimate_parasitics -placement
+
+report_clock_skew
+report_wns
+report_tns
+report_worst_slack -min
+
+# =============================================================================
+# Repair
+# =============================================================================
+# Hold at both corners at once
+repair_timing -hold
+repair_timing -setup
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+
+save_stage
+report_stage
