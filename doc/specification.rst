@@ -206,24 +206,28 @@ Cached copies follow these rules in every T cycle.
 ---------
 
 A load is accepted at edge l into the two-entry load buffer at the east edge.
-From the T cycle that starts at l+1 its register is pending: its LRF and ORF
-copies are invalidated, and every source that names it waits in T. Pending is
+From the T cycle that starts at l+1 its register is pending, and every source
+that names it waits in T. Pending is
 recorded for every accepted load, whether its data is still in the load buffer
 or already in the partitions' load registers.
 
-The oldest pending load takes a bank write port in a T cycle in which no
-result writes that bank; its macro rows are written two edges later with
-``ld_mask`` applied. In the T cycle in which it wins the port, its register's
-LRF and ORF copies are invalidated again, with priority over an install in
-that cycle, so a result that installed the register while the load was pending
-leaves no stale copy. Its register stops being pending after that T cycle, and
-a waiting source then reads the merged row from the macro. A load is never
-forwarded to an operand.
+The oldest pending load competes for its bank's write port in every T cycle
+and takes it in a T cycle in which no result writes that bank. Its macro rows
+are written two edges later with ``ld_mask`` applied. In the T cycle in which
+it wins the port, its register's LRF and ORF copies are invalidated, with
+priority over an install in that cycle, so a result that installed the
+register while the load was pending leaves no stale copy. Until then no source
+reads the register, so the copies are not needed earlier. The register stops
+being pending after that T cycle, and a waiting source then reads the merged
+row from the macro. A source that waits for a pending load claims no bank read
+port. A load is never forwarded to an operand.
 
 A load that has lost its bank's write port to a result in four consecutive T
 cycles takes it in the next T cycle that begins with no result. For this
-``res_ready`` is 0 for one cycle. A load that finds ``ld_ready`` high is thus
-written within a bounded time.
+``res_ready`` is 0 for the one cycle after the fourth loss. The result accepted
+at the edge that ends the fourth loss can still take the port once more, so a
+load loses at most five times in a row. ``res_ready`` falls for no other
+reason while ``rst_n`` is high.
 
 An instruction issued at l+1 or later sees the load. An instruction issued at
 l or earlier does not see it, except that a source still waiting in T or in
@@ -233,8 +237,9 @@ Writes to one register take effect in the order in which they win a write
 port. The scheduler must not have a result and a load for one register in
 flight if it depends on their order.
 
-The load path sustains one load every two cycles. ``ld_ready`` is 0 while the
-load buffer is full.
+The load path sustains at least one load every two cycles, and one a cycle
+while no result takes the loads' banks. ``ld_ready`` is 0 while the load
+buffer is full.
 
 5.3 Slots and victims
 ---------------------
@@ -247,7 +252,9 @@ every array write that follows the reassignment lands after their O cycle.
 
 An ORF allocation picks the least recently used of the warp's four entries
 among those that the same decision word neither reads nor allocates. An entry
-becomes most recently used when a word reads or allocates it.
+becomes most recently used when a word reads or allocates it, in source order
+within one word. Where several sources name one register, the first of them in
+source order decides whether its main-file read allocates an entry.
 
 5.4 Meetings of requests
 ------------------------
@@ -270,7 +277,8 @@ occupies bits [3s+2:3s] of ``dec_src_sel``, [5s+4:5s] of ``dec_src_index``,
 Port                  Dir   Width Function
 ===================== ===== ===== ============================================
 ``clk``               in    1     main clock
-``rst_n``             in    1     synchronous reset, low
+``rst_n``             in    1     synchronous reset, low, registered once
+                                  at the pin
 ``dec_src_sel``       in    9     operand select: 0 zero, 1 immediate, 2 LRF,
                                   3 ORF, 4 MRF
 ``dec_src_load``      in    3     load the source's operand register
@@ -281,7 +289,8 @@ Port                  Dir   Width Function
 ``dec_imm``           in    32    immediate
 ``dec_rd_en``         in    4     bank read enable
 ``dec_rd_row``        in    28    bank read row, 7 bits a bank
-``dec_res_take``      in    1     a result was accepted two edges ago
+``dec_res_take``      in    1     the spine accepted a result at the edge
+                                  that launched this bit
 ``dec_res_wr``        in    1     write the last result register to the MRF
 ``dec_res_bank``      in    2     result bank
 ``dec_res_row``       in    7     result row
@@ -324,7 +333,7 @@ Field                       Acts at
                             at r+3
 ``dec_ld_*``                from the spine at t, macro write at t+2
 ``ld_capture``              from the spine at c, load register loaded
-                            at c+1 (not registered at B)
+                            at c+1 (an enable, not registered at B)
 =========================== =============================================
 
 7. Configuration and counters
@@ -374,8 +383,11 @@ i   Counter        Increment
 5   results        each accepted result
 6   loads          each load written to the MRF
 7   load stalls    each cycle with ``ld_valid`` at 1 and ``ld_ready`` at 0
-8   reassignments  each slot given to a new warp
+8   reassignments  each slot given to a new warp, a free slot after reset too
 === ============== ===============================================================
+
+Hits count one for each source operand, so a register named twice and found
+in the LRF counts two LRF hits, while its main-file read counts one.
 
 A counter read crosses by a four-phase handshake: the APB side raises a
 request with the counter number, the core copies the counter into a snapshot
@@ -400,20 +412,26 @@ them, each through two-flop synchronizers (``grf_sync``).
 in ``clk``, then pipelined to each partition's ``rst_n`` pin. ``iss_ready``,
 ``res_ready`` and ``ld_ready`` are cleared asynchronously by ``rst_n`` itself,
 so no transfer completes at an edge at which ``rst_n`` is low, and are released
-by a reset synchronizer stage one edge after the partitions leave reset. The
-first transfer after a reset can complete at the first edge at which a ready
-output is 1. ``apb_rst_n`` does the same in ``apb_clk``, and holds
+by a reset synchronizer stage one edge after the partitions leave reset. If
+the spine's synchronized reset rises at edge s, each partition's ``rst_n`` pin
+rises at s+1 and its registered reset at s+2, and the ready outputs rise at
+s+3. The first transfer after a reset can complete at the first edge at which
+a ready output is 1 (s+4). ``apb_rst_n`` does the same in ``apb_clk``, and holds
 ``apb_pready`` at 0.
 
 A reset of one domain alone leaves the other running.
 
 * ``rst_n`` alone clears the spine, the partitions, the counters and the
   core's copy of CTRL, and discards every instruction, result and load in
-  flight. The MRF contents are kept. A counter read pending or started while
-  the core is in reset ends with ``apb_pslverr``.
+  flight. The MRF contents are kept, except that a write in flight when
+  ``rst_n`` is asserted may or may not land. A counter read pending or started
+  while the core is in reset ends with ``apb_pslverr``. STATUS bit 1 reads 1
+  during a core reset, since a resend of CTRL is due.
 * ``apb_rst_n`` alone returns CTRL to its reset value in ``apb_clk``, ends any
   APB access, and leaves the core running on its last CTRL value until the
-  resent configuration arrives.
+  resent configuration arrives. The first access after the APB reset ends
+  takes one wait cycle. The CTRL value and counter number held for a crossing
+  are not reset, so a reset cannot change them while the other side samples.
 
 The minimum lengths below cover the reset pipeline to the partitions and the
 crossing of the core's reset state into ``apb_clk``. Both clocks must run

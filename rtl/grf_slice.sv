@@ -200,22 +200,17 @@ module grf_slice
   // ---------------------------------------------------------------------------
   // Load register
   // ---------------------------------------------------------------------------
-  logic                   load_clk;
   logic [SLICE_BITS-1:0]  load_data_q;
   logic [SLICE_LANES-1:0] load_mask_q;
 
-  // ld_capture is taken straight from the pin, because the load register
-  // must be loaded at the edge after the spine drives it
-  grf_clock_gate u_load_gate (
-    .clk         (clk),
-    .enable      (ld_capture),
-    .test_enable (test_mode),
-    .gated_clk   (load_clk)
-  );
-
-  always_ff @(posedge load_clk) begin
-    load_data_q <= ld_data;
-    load_mask_q <= ld_mask;
+  // ld_capture arrives late from the east end of the spine and acts at the
+  // next edge, so it selects the flops' data rather than gating their clock:
+  // a clock gate's enable setup and its early clock leave it no time.
+  always_ff @(posedge clk) begin
+    if (ld_capture) begin
+      load_data_q <= ld_data;
+      load_mask_q <= ld_mask;
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
   if {![$master isSequential] || [$master isBlock]} {
     continue
   }
-  if {[regexp {^u_load\.(head|tail|ld_ready|ld_capture|held|arrival)} [$inst getName]]} {
+  if {[regexp {^u_load\.(head|tail|ld_ready|ld_capture|held|arrival|ev_ld_stall)} [$inst getName]]} {
     lappend east_registers $inst
   } else {
     lappend west_registers $inst

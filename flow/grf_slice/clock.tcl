@@ -19,9 +19,7 @@ set block [ord::get_db_block]
 # group has at most the fanout and fits within the span.
 #                   cell                         fanout                   span (um)
 set leaf_cell       BUFx12f_ASAP7_75t_L;  set leaf_fanout       16;  set leaf_span   60
-set port_leaf_cell  BUFx6f_ASAP7_75t_L;   set port_leaf_fanout  16
 set gate_cell       ICGx8DC_ASAP7_75t_L
-set port_gate       ICGx5_ASAP7_75t_L
 set drive_cell      BUFx4f_ASAP7_75t_L;   set drive_fanout       8;  set drive_span  40
 set trunk_cell      BUFx16f_ASAP7_75t_L;  set trunk_fanout       8;  set trunk_span  40
 set root_cell       BUFx24_ASAP7_75t_L;   set root_fanout        9;  set root_span  150
@@ -113,19 +111,11 @@ puts [format "Sinks: %d clock gates, %d registers on the pin" [llength $gates] [
 # A gate drives one level of leaves, and stands at their centre, because the
 # registers of a cache entry are spread over all four lanes. The macro gates
 # drive their macro's clock pin alone and keep their place.
-# A gate enabled straight from a port takes the smaller cell, whose enable
-# setup is some 35 ps shorter, and lighter leaves to make up its drive.
 set gate_inputs {}
 foreach gate $gates {
   set cell   $leaf_cell
   set fanout $leaf_fanout
-  if {[llength [[[$gate findITerm ENA] getNet] getBTerms]]} {
-    $gate swapMaster [$db findMaster $port_gate]
-    set cell   $port_leaf_cell
-    set fanout $port_leaf_fanout
-  } else {
-    $gate swapMaster [$db findMaster $gate_cell]
-  }
+  $gate swapMaster [$db findMaster $gate_cell]
   set gated_net [[$gate findITerm GCLK] getNet]
   set registers {}
   foreach iterm [$gated_net getITerms] {
