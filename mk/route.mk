@@ -1,0 +1,131 @@
+# =============================================================================
+# route.mk
+# Routing, fill, final databases, GDS and hand-off views
+# =============================================================================
+
+ROUTE_LIB := flow/lib/route.tcl
+
+.PHONY: $(foreach stage,grt route fill final gds,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: views $(addprefix handoff-,$(LEVELS))
+
+$(addprefix grt-,$(LEVELS)):   grt-%:   $(BUILD)/%/5_1_grt.odb
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/5_2_route.odb
+$(addprefix fill-,$(LEVELS)):  fill-%:  $(BUILD)/%/5_3_fill.odb
+$(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final_layout.png
+$(addprefix gds-,$(LEVELS)):   gds-%:   $(BUILD)/%/6_final.gds
+
+# =============================================================================
+# Global route
+# =============================================================================
+$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_clock.odb FORCE
+	$(call stamp,$< flow/$*/global_route.tcl $(ROUTE_LIB) $(ROUTE_HOOK) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+
+$(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_1_grt.def: $(BUILD)/%/5_1_grt.stamp
+	$(call layout_step,flow/$*/global_route.tcl,$(BUILD)/$*/4_clock.odb,$(BUILD)/$*/5_1_grt)
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+# The step fails while the router or the antenna check leaves a violation.
+$(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
+	$(call stamp,$< flow/$*/route.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+
+$(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.def: $(BUILD)/%/5_2_route.stamp
+	$(call layout_step,flow/$*/route.tcl,$(BUILD)/$*/5_1_grt.odb,$(BUILD)/$*/5_2_route)
+
+# =============================================================================
+# Fill
+# =============================================================================
+$(BUILD)/%/5_3_fill.stamp: $(BUILD)/%/5_2_route.odb FORCE
+	$(call stamp,$< flow/lib/fill.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+
+$(BUILD)/%/5_3_fill.odb $(BUILD)/%/5_3_fill.def: $(BUILD)/%/5_3_fill.stamp
+	$(call layout_step,flow/lib/fill.tcl,$(BUILD)/$*/5_2_route.odb,$(BUILD)/$*/5_3_fill)
+
+# =============================================================================
+# Final database
+# =============================================================================
+# Database and DEF, netlist, constraints as timed, and the extracted wires
+$(BUILD)/%/6_final.stamp: $(BUILD)/%/5_3_fill.odb FORCE
+	$(call stamp,$< flow/lib/final.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.sdc \
+$(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.stamp
+	$(call layout_step,flow/lib/final.tcl,$(BUILD)/$*/5_3_fill.odb,$(BUILD)/$*/6_final)
+
+# Layout picture, drawn by OpenROAD's GUI off screen
+$(BUILD)/%/6_final_layout.png: $(BUILD)/%/6_final.def flow/lib/picture.tcl $(FLOW_LIB)
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* MACROS='$($*.macros)' STAGE_IN=$< STAGE_OUT=$(BUILD)/$*/6_final \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) flow/lib/picture.tcl \
+	  > $(BUILD)/$*/logs/6_final_picture.log 2>&1
+
+# =============================================================================
+# GDS
+# =============================================================================
+# The kit's cells and each hardened block's own GDS. A fakeregfile has a LEF
+# and no layout, so its cell stays empty.
+KIT        := $(FLOW_HOME)/platforms/asap7
+KIT_LEF    := $(KIT)/lef/asap7_tech_1x_201209.lef \
+              $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+KIT_GDS    := $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+EMPTY_GDS  := fakeregfile_.*
+PYTHON_EXE ?= python3
+
+macro_lefs = $(foreach macro,$($(1).macros),$(if $(filter $(HARDENED),$(macro)), \
+               $(BUILD)/$(macro)/views/$(macro).lef,$(KIT)/lef/$(macro).lef))
+macro_gds  = $(foreach macro,$(filter $(HARDENED),$($(1).macros)),$(BUILD)/$(macro)/6_final.gds)
+
+$(BUILD)/%/6_final.gds.stamp: $(BUILD)/%/6_final.def $$(call macro_gds,$$*) FORCE
+	$(call stamp,$< flow/lib/gds.py $(call macro_gds,$*) $(call macro_lefs,$*),$(KIT) $(EMPTY_GDS))
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.gds.stamp
+	$(PYTHON_EXE) flow/lib/gds.py --def $(BUILD)/$*/6_final.def --top $* \
+	  --tech $(KIT)/KLayout/asap7.lyt --lef $(KIT_LEF) $(call macro_lefs,$*) \
+	  --gds $(KIT_GDS) $(call macro_gds,$*) --allow-empty '$(EMPTY_GDS)' \
+	  --out $@ > $(BUILD)/$*/logs/6_final_gds.log 2>&1
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# GDS, netlist and constraints of the final database, its abstract, and one
+# Liberty view a corner, each from a session of its own. The views'
+# constraints leave out the driving cell, which write_timing_model would
+# otherwise count into every arc.
+define handoff_rules
+handoff-$(1): $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .v .sdc .lef $(foreach corner,$(CORNERS),_$(corner).lib))
+
+$(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/6_final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/handoff/$(1).sdc: $(BUILD)/$(1)/6_final.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/handoff/views.sdc: $($(1).sdc)
+	@mkdir -p $$(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+
+$(BUILD)/$(1)/handoff/$(1).stamp: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/handoff/views.sdc FORCE
+	$$(call stamp,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/handoff/views.sdc \
+	  flow/lib/views.tcl flow/$(1)/setup.tcl $(FLOW_LIB),$(FLOW_HOME))
+
+$(BUILD)/$(1)/handoff/$(1).lef: $(BUILD)/$(1)/handoff/$(1).stamp
+	$$(call handoff_step,$(1),abstract,$(BUILD)/$(1)/handoff/$(1))
+
+$(BUILD)/$(1)/handoff/$(1)_%.lib: $(BUILD)/$(1)/handoff/$(1).stamp
+	$$(call handoff_step,$(1),$$*,$(BUILD)/$(1)/handoff/$(1)_$$*)
+endef
+
+handoff_step = mkdir -p $(BUILD)/$(1)/logs && \
+  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS='$($(1).macros)' SDC_FILE=$(BUILD)/$(1)/handoff/views.sdc \
+  VIEW_CORNER=$(2) VIEW_SPEF=$(BUILD)/$(1)/6_final.spef STAGE_IN=$(BUILD)/$(1)/6_final.odb STAGE_OUT=$(3) \
+  $(call pnr_run,flow/lib/views.tcl,$(BUILD)/$(1)/logs/handoff_$(2).log)
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+views: $(addprefix handoff-,$(LEVELS))
