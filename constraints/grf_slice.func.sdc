@@ -49,9 +49,12 @@ set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -max 650 [get_ports {dec_* rst_n}]
 set_input_delay  {*}$outside -min 0   [get_ports {dec_* rst_n}]
 
-# Load write-back from the east end
-set_input_delay  {*}$outside -max 650 [get_ports {ld_capture ld_data[*] ld_mask[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {ld_capture ld_data[*] ld_mask[*]}]
+# Load write-back from the east end. ld_capture enables all 132 load register
+# bits, so the spine drives that one wire on strong buffers and earlier.
+set_input_delay  {*}$outside -max 650 [get_ports {ld_data[*] ld_mask[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {ld_data[*] ld_mask[*]}]
+set_input_delay  {*}$outside -max 500 [get_ports ld_capture]
+set_input_delay  {*}$outside -min 0   [get_ports ld_capture]
 
 # Results at the outer edge
 set_input_delay  {*}$outside -max 400 [get_ports {res_data[*]}]

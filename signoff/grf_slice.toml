@@ -48,6 +48,11 @@ modes     = ["func"]
 input_ns  = [0.0, 0.65]
 
 [[timing.port]]
+name      = "ld_capture"
+modes     = ["func"]
+input_ns  = [0.0, 0.50]
+
+[[timing.port]]
 name      = "ld_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.65]
