@@ -149,7 +149,8 @@ $(BUILD)/%/3_3_place_layout.png: $(BUILD)/%/3_3_place.def flow/lib/picture.tcl $
 # =============================================================================
 # Views of hardened blocks
 # =============================================================================
-# Abstract and one Liberty view a corner, each from a session of its own.
+# Abstract and one Liberty view a corner of the routed block, each from a
+# session of its own.
 # The views' constraints leave out the driving cell, which write_timing_model
 # would otherwise count into every arc.
 define views_rules
@@ -159,8 +160,8 @@ $(BUILD)/$(1)/views/$(1).sdc: $($(1).sdc)
 	@mkdir -p $$(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
 
-$(BUILD)/$(1)/views/$(1).stamp: $(BUILD)/$(1)/4_clock.odb $(BUILD)/$(1)/views/$(1).sdc FORCE
-	$$(call stamp,$(BUILD)/$(1)/4_clock.odb $(BUILD)/$(1)/views/$(1).sdc flow/lib/views.tcl \
+$(BUILD)/$(1)/views/$(1).stamp: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/views/$(1).sdc FORCE
+	$$(call stamp,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/views/$(1).sdc flow/lib/views.tcl \
 	  flow/$(1)/setup.tcl $(FLOW_LIB),$(FLOW_HOME))
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).stamp
@@ -172,7 +173,7 @@ endef
 
 views_step = mkdir -p $(BUILD)/$(1)/logs && \
   LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS='$($(1).macros)' SDC_FILE=$(BUILD)/$(1)/views/$(1).sdc \
-  VIEW_CORNER=$(2) STAGE_IN=$(BUILD)/$(1)/4_clock.odb STAGE_OUT=$(3) \
+  VIEW_CORNER=$(2) STAGE_IN=$(BUILD)/$(1)/6_final.odb VIEW_SPEF=$(BUILD)/$(1)/6_final.spef STAGE_OUT=$(3) \
   $(call pnr_run,flow/lib/views.tcl,$(BUILD)/$(1)/logs/views_$(2).log)
 
 $(foreach block,$(HARDENED),$(eval $(call views_rules,$(block))))

@@ -1,0 +1,245 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings of the architecture and their fixes
+.. ============================================================================
+
+=====================
+Design review record
+=====================
+
+1. Scope
+========
+
+The architecture was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below names its failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Bench runs are named by their plusargs: ``top`` is the top-level bench
+``galjoen_rf_tb`` and ``partition`` the partition bench ``grf_slice_tb``. The
+Murphi models are the message model and the pipeline model run by
+``make model``.
+
+2. Findings of the first review
+===============================
+
+The first review's fourteen findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - A warp reads r1 and fills an ORF entry. A result to r1 goes to the LRF
+       and the MRF, a result to r2 then replaces the LRF entry, and the next
+       read of r1 hits the stale ORF copy.
+     - serious
+     - A result's T cycle invalidates every ORF copy of its register, a fill
+       in flight included, and T compares on next-state tags (specification,
+       section 5.1).
+     - top ``+test=meetings`` (read r1, result r1, result r2, read r1, and
+       the r1 = r1 + 1 loop); Murphi message model
+   * - 2
+     - A load wins its bank late behind results; a reader issued two cycles
+       later hits a valid copy or reads the MRF before the write.
+     - serious
+     - The load's register is pending from l+1, readers wait in T until the
+       load has won its port, and every instruction issued at l+1 or later sees
+       the load (section 5.2).
+     - top ``+test=meetings`` and ``+test=loads`` (readers at l-1 to l+2 under
+       a result stream); Murphi pipeline model
+   * - 3
+     - A masked load and a read of its row meet, and the read takes unmasked
+       junk lanes from the write path.
+     - serious
+     - A load is never forwarded; readers of a pending load read the merged row
+       from the macro (section 5.2).
+     - top ``+test=loads`` (nine masks, junk in masked-off lanes); partition
+       ``+test=directed``
+   * - 4
+     - A second instruction of a warp hits an ORF entry whose fill lands after
+       its read, and a result installed in a reader's T cycle is read before
+       its data lands.
+     - serious
+     - The arrays are read in the O cycle, fills land at the filler's O edge
+       and result writes at r+3 (section 4).
+     - top ``+test=meetings`` (back-to-back reads of one missing register);
+       Murphi pipeline model
+   * - 5
+     - A held instruction's first-word source misses a result that arrives one
+       edge after issue.
+     - serious
+     - Every decision word sees the results accepted at or before the edge at
+       which it leaves T; the late bypass covers the result accepted at that
+       edge (section 5.1).
+     - top ``+test=meetings`` (producer at k, k+1, k+2 against a consumer with
+       a bank conflict) and ``+test=pipeline`` (result to operands in 3 cycles)
+   * - 6
+     - A second broadcast stage pushes the result path to four cycles.
+     - serious
+     - One broadcast stage is kept; the latency checks run on every change of
+       the pipeline depth.
+     - top ``+test=pipeline`` (issue to operands 4 cycles, result to operands
+       3 cycles)
+   * - 7
+     - A register named twice is charged a bank conflict and two ORF entries.
+     - minor
+     - Sources that name one register share one read and one allocation
+       (section 4).
+     - top ``+test=pipeline`` and ``+test=meetings``; workload figure
+       ``conflict_free_issue_pct`` = 100
+   * - 8
+     - Synchronously reset ready flops stay high for part of a cycle after
+       ``rst_n`` falls, and a load is accepted while the partitions are still
+       in reset.
+     - serious
+     - The ready flops are cleared asynchronously by ``rst_n`` and released one
+       stage after the partitions leave reset (section 8.2).
+     - top ``+test=core_reset`` (reset at five phases, access in the first
+       ready cycle); four-state reset simulation
+   * - 9
+     - ``rst_n`` falls during a counter read's crossing and the read returns
+       torn data or hangs.
+     - serious
+     - The core's reset state crosses into ``apb_clk``; pending and new counter
+       reads end with ``apb_pslverr``; the snapshot is not reset (section 7).
+     - top ``+test=reset_crossing`` (reset in each cycle of a counter read and
+       of a CTRL write)
+   * - 10
+     - Ungated macro clock pins double the macro power.
+     - serious
+     - Each macro clock pin is driven through a clock gate enabled by the
+       bank's read or write (section 2).
+     - partition power run (not yet run); the four-state reset simulation
+       checks every clock-gate enable
+   * - 11
+     - The top's IR share is spent by modelled feed points alone.
+     - serious as planned
+     - The top's supply pins are its M9 straps and the drop is counted from
+       them; 1% in a partition and 2% at the top.
+     - sign-off IR check at both levels (not yet run)
+   * - 12
+     - Insertion delay exceeds 650 ps with a stock partition tree.
+     - serious
+     - Strong LVT buffers on double-width wires for the trunk and H-tree, and
+       a scripted partition tree held to 230 ps.
+     - clock figure checks (``make clock-report-LEVEL``): 597 ps from the
+       corner pin, 221 ps in the partition, at the slow corner
+   * - 13
+     - ``ld_data`` is first captured 600 um from its pins and misses its
+       budget.
+     - serious
+     - The east-edge load buffer captures data and control; data moves to the
+       partitions' load registers a cycle later.
+     - placed and routed timing of the ``ld_`` inputs; top ``+test=loads``
+       (back-to-back loads with ``ld_ready`` toggling)
+   * - 14
+     - Testing the partition through the top bench puts eight partition
+       netlists into every gate-level run.
+     - serious
+     - The partition has its own bench driving ``dec_``, ``res_data`` and
+       ``ld_data``.
+     - partition bench, all runs
+
+3. Cases of the second review
+=============================
+
+The four cases of the second review are listed below, with their outcome on
+the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 15
+     - A second load waits in the load buffer while its register is not yet
+       pending, and a later reader gets the old value. A reader still waiting
+       at l+1 behind a bank conflict sees a load issued after it.
+     - serious
+     - Every accepted load is pending from the T cycle that starts at l+1,
+       wherever its data is; a source still waiting in T or the issue buffer at
+       l+1 may see either value (section 5.2).
+     - top ``+test=meetings`` and ``+test=loads`` (back-to-back loads with
+       readers); Murphi models
+   * - 16
+     - A result installs a register in the LRF while a load to it is pending;
+       the load then merges its lanes, and a released reader gets the result
+       in all lanes.
+     - serious
+     - The load's winning T cycle invalidates the register's LRF and ORF
+       copies, with priority over installs (section 5.2).
+     - top ``+test=meetings`` (result and load on one register); Murphi
+       message model
+   * - 17
+     - Port delays timed from the ``clk`` pin do not fit an insertion delay of
+       about 550 ps, and zero minimum delays call for hold padding of the whole
+       insertion delay.
+     - serious
+     - Port budgets count from the mean clock arrival at the registers
+       (``at_mean_arrival``); the integration notes state the latency that the
+       neighbouring registers must share.
+     - sign-off timing of both levels; early constraint check in CI
+   * - 18
+     - After a reset of one domain alone, the core and the APB registers hold
+       different configurations.
+     - serious
+     - The whole configuration is sent again when either reset ends; the core
+       uses the reset value after its own reset until it arrives (section 7).
+     - top ``+test=core_reset`` and ``+test=apb_reset``
+
+4. Architecture changes since the plan
+======================================
+
+Later changes that touch the architecture were reviewed the same way, and are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Change and the case behind it
+     - Severity
+     - Rule now in the specification
+     - Covered by
+   * - 19
+     - A result to a warp without a slot meets that warp's first instruction
+       reading the same register; forwarding from the write path would need
+       the written row a cycle longer in every partition.
+     - minor
+     - The tag stage schedules no MRF read of a row that a result write of the
+       same T cycle targets; the source waits one cycle (section 5.1).
+     - top ``+test=pipeline``
+   * - 20
+     - A held instruction is served in several decision words.
+     - minor
+     - Each word serves what it can and carries per-source load enables; the
+       operand registers keep earlier sources until the last word (section 4).
+     - top ``+test=pipeline``; partition ``+test=directed``
+   * - 21
+     - The load register is refilled in the edge of the previous load's write.
+     - minor
+     - The load path sustains at least one load every two cycles (section
+       5.2).
+     - top ``+test=loads`` (load rate with ``ld_valid`` held high)
+   * - 22
+     - Scan chains of the partitions reach the top's pins.
+     - minor
+     - The top has 36 chains: three in ``clk``, one in ``apb_clk`` and the
+       partitions' 32 passed through (section 8.3).
+     - scan shift simulation of every chain at both levels
+   * - 23
+     - ``ld_capture`` gated the load register's clock, and the gate's enable
+       setup and early clock left the port path short.
+     - minor
+     - ``ld_capture`` is a data enable of the load register, with its own
+       budget of 500 ps (section 6.2).
+     - partition placed and routed timing; partition ``+test=directed``
