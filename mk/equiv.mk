@@ -5,8 +5,8 @@
 
 .PHONY: $(foreach check,equiv equiv-final equiv-mutant,$(addprefix $(check)-,$(LEVELS)))
 
-# The last netlist of the flow, the placed one until routing joins the flow
-EQUIV_FINAL ?= 3_3_place_netlist.v
+# The last netlist of the flow
+EQUIV_FINAL ?= 6_final.v
 
 # =============================================================================
 # Settings of each level

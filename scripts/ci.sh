@@ -32,9 +32,19 @@ step "signoff grf_slice lock,design,bench,mutants" \
 step "signoff galjoen_rf lock,design,bench,mutants" \
     signoff run signoff/galjoen_rf.toml --only lock,design,bench,mutants -j "$THREADS" --out "$BUILD/ci/galjoen_rf"
 
-# Layout of the partition, its views, then the top
-step "flow grf_slice" make place-grf_slice views-grf_slice BUILD="$BUILD" THREADS=4
-step "flow galjoen_rf" make place-galjoen_rf BUILD="$BUILD" THREADS=4
+# Layout of the partition to its routed views, then the top, through
+# detailed routing; the routing stage fails on any router violation
+step "flow grf_slice" make final-grf_slice views-grf_slice BUILD="$BUILD" THREADS=4
+step "flow galjoen_rf" make final-galjoen_rf BUILD="$BUILD" THREADS=4
+
+# Routed slack: a miss must stand in the pending list
+step "slack grf_slice" python3 scripts/check_slack.py grf_slice "$BUILD/grf_slice/reports/6_final.rpt" signoff/pending
+step "slack galjoen_rf" python3 scripts/check_slack.py galjoen_rf "$BUILD/galjoen_rf/reports/6_final.rpt" signoff/pending
+
+# Equivalence of the routed netlists with the RTL, and a changed gate found
+step "equivalence grf_slice" make equiv-final-grf_slice BUILD="$BUILD" THREADS=4
+step "equivalence galjoen_rf" make equiv-final-galjoen_rf BUILD="$BUILD" THREADS=4
+step "equivalence on a changed gate" make equiv-mutant-grf_slice BUILD="$BUILD" THREADS=4
 
 # Constraints and taps on the placed layouts
 step "early grf_slice" \
