@@ -108,9 +108,6 @@ module galjoen_rf (
   logic [2:0]      pend_valid;
   logic [11:0]     pend_warp;
   logic [14:0]     pend_reg;
-  logic            new_valid;
-  logic [3:0]      new_warp;
-  logic [4:0]      new_reg;
   logic            cand_valid;
   logic [3:0]      cand_warp;
   logic [4:0]      cand_reg;
@@ -214,9 +211,6 @@ module galjoen_rf (
     .pend_valid   (pend_valid),
     .pend_warp    (pend_warp),
     .pend_reg     (pend_reg),
-    .new_valid    (new_valid),
-    .new_warp     (new_warp),
-    .new_reg      (new_reg),
     .cand_valid   (cand_valid),
     .cand_warp    (cand_warp),
     .cand_reg     (cand_reg),
@@ -243,9 +237,6 @@ module galjoen_rf (
     .pend_valid    (pend_valid),
     .pend_warp     (pend_warp),
     .pend_reg      (pend_reg),
-    .new_valid     (new_valid),
-    .new_warp      (new_warp),
-    .new_reg       (new_reg),
     .cand_valid    (cand_valid),
     .cand_warp     (cand_warp),
     .cand_reg      (cand_reg),

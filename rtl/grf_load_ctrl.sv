@@ -23,9 +23,6 @@ module grf_load_ctrl (
   output logic [2:0]    pend_valid,
   output logic [11:0]   pend_warp,
   output logic [14:0]   pend_reg,
-  output logic          new_valid,
-  output logic [3:0]    new_warp,
-  output logic [4:0]    new_reg,
   output logic          cand_valid,
   output logic [3:0]    cand_warp,
   output logic [4:0]    cand_reg,
@@ -210,22 +207,6 @@ module grf_load_ctrl (
   assign pend_valid = entry_valid;
   assign pend_warp  = entry_warp;
   assign pend_reg   = entry_reg;
-
-  // First pending cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      new_valid <= 1'b0;
-      new_warp  <= '0;
-      new_reg   <= '0;
-    end else begin
-      new_valid <= arrival;
-
-      if (arrival) begin
-        new_warp <= arrival_warp;
-        new_reg  <= arrival_reg;
-      end
-    end
-  end
 
   // The oldest pending load is held, or is captured at the end of this cycle.
   assign cand_valid = entry_valid[0];

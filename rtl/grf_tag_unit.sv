@@ -21,9 +21,6 @@ module grf_tag_unit
   input  logic [2:0]  pend_valid,
   input  logic [11:0] pend_warp,
   input  logic [14:0] pend_reg,
-  input  logic        new_valid,
-  input  logic [3:0]  new_warp,
-  input  logic [4:0]  new_reg,
   input  logic        cand_valid,
   input  logic [3:0]  cand_warp,
   input  logic [4:0]  cand_reg,
@@ -75,21 +72,154 @@ module grf_tag_unit
     return first * (2 * count - first - 1) / 2 + second - first - 1;
   endfunction
 
+  // Exactly n of three bits set
+  function automatic logic count_is(input logic [2:0] bits, input int n);
+    case (n)
+      0:       return bits == 3'b000;
+      1:       return bits == 3'b001 || bits == 3'b010 || bits == 3'b100;
+      2:       return bits == 3'b011 || bits == 3'b101 || bits == 3'b110;
+      default: return bits == 3'b111;
+    endcase
+  endfunction
+
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
   logic [SLOTS-1:0]      slot_valid;
-  logic [3:0]            slot_warp  [SLOTS];
+  logic [3:0]            slot_warp        [SLOTS];
   logic [SLOT_PAIRS-1:0] slot_order;
 
   logic [SLOTS-1:0]      lrf_valid;
-  logic [4:0]            lrf_reg    [SLOTS];
+  logic [4:0]            lrf_reg          [SLOTS];
 
-  logic [ORF_WAYS-1:0]   orf_valid  [SLOTS];
-  logic [4:0]            orf_reg    [SLOTS][ORF_WAYS];
-  logic [WAY_PAIRS-1:0]  way_order  [SLOTS];
+  logic [ORF_WAYS-1:0]   stored_orf_valid [SLOTS];
+  logic [4:0]            stored_orf_reg   [SLOTS][ORF_WAYS];
+  logic [WAY_PAIRS-1:0]  stored_way_order [SLOTS];
+
+  logic [SLOTS-1:0]      last_slot;
+  logic [SOURCES-1:0]    last_allocate;
+  logic [ORF_WAYS-1:0]   last_pick        [SOURCES];
+  logic [ORF_WAYS-1:0]   last_read_by     [SOURCES];
+  logic [4:0]            last_source_reg  [SOURCES];
 
   logic [SOURCES-1:0]    served;
+
+  // ---------------------------------------------------------------------------
+  // Writes of the last word
+  // ---------------------------------------------------------------------------
+  // The ORF fills and the way use update of a word are worked out and written
+  // one cycle late, from the word's allocations, ranked ways and reads, and
+  // are read through a bypass meanwhile. This keeps the victim choice away
+  // from the per-slot tag and order registers and their wide fan-out. The
+  // bypass reads registers only, so it settles early in the cycle.
+  logic [SOURCES-1:0]   last_rank           [SOURCES];
+  logic [ORF_WAYS-1:0]  last_allocation_way [SOURCES];
+  logic [ORF_WAYS-1:0]  fill_ways;
+  logic [4:0]           fill_reg            [ORF_WAYS];
+  logic [ORF_WAYS-1:0]  way_touched;
+  logic [ORF_WAYS-1:0]  read_later          [SOURCES];
+  logic                 order_reads         [ORF_WAYS][ORF_WAYS];
+  logic                 order_first         [ORF_WAYS][ORF_WAYS];
+  logic                 order_second        [ORF_WAYS][ORF_WAYS];
+  logic                 order_keep          [ORF_WAYS][ORF_WAYS];
+  logic                 order_value         [ORF_WAYS][ORF_WAYS];
+
+  always_comb begin
+    // One-hot rank of each source
+    last_rank[0] = SOURCES'(1);
+    for (int s = 1; s < SOURCES; s++) begin
+      last_rank[s] = last_allocate[s-1] ? last_rank[s-1] << 1 : last_rank[s-1];
+    end
+
+    for (int s = 0; s < SOURCES; s++) begin
+      last_allocation_way[s] = '0;
+      for (int n = 0; n < SOURCES; n++) begin
+        last_allocation_way[s] |= last_allocate[s] && last_rank[s][n] ? last_pick[n] : '0;
+      end
+    end
+
+    fill_ways   = '0;
+    way_touched = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      fill_ways   |= last_allocation_way[s];
+      way_touched |= last_allocation_way[s] | last_read_by[s];
+    end
+
+    for (int w = 0; w < ORF_WAYS; w++) begin
+      fill_reg[w] = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        fill_reg[w] |= last_allocation_way[s][w] ? last_source_reg[s] : '0;
+      end
+    end
+
+    for (int s = 0; s < SOURCES; s++) begin
+      read_later[s] = '0;
+      for (int t = s + 1; t < SOURCES; t++) begin
+        read_later[s] |= last_read_by[t];
+      end
+    end
+
+    // Every way touched by the word becomes more recent than every way left
+    // alone, and among touched ways the later source wins. Two filled ways
+    // keep their order, since ranks follow age and sources take ranks in
+    // source order.
+    for (int i = 0; i < ORF_WAYS; i++) begin
+      for (int j = 0; j < ORF_WAYS; j++) begin
+        // Reads alone, in source order
+        order_reads[i][j] = 1'b0;
+        for (int s = 0; s < SOURCES; s++) begin
+          if (last_read_by[s][i]) begin
+            order_reads[i][j] = 1'b0;
+          end else if (last_read_by[s][j]) begin
+            order_reads[i][j] = 1'b1;
+          end
+        end
+
+        // One way of the pair filled
+        order_first[i][j]  = 1'b0;
+        order_second[i][j] = 1'b0;
+        for (int s = 0; s < SOURCES; s++) begin
+          order_first[i][j]  |= last_allocation_way[s][i] && read_later[s][j];
+          order_second[i][j] |= last_allocation_way[s][j] && !read_later[s][i];
+        end
+
+        order_keep[i][j] = fill_ways[i] && fill_ways[j] || !way_touched[i] && !way_touched[j];
+
+        if (fill_ways[i]) begin
+          order_value[i][j] = order_first[i][j];
+        end else if (fill_ways[j]) begin
+          order_value[i][j] = order_second[i][j];
+        end else begin
+          order_value[i][j] = order_reads[i][j];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tags with the last word's writes
+  // ---------------------------------------------------------------------------
+  logic [ORF_WAYS-1:0]  orf_valid [SLOTS];
+  logic [4:0]           orf_reg   [SLOTS][ORF_WAYS];
+  logic [WAY_PAIRS-1:0] way_order [SLOTS];
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      for (int w = 0; w < ORF_WAYS; w++) begin
+        orf_valid[k][w] = stored_orf_valid[k][w] || last_slot[k] && fill_ways[w];
+        orf_reg[k][w]   = last_slot[k] && fill_ways[w] ? fill_reg[w] : stored_orf_reg[k][w];
+      end
+
+      way_order[k] = stored_way_order[k];
+      for (int i = 0; i < ORF_WAYS; i++) begin
+        for (int j = i + 1; j < ORF_WAYS; j++) begin
+          if (last_slot[k] && !order_keep[i][j]) begin
+            way_order[k][pair_index(i, j, ORF_WAYS)] = order_value[i][j];
+          end
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Head instruction fields
@@ -156,8 +286,8 @@ module grf_tag_unit
   // ---------------------------------------------------------------------------
   // Results and loads against the current slot map
   // ---------------------------------------------------------------------------
-  // Copies of a loaded register are invalidated when the load wins its port,
-  // and new_ is left unused. Until then the register is pending, so no source
+  // Copies of a loaded register are invalidated when the load wins its port.
+  // Until then the register is pending, so no source
   // reads a copy and none is allocated, and an earlier invalidation would
   // change no decision. A result never installs the register of the winning
   // load in the same cycle, because both would need one bank.
@@ -177,30 +307,52 @@ module grf_tag_unit
   // ---------------------------------------------------------------------------
   // Tag compare for the head
   // ---------------------------------------------------------------------------
-  // Sources are compared against every slot in parallel with the slot lookup
-  // and picked by the hit vector, to keep the lookup out of the compare path.
-  // The winning load is still in pend_, so its invalidation can be left out
-  // of the next-state view.
+  // The head slot's tags are picked by the hit vector first, so each source
+  // field drives a few comparators, not one in every slot. The winning load
+  // is still in pend_, so its invalidation can be left out of the next-state
+  // view. Last cycle's fills are compared apart and chosen at the end, so the
+  // bypass stays off the tag side of the compare.
   logic                result_to_head;
+  logic                head_filled;
+  logic                head_lrf_valid;
+  logic [4:0]          head_lrf_reg;
+  logic [ORF_WAYS-1:0] head_orf_valid;
+  logic [4:0]          head_orf_reg   [ORF_WAYS];
+  logic [ORF_WAYS-1:0] stored_way_hit [SOURCES];
+  logic [ORF_WAYS-1:0] fill_way_hit   [SOURCES];
   logic [SOURCES-1:0]  lrf_current_hit;
   logic [SOURCES-1:0]  lrf_hit;
   logic [SOURCES-1:0]  orf_hit;
-  logic [ORF_WAYS-1:0] orf_way_hit [SOURCES];
+  logic [ORF_WAYS-1:0] orf_way_hit    [SOURCES];
   logic [SOURCES-1:0]  result_same;
   logic [SOURCES-1:0]  pending;
 
   always_comb begin
     result_to_head = res_t_valid && res_t_warp == head_warp && slot_found;
+    head_filled    = |(slot_hit & last_slot);
+
+    // Tags of the head slot
+    head_lrf_valid = |(slot_hit & lrf_valid);
+    head_lrf_reg   = '0;
+    head_orf_valid = '0;
+    for (int w = 0; w < ORF_WAYS; w++) begin
+      head_orf_reg[w] = '0;
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      head_lrf_reg   |= slot_hit[k] ? lrf_reg[k] : '0;
+      head_orf_valid |= slot_hit[k] ? stored_orf_valid[k] : '0;
+      for (int w = 0; w < ORF_WAYS; w++) begin
+        head_orf_reg[w] |= slot_hit[k] ? stored_orf_reg[k][w] : '0;
+      end
+    end
 
     for (int s = 0; s < SOURCES; s++) begin
-      lrf_current_hit[s] = 1'b0;
-      orf_way_hit[s]     = '0;
+      lrf_current_hit[s] = head_lrf_valid && head_lrf_reg == source_reg[s];
 
-      for (int k = 0; k < SLOTS; k++) begin
-        lrf_current_hit[s] |= slot_hit[k] && lrf_valid[k] && lrf_reg[k] == source_reg[s];
-        for (int w = 0; w < ORF_WAYS; w++) begin
-          orf_way_hit[s][w] |= slot_hit[k] && orf_valid[k][w] && orf_reg[k][w] == source_reg[s];
-        end
+      for (int w = 0; w < ORF_WAYS; w++) begin
+        stored_way_hit[s][w] = head_orf_valid[w] && head_orf_reg[w] == source_reg[s];
+        fill_way_hit[s][w]   = fill_reg[w] == source_reg[s];
+        orf_way_hit[s][w]    = head_filled && fill_ways[w] ? fill_way_hit[s][w] : stored_way_hit[s][w];
       end
 
       lrf_hit[s]     = result_to_head ? res_t_reg == source_reg[s] : lrf_current_hit[s];
@@ -226,6 +378,7 @@ module grf_tag_unit
   logic [SOURCES-1:0] read_shared;
   logic [SOURCES-1:0] bank_conflict;
   logic [SOURCES-1:0] served_now;
+  logic [SOURCES-1:0] waiting;
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
@@ -239,13 +392,15 @@ module grf_tag_unit
       need_read[s]   = usable[s] && !lrf_hit[s] && !orf_hit[s] && !result_same[s];
     end
 
-    // First reader of a bank in source order
+    // First reader of a bank in source order. The earliest source that needs
+    // a bank reads it, so each source looks at need_read alone, and the
+    // earliest match is taken last.
     for (int s = 0; s < SOURCES; s++) begin
       bank_read[s]     = need_read[s];
       read_shared[s]   = 1'b0;
       bank_conflict[s] = 1'b0;
-      for (int t = 0; t < s; t++) begin
-        if (bank_read[t] && source_bank[t] == source_bank[s]) begin
+      for (int t = s - 1; t >= 0; t--) begin
+        if (need_read[t] && source_bank[t] == source_bank[s]) begin
           bank_read[s]     = 1'b0;
           read_shared[s]   = need_read[s] && source_reg[t] == source_reg[s];
           bank_conflict[s] = need_read[s] && source_reg[t] != source_reg[s];
@@ -256,39 +411,58 @@ module grf_tag_unit
     for (int s = 0; s < SOURCES; s++) begin
       served_now[s] = head_valid && !served[s]
                    && (!is_register[s] || lrf_take[s] || orf_take[s] || bank_read[s] || read_shared[s]);
+      waiting[s]    = !served[s] && is_register[s]
+                   && (pending[s] || bank_conflict[s] || !lrf_hit[s] && !orf_hit[s] && result_same[s]);
     end
 
-    head_done = head_valid && &(served | served_now);
+    head_done = head_valid && !(|waiting);
   end
 
   // ---------------------------------------------------------------------------
   // ORF allocation
   // ---------------------------------------------------------------------------
   // Ways are ranked by age among those that no source of this word reads, and
-  // the n-th allocating source in source order takes the way of rank n. The
-  // ranks do not depend on which sources allocate, so both sides settle in
-  // parallel.
+  // the n-th allocating source in source order takes the way of rank n. Ranks
+  // of sources are one-hot, so no count lies between the tag compare and the
+  // victim, and the way of each rank settles in parallel with the allocation.
+  // Only the decision word needs the chosen ways in this cycle.
   logic [SOURCES-1:0]   allocate;
+  logic [ORF_WAYS-1:0]  read_by         [SOURCES];
   logic [ORF_WAYS-1:0]  way_read;
+  logic                 head_updated;
+  logic [WAY_PAIRS-1:0] victim_order;
   logic [WAY_PAIRS-1:0] head_way_order;
-  logic                 way_older          [ORF_WAYS][ORF_WAYS];
-  logic [1:0]           way_rank           [ORF_WAYS];
-  logic [ORF_WAYS-1:0]  way_pick           [SOURCES];
-  logic [1:0]           allocations_before [SOURCES];
-  logic [ORF_WAYS-1:0]  allocation_way     [SOURCES];
-  logic [ORF_WAYS-1:0]  way_touch          [SOURCES];
+  logic                 way_older       [ORF_WAYS][ORF_WAYS];
+  logic [2:0]           older_free      [ORF_WAYS];
+  logic [ORF_WAYS-1:0]  way_pick        [SOURCES];
+  logic [SOURCES-1:0]   source_rank     [SOURCES];
+  logic [WAY_BITS-1:0]  pick_number     [SOURCES];
 
   always_comb begin
-    way_read       = '0;
-    head_way_order = '0;
-
+    way_read = '0;
     for (int s = 0; s < SOURCES; s++) begin
       allocate[s] = bank_read[s] && source_mode[s] == MODE_REG && cfg_orf_alloc;
-      way_read   |= orf_take[s] ? orf_way_hit[s] : '0;
+      read_by[s]  = orf_take[s] ? orf_way_hit[s] : '0;
+      way_read   |= read_by[s];
     end
 
+    // Age order of the head slot. The hit vector drives the slot mux itself
+    // and only the victim's order waits for slot_found, so the lookup's OR
+    // stays off the hit side. The last word's update is merged after the mux.
+    head_updated   = |(slot_hit & last_slot) || !slot_found && |(slot_victim & last_slot);
+    head_way_order = '0;
+    victim_order   = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      head_way_order |= slot_select[k] ? way_order[k] : '0;
+      head_way_order |= slot_hit[k] ? stored_way_order[k] : '0;
+      victim_order   |= slot_victim[k] ? stored_way_order[k] : '0;
+    end
+    head_way_order |= slot_found ? '0 : victim_order;
+    for (int i = 0; i < ORF_WAYS; i++) begin
+      for (int j = i + 1; j < ORF_WAYS; j++) begin
+        if (head_updated && !order_keep[i][j]) begin
+          head_way_order[pair_index(i, j, ORF_WAYS)] = order_value[i][j];
+        end
+      end
     end
 
     for (int i = 0; i < ORF_WAYS; i++) begin
@@ -303,28 +477,34 @@ module grf_tag_unit
       end
     end
 
-    // Rank among free ways
+    // Free ways older than each way
     for (int w = 0; w < ORF_WAYS; w++) begin
-      way_rank[w] = '0;
+      older_free[w] = '0;
       for (int j = 0; j < ORF_WAYS; j++) begin
-        way_rank[w] += 2'(!way_read[j] && way_older[j][w]);
+        if (j != w) begin
+          older_free[w][j < w ? j : j - 1] = !way_read[j] && way_older[j][w];
+        end
       end
+    end
+
+    // Free way of each rank
+    for (int w = 0; w < ORF_WAYS; w++) begin
+      for (int n = 0; n < SOURCES; n++) begin
+        way_pick[n][w] = !way_read[w] && count_is(older_free[w], n);
+      end
+    end
+
+    // One-hot rank of each source
+    source_rank[0] = SOURCES'(1);
+    for (int s = 1; s < SOURCES; s++) begin
+      source_rank[s] = allocate[s-1] ? source_rank[s-1] << 1 : source_rank[s-1];
     end
 
     for (int n = 0; n < SOURCES; n++) begin
+      pick_number[n] = '0;
       for (int w = 0; w < ORF_WAYS; w++) begin
-        way_pick[n][w] = !way_read[w] && way_rank[w] == 2'(n);
+        pick_number[n] |= way_pick[n][w] ? WAY_BITS'(w) : '0;
       end
-    end
-
-    allocations_before[0] = 2'd0;
-    for (int s = 1; s < SOURCES; s++) begin
-      allocations_before[s] = allocations_before[s-1] + 2'(allocate[s-1]);
-    end
-
-    for (int s = 0; s < SOURCES; s++) begin
-      allocation_way[s] = allocate[s] ? way_pick[allocations_before[s]] : '0;
-      way_touch[s]      = allocation_way[s] | (orf_take[s] ? orf_way_hit[s] : '0);
     end
   end
 
@@ -337,21 +517,8 @@ module grf_tag_unit
   logic [SLOTS-1:0]      lrf_valid_next;
   logic [4:0]            lrf_reg_next   [SLOTS];
   logic [ORF_WAYS-1:0]   orf_valid_next [SLOTS];
-  logic [4:0]            orf_reg_next   [SLOTS][ORF_WAYS];
-  logic [WAY_PAIRS-1:0]  way_order_next [SLOTS];
-  logic [ORF_WAYS-1:0]   way_allocated;
-  logic [4:0]            allocation_reg [ORF_WAYS];
 
   always_comb begin
-    for (int w = 0; w < ORF_WAYS; w++) begin
-      way_allocated[w]  = 1'b0;
-      allocation_reg[w] = '0;
-      for (int s = 0; s < SOURCES; s++) begin
-        way_allocated[w]  |= allocation_way[s][w];
-        allocation_reg[w] |= allocation_way[s][w] ? source_reg[s] : '0;
-      end
-    end
-
     // Slot map and issue order
     for (int k = 0; k < SLOTS; k++) begin
       slot_valid_next[k] = slot_valid[k] || slot_cleared[k];
@@ -383,34 +550,13 @@ module grf_tag_unit
         lrf_valid_next[k] = 1'b0;
       end
 
-      // ORF tags
+      // ORF invalidation. This cycle's fills follow through the bypass and
+      // win over it.
       for (int w = 0; w < ORF_WAYS; w++) begin
-        orf_valid_next[k][w] = orf_valid[k][w];
-        orf_reg_next[k][w]   = orf_reg[k][w];
-        if (slot_select[k] && way_allocated[w]) begin
-          orf_valid_next[k][w] = 1'b1;
-          orf_reg_next[k][w]   = allocation_reg[w];
-        end else if (slot_cleared[k]
-                  || (res_t_valid && result_slot[k] && res_t_reg == orf_reg[k][w])
-                  || (ld_win && cand_slot[k] && cand_reg == orf_reg[k][w])) begin
-          orf_valid_next[k][w] = 1'b0;
-        end
-      end
-
-      // Way use order, in source order
-      way_order_next[k] = way_order[k];
-      if (slot_select[k]) begin
-        for (int s = 0; s < SOURCES; s++) begin
-          for (int i = 0; i < ORF_WAYS; i++) begin
-            for (int j = i + 1; j < ORF_WAYS; j++) begin
-              if (way_touch[s][i]) begin
-                way_order_next[k][pair_index(i, j, ORF_WAYS)] = 1'b0;
-              end else if (way_touch[s][j]) begin
-                way_order_next[k][pair_index(i, j, ORF_WAYS)] = 1'b1;
-              end
-            end
-          end
-        end
+        orf_valid_next[k][w] = orf_valid[k][w]
+                            && !slot_cleared[k]
+                            && !(res_t_valid && result_slot[k] && res_t_reg == orf_reg[k][w])
+                            && !(ld_win && cand_slot[k] && cand_reg == orf_reg[k][w]);
       end
     end
   end
@@ -425,31 +571,37 @@ module grf_tag_unit
       slot_order <= '1;
       lrf_valid  <= '0;
       served     <= '0;
+      last_slot  <= '0;
       for (int k = 0; k < SLOTS; k++) begin
-        orf_valid[k] <= '0;
-        way_order[k] <= '1;
+        stored_orf_valid[k] <= '0;
+        stored_way_order[k] <= '1;
       end
     end else begin
       slot_valid <= slot_valid_next;
       slot_order <= slot_order_next;
       lrf_valid  <= lrf_valid_next;
       served     <= head_done ? '0 : served | served_now;
+      last_slot  <= slot_select;
       for (int k = 0; k < SLOTS; k++) begin
-        orf_valid[k] <= orf_valid_next[k];
-        way_order[k] <= way_order_next[k];
+        stored_orf_valid[k] <= orf_valid_next[k];
+        stored_way_order[k] <= way_order[k];
       end
     end
   end
 
-  // Tag contents, no reset
+  // Tag contents and pending writes, no reset
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       slot_warp[k] <= slot_warp_next[k];
       lrf_reg[k]   <= lrf_reg_next[k];
       for (int w = 0; w < ORF_WAYS; w++) begin
-        orf_reg[k][w] <= orf_reg_next[k][w];
+        stored_orf_reg[k][w] <= orf_reg[k][w];
       end
     end
+    last_allocate   <= allocate;
+    last_pick       <= way_pick;
+    last_read_by    <= read_by;
+    last_source_reg <= source_reg;
   end
 
   // ---------------------------------------------------------------------------
@@ -471,9 +623,13 @@ module grf_tag_unit
     end
 
     for (int s = 0; s < SOURCES; s++) begin
+      // Way read, or way of the source's rank
       way_number[s] = '0;
       for (int w = 0; w < ORF_WAYS; w++) begin
-        way_number[s] |= way_touch[s][w] ? WAY_BITS'(w) : '0;
+        way_number[s] |= read_by[s][w] ? WAY_BITS'(w) : '0;
+      end
+      for (int n = 0; n < SOURCES; n++) begin
+        way_number[s] |= allocate[s] && source_rank[s][n] ? pick_number[n] : '0;
       end
 
       if (source_mode[s] == MODE_UNUSED) begin
