@@ -9,7 +9,8 @@ patience = 4
 
 [files]
 synth = "build/galjoen_rf/1_synth.v"
-def   = "build/galjoen_rf/3_3_place.def"
+def   = "build/galjoen_rf/6_final.def"
+gds   = "build/galjoen_rf/6_final.gds"
 
 # =============================================================================
 # Modes
@@ -32,6 +33,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "grf_slice"
 lef  = "build/grf_slice/views/grf_slice.lef"
+gds  = "build/grf_slice/6_final.gds"
 lib  = { slow = "build/grf_slice/views/grf_slice_ss.lib", typical = "build/grf_slice/views/grf_slice_tt.lib", fast = "build/grf_slice/views/grf_slice_ff.lib" }
 
 # =============================================================================

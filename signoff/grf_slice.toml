@@ -8,7 +8,8 @@ design  = "designs/grf_slice.json"
 
 [files]
 synth = "build/grf_slice/1_synth.v"
-def   = "build/grf_slice/3_3_place.def"
+def   = "build/grf_slice/6_final.def"
+gds   = "build/grf_slice/6_final.gds"
 
 # =============================================================================
 # Modes
