@@ -95,7 +95,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 # Scan ports
 # =============================================================================
 # scan_en is held at 0 above, so every scan flop captures its D input and the
-# chains' inputs and outputs carry nothing in this mode. The shift mode times
-# them at the shift period.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# chain ports carry nothing in this mode. They are timed with no share for the
+# outside, which keeps every endpoint constrained; the shift mode times them
+# at the shift period.
+set_input_delay  {*}$outside -max 0 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

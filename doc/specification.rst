@@ -319,22 +319,18 @@ The table below gives, for a decision word that leaves T at edge e, a result
 accepted at edge r and a load register write won at T edge t, the edge at
 which each field acts inside the partition.
 
-=========================== =============================================
-Field                       Acts at
-=========================== =============================================
+============================= =================================================================================
+Field                         Acts at
+============================= =================================================================================
 ``dec_rd_en``, ``dec_rd_row`` macro read at e+2
-``dec_src_*``, ``dec_imm``  operand register and ORF fill at e+3
-``dec_late``                from the spine at r+1, for the word in R,
-                            operand register at r+3
-``res_data``                result input register at r (every edge)
-``dec_res_take``            from the spine at r, last result register
-                            loaded at r+2
-``dec_res_*``               from the spine at r+1, LRF and macro write
-                            at r+3
-``dec_ld_*``                from the spine at t, macro write at t+2
-``ld_capture``              from the spine at c, load register loaded
-                            at c+1 (an enable, not registered at B)
-=========================== =============================================
+``dec_src_*``, ``dec_imm``    operand register and ORF fill at e+3
+``dec_late``                  from the spine at r+1, for the word in R, operand register at r+3
+``res_data``                  result input register at r (every edge)
+``dec_res_take``              from the spine at r, last result register loaded at r+2
+``dec_res_*``                 from the spine at r+1, LRF and macro write at r+3
+``dec_ld_*``                  from the spine at t, macro write at t+2
+``ld_capture``                from the spine at c, load register loaded at c+1 (an enable, not registered at B)
+============================= =================================================================================
 
 7. Configuration and counters
 =============================
@@ -353,7 +349,7 @@ Address    Name      Access Reset  Contents
 0x004      CTRL      RW     0x3    bit 0 ORF allocation enable, bit 1 counter
                                    enable; other bits read 0
 0x008      STATUS    RO     --     bit 0 core in reset, bit 1 CTRL transfer in
-                                   flight
+                                   flight or due
 0x100+4i   COUNT i   RO     0      event counter i, i = 0 to 8
 ========== ========= ====== ====== ============================================
 
@@ -429,8 +425,8 @@ A reset of one domain alone leaves the other running.
   during a core reset, since a resend of CTRL is due.
 * ``apb_rst_n`` alone returns CTRL to its reset value in ``apb_clk``, ends any
   APB access, and leaves the core running on its last CTRL value until the
-  resent configuration arrives. The first access after the APB reset ends
-  takes one wait cycle. The CTRL value and counter number held for a crossing
+  resent configuration arrives. An access whose setup cycle falls while the
+  synchronized APB reset is still asserted takes one wait cycle. The CTRL value and counter number held for a crossing
   are not reset, so a reset cannot change them while the other side samples.
 
 The minimum lengths below cover the reset pipeline to the partitions and the
@@ -457,3 +453,256 @@ so every other flop resets synchronously.
 The top has 36 chains: chains 0 to 2 hold the spine's ``clk`` flops, chain 3
 its ``apb_clk`` flops, and chain 4p+c+4 is chain c of partition p, passed
 through the top.
+
+9. Floorplan
+============
+
+The figures in sections 9 to 11 come from the runs at ``ACTIVE_WARPS`` = 8,
+after clock tree synthesis with placement parasitics at the slow corner (SS).
+Every figure that rests on the register file macro is an estimate, because
+the kit gives the macro a single Liberty view, which is derated by 10% each
+way.
+
+9.1 Partition
+-------------
+
+The partition is sized from its synthesized cells at 63% utilization. Flops
+are counted at the size of their scan version, and 10% of the cell area is
+added for repair and the clock tree. The derivation is given below.
+
+=========================================== ===============================
+Item                                        Value
+=========================================== ===============================
+synthesized cells                           about 22,000
+cell area with scan flops                   4,393 um2
+repair and clock tree, 10%                  439 um2
+macros, 8 of 8.36 x 33.6 um                 2,247 um2
+core area at 63%                            11,237 um2
+core, width 1.45 x height, on the grid      127.872 x 88.560 um
+die, one 2.16 um step added on each side    132.192 x 92.880 um
+=========================================== ===============================
+
+Widths snap to 0.432 um, the common pitch of the placement site and the M5
+tracks, and heights to 2.16 um, the common pitch of the rows and the M4
+tracks, so that the pins of both rows of partitions stand on the top's
+tracks. The step added on each side keeps the macros' M4 pins on tracks. The
+width of 1.45 times the height gives the outer edge room for its 512 pins.
+
+The eight macros stand along the inner edge in four facing pairs, 31.968 um
+apart, with the west macro of each pair mirrored so that the pair shares one
+pin channel. The channel is 9.352 um wide, enough for about five hold buffers
+for every input of its two macros at the target density, between 2 um halos.
+The lanes 4p and 4p+1 macros (``h0``) fill the west half and the lanes 4p+2
+and 4p+3 macros (``h1``) the east half.
+
+The partition's pins are listed below. Every pin is on M5.
+
+========== ====== ============= ===================================================
+Edge       Pins   Pitch         Contents
+========== ====== ============= ===================================================
+outer      512    0.240 um      ``res_data`` and ``opd_src0..2`` bit by bit, lane
+                                4p at the west
+inner      273    0.432 um      ``clk`` at the centre; to its west the load data
+                                and mask of lanes 4p and 4p+1, ``dec_src_*``,
+                                ``dec_imm``, ``rst_n``, ``scan_en``, ``test_mode``
+                                and ``scan_in``; to its east ``dec_rd_*``,
+                                ``dec_res_*``, ``dec_ld_*``, ``dec_late``,
+                                ``ld_capture``, ``scan_out`` and the load data and
+                                mask of lanes 4p+2 and 4p+3
+========== ====== ============= ===================================================
+
+The outer pitch is every fifth M5 track. The 2,574 tracks clear of the corners
+hold 512 pins at five tracks each, so the pins span 122.9 um. The inner pitch
+is every ninth track, the widest that fits the 141 pins west of ``clk`` and
+the 131 east of it.
+
+9.2 Top
+-------
+
+The top is two rows of four partitions about a horizontal spine. The north
+row (``u_slice0`` to ``u_slice3``, lanes 0 to 15) is placed R0 and the south
+row (``u_slice4`` to ``u_slice7``, lanes 16 to 31) MX, so every outer edge
+faces out and the lanes run west to east on both edges. The partitions touch
+the north and south die edges and abut each other with no channel, because
+nothing of the top passes between them and every micron of width lengthens
+the load bus and the decision broadcast.
+
+The spine's height is set by its horizontal tracks, since only M4 and M6 run
+horizontally among the top's signal layers. It carries each net of a
+partition's inner edge once, and the load control from the east edge to the
+tag stage. The derivation is given below.
+
+=========================================== ===============================
+Item                                        Value
+=========================================== ===============================
+nets on the partitions' inner edges         1,252
+load control wires                          11
+wires in all                                1,263
+tracks, M4 at 0.048 um and M6 at 0.064 um   36.46 a micron
+height at 60% track use                     57.74 um
+height on the 2.16 um grid                  58.320 um
+=========================================== ===============================
+
+The die is 528.768 um wide (four partitions) and 244.080 um high (two
+partitions and the spine), or 2.17:1. The top's pins are listed below.
+
+========== ====== =========== =====================================================
+Edge       Pins   Layer       Contents
+========== ====== =========== =====================================================
+north,     4,096  M5          ``res_data`` and ``opd_src0..2``, each pin on the
+south                         partition pin that it connects to
+west       243    M4, M6      issue, result control, ``opd_valid``, ``opd_tag``,
+                              APB, ``rst_n`` and test ports, within the spine
+east       1,067  M4, M6      ``ld_data`` and ``ld_mask`` lane by lane, north
+                              lanes first, with the load control in the middle
+south      1      M7          ``clk``, 1.232 um from the south-west corner
+========== ====== =========== =====================================================
+
+The pins draw the tag stage, issue and APB logic to the west end of the spine
+and the load buffer to its east end.
+
+9.3 Layers and power grid
+-------------------------
+
+Signals route on M2 to M6 in a partition and on M2 to M7 at the top. M8 and
+M9 carry power only. The grids are given below.
+
+========== ============ =====================================================
+Level      Supply pins  Straps (width and pitch)
+========== ============ =====================================================
+partition  M6 straps    M1 and M2 rails; M5 0.120 um at 6.480 um; M6 0.288 um
+                        at 4.480 um; M5 0.120 um at 2.592 um across the
+                        macros' M4 supply pins
+top        M9 straps    spine M5 0.120 um at 6.480 um and M6 0.288 um at
+                        8.960 um; M7 0.544 um at 10.880 um; M8 and M9
+                        1.600 um at 21.600 um, VDD and VSS 1.000 um apart,
+                        the first 5.400 um from the west edge, from edge to
+                        edge
+========== ============ =====================================================
+
+The spine's M6 straps stand at twice the partition's pitch to leave its
+horizontal tracks to signals. The top's M7 straps drop onto the partitions'
+M6 straps through V6.
+
+10. Clock tree
+==============
+
+10.1 Top
+--------
+
+``clk`` enters on M7 at the south-west corner. A buffered trunk runs north
+over the south-west partition to the spine, where the first buffer stands,
+and along the spine's centre line to the root at the die's centre line, with a
+repeater every 100 um at most. From the root an H-tree branches to the centres
+of the west and east halves, then to the four column centres, then to eight
+taps, one beside each partition's ``clk`` pin. The trunk and the H-tree use
+BUFx16f buffers, the taps BUFx12f, all on double-width, double-spaced wires.
+The tree is symmetric, so the taps agree closely.
+
+Each column centre also feeds a spine tap, behind which a conventional tree
+reaches the spine's registers of that column. Delay buffers stand ahead of
+each spine tap until its latest register sees the edge with the partitions'
+latest register. ``apb_clk`` has a conventional tree of its own.
+
+10.2 Partition
+--------------
+
+The partition's tree is built by script from the ``clk`` pin at the centre of
+the inner edge. A root and trunk level stand in the middle of the partition,
+so the pin sees one wire and two buffers. Below them, the entry clock gates
+stand one level above the leaves, each at the centre of the leaf buffers it
+drives, and registers without a gate get a buffer level in their place so
+that every register sits equally deep. A leaf drives 16 registers at most,
+within 60 um. The macro clock gates drive their macro's clock pin alone. Every
+wire above the leaves is double width and double spaced.
+
+10.3 Insertion delay and skew
+-----------------------------
+
+The insertion delay from the corner pin is held to 650 ps at SS. The
+partition's tree has 230 ps of it, from its pin to its registers, which
+leaves 420 ps from the corner pin to a tap. The budgets and the figures of the
+runs are given below.
+
+=========================================== ========= ===================
+Item at SS                                  Budget    Runs
+=========================================== ========= ===================
+corner pin to a partition tap               420 ps    369.8 ps
+partition pin to registers, min/mean/max    230 ps    129/192/221 ps
+insertion from the corner pin               650 ps    597 ps
+skew, all registers                         120 ps    108 ps
+skew in a partition                         120 ps    92 ps
+spread of the eight partition taps          20 ps     1.1 ps
+=========================================== ========= ===================
+
+The balanced spine taps set the latest register, so the insertion delay is
+that of the spine's latest register. The spine's registers see the edge
+about 590 ps after the corner pin on average, and the port budgets of
+section 11.1 count from this mean arrival.
+
+11. Budgets
+===========
+
+11.1 Top-level ports
+--------------------
+
+Port budgets count from the mean clock arrival at the block's registers of the
+port's clock, with a minimum of 0 ps. An input budget is the time that the
+outside takes after the edge, and an output budget the time that it needs
+before the next edge. The specification's limits in the functional mode are
+given below.
+
+=============== ============================================= ======== ========
+Interface       Ports                                         Input    Output
+=============== ============================================= ======== ========
+issue           ``iss_valid``, ``iss_instr``, ``iss_ready``   340 ps   340 ps
+results         ``res_*``                                     380 ps   380 ps
+loads           ``ld_*``                                      465 ps   465 ps
+operands        ``opd_*``                                     --       300 ps
+APB             ``apb_p*``, in ``apb_clk``                    2,500 ps 2,500 ps
+=============== ============================================= ======== ========
+
+The resets are asynchronous, and only their wire is bounded, to 850 ps. In
+the functional mode the scan ports carry nothing and are not timed. In the
+shift mode, at 10 ns, every port of ``clk`` and ``apb_clk`` has 2,000 ps in
+and out, the scan ports timed in their chain's clock.
+
+11.2 Partition ports
+--------------------
+
+The partition's budgets split each period between the spine and the
+partition, and follow from the top's budgets and the floorplan. They are given
+below.
+
+===================== ====== ======== ===============================================
+Ports                 Dir    Budget   Derivation
+===================== ====== ======== ===============================================
+``dec_*``, ``rst_n``  in     650 ps   the spine's decision and reset registers reach
+                                      the farthest partition, up to the die's
+                                      528.8 um along the spine, within 650 ps;
+                                      each input is registered at the pin in the
+                                      remaining 200 ps
+``ld_data``,          in     650 ps   the east-end load buffer reaches the west
+``ld_mask``                           column within 650 ps
+``ld_capture``        in     500 ps   enables all 132 load register bits, so the
+                                      spine drives it on strong buffers and the
+                                      partition keeps 350 ps for the fan-out
+``res_data``          in     400 ps   the top's 380 ps, since the top's lane pins
+                                      stand on the partition's pins, and 20 ps for
+                                      the pin and the offset of the partition's
+                                      mean arrival from the block's
+``opd_src0..2``       out    320 ps   the top's 300 ps and 20 ps, as for
+                                      ``res_data``
+===================== ====== ======== ===============================================
+
+Every budget counts from the partition's mean clock arrival, with a minimum
+of 0 ps, and the partition repairs hold with 5 ps to spare for the flat timing
+of the top.
+
+11.3 Static drop
+----------------
+
+The static drop is held to 3% of the supply on each rail, counted from the
+top's M9 straps. A partition has 1% from its M6 supply straps to its cells,
+and the top has 2% from the M9 straps to the partitions' straps and the
+spine's cells. The drop has not yet been analysed in the runs.

@@ -37,6 +37,23 @@ gds  = "build/grf_slice/6_final.gds"
 lib  = { slow = "build/grf_slice/views/grf_slice_ss.lib", typical = "build/grf_slice/views/grf_slice_tt.lib", fast = "build/grf_slice/views/grf_slice_ff.lib" }
 
 # =============================================================================
+# Port budgets
+# =============================================================================
+# The interface budgets are the specification's; these cover the rest
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# Shift mode: every port at a fifth of the 10 ns shift period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# =============================================================================
 # Scan
 # =============================================================================
 [[inserted]]

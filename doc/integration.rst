@@ -1,0 +1,102 @@
+.. ============================================================================
+.. integration.rst
+.. Notes for placing Galjoen-RF in the chip
+.. ============================================================================
+
+==============================
+Galjoen-RF integration notes
+==============================
+
+1. Design
+=========
+
+Galjoen-RF is delivered as a hard block with the issue, result control, APB
+and test pins on its west edge, the load write-back on its east edge, the
+lane buses on its north and south edges and ``clk`` at its south-west corner (the specification, section 9.2). Its ports
+and their behaviour are given in the interface document, and its port
+budgets in the specification, section 11.1.
+
+2. Clock latency
+================
+
+The port budgets count from the block's mean clock arrival, which is about
+590 ps after the ``clk`` pin at the slow corner (the specification, section
+10.3). The chip's registers that drive or capture the block's ``clk`` ports
+must therefore be clocked with a similar latency from the same clock source,
+so that their edge falls within 20 ps of the block's mean arrival at every
+corner.
+
+An offset beyond this window comes out of the chip's side of the budget. A
+launching register that is late, or a capturing register that is early,
+loses the difference from its share of the period. A launching register that
+is early, or a capturing register that is late, loses the difference from its
+hold margin and must be padded on the chip's side, because the block's ports
+are closed against a minimum external delay of 0 ps from the mean arrival.
+
+The lane buses leave the block at the partitions' pins on the north and south
+edges, so the chip's registers for ``res_data`` and ``opd_src0..2`` should
+stand near those edges. The APB ports follow the same rule in ``apb_clk``,
+whose budget leaves ample room.
+
+3. Resets
+=========
+
+Both resets are asserted asynchronously and released synchronously inside the
+block, so the chip can drive them from any clean source. Both clocks must run
+while either reset is asserted, for at least the lengths given in the
+interface document, section 5.15. The order of release is free.
+
+The block follows each release on its own. After ``rst_n`` the ready outputs
+rise three edges after the block's synchronized reset, and the chip must wait
+for them rather than count edges. After either reset the APB side sends CTRL
+to the core again, so software that wrote CTRL before a core reset does not
+need to write it again. A counter read that meets a core reset ends with
+``apb_pslverr`` and can be repeated. A reset of one domain alone
+leaves the other running, so the chip can reset the core without disturbing
+the APB bus, and the other way round.
+
+4. Port budgets
+===============
+
+Every ``clk`` interface of the block has a fixed share of the 850 ps period
+(the specification, section 11.1). Every ready output comes straight from a
+register, and its output budget is that of its interface. The chip must meet
+these budgets at the slow corner with its own registers clocked as in
+section 2, and must not add logic between the block's lane pins and its own
+registers beyond what the budgets allow. The resets need only their wire
+bounded.
+
+5. Power
+========
+
+The block's supply pins are its VDD and VSS straps on M9, which run from edge
+to edge at the width, pitch and offset of the specification, section 9.3.
+The chip's grid must continue these straps at the same pitch and
+offset. The block's static drop budget (the specification, section 11.3) counts
+from its M9 straps, so the chip's drop down to them is outside it and must be budgeted
+separately. M8 and M9 carry the block's grid and no signal, and the kit has
+no higher routing layer, so no signal of the chip crosses the block.
+
+6. Scan and modes
+=================
+
+The block has two modes. In the functional mode ``scan_en`` and ``test_mode``
+must be held at 0, ``scan_in`` can be tied to 0 and ``scan_out`` left
+unconnected. In the shift mode both are 1 and both clocks run at 10 ns, with
+the ports timed as in the specification, section 11.1.
+
+The block has 36 chains, listed below, each inside one clock domain, so the
+chip needs no lockup latch at the block's chain ports.
+
+=========== ============= ====================================================
+Chains      Clock         Flops
+=========== ============= ====================================================
+0 to 2      ``clk``       the spine's ``clk`` flops
+3           ``apb_clk``   the spine's ``apb_clk`` flops
+4p+c+4      ``clk``       chain c of partition p, for p = 0 to 7 and c = 0 to 3
+=========== ============= ====================================================
+
+The synchronizers and the asynchronously cleared ready flops are on no chain.
+``test_mode`` bypasses the reset synchronizers, so the resets reach the flops
+directly, and it turns on every clock gate. The chip must hold both resets
+still while the chains shift.
