@@ -95,10 +95,23 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 # Scan ports
 # =============================================================================
 # scan_en is held at 0 above, so every scan flop captures its D input and the
-# chain ports carry nothing in this mode. They are timed with no share for the
-# outside, which keeps every endpoint constrained; the shift mode times them
+# chain ports carry nothing in this mode. They are timed with a 50 ps share for
+# the outside, which keeps every endpoint constrained; the shift mode times them
 # at the shift period.
-set_input_delay  {*}$outside -max 0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    if {$chain == 3} continue
+    lappend clk_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$outside -max 50 $clk_scan_in
+set_input_delay  {*}$outside -min 0  $clk_scan_in
+set_output_delay {*}$outside -max 50 $clk_scan_out
+set_output_delay {*}$outside -min 0  $clk_scan_out
+
+# Chain 3 shifts on apb_clk
+set_input_delay  {*}$apb_outside -max 50 [get_ports {scan_in[3]}]
+set_input_delay  {*}$apb_outside -min 0  [get_ports {scan_in[3]}]
+set_output_delay {*}$apb_outside -max 50 [get_ports {scan_out[3]}]
+set_output_delay {*}$apb_outside -min 0  [get_ports {scan_out[3]}]

@@ -68,10 +68,10 @@ set_output_delay {*}$outside -min 0   [get_ports {opd_src0[*] opd_src1[*] opd_sr
 # Scan ports
 # =============================================================================
 # scan_en is held at 0 above, so every scan flop captures its D input and the
-# chain ports carry nothing in this mode. They are timed with no share for the
-# outside, which keeps every endpoint constrained; the shift mode times them
+# chain ports carry nothing in this mode. They are timed with a 50 ps share for
+# the outside, which keeps every endpoint constrained; the shift mode times them
 # at the shift period.
-set_input_delay  {*}$outside -max 0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 50 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0  [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 50 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0  [get_ports {scan_out[*]}]

@@ -43,8 +43,8 @@ lib  = { slow = "build/grf_slice/views/grf_slice_ss.lib", typical = "build/grf_s
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 # Shift mode: every port at a fifth of the 10 ns shift period
 [[timing.port]]

@@ -71,8 +71,8 @@ output_ns = [0.0, 0.32]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 # Shift mode: every port at a fifth of the 10 ns shift period
 [[timing.port]]
