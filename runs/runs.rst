@@ -1,0 +1,109 @@
+.. ============================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ============================================================================
+
+=======
+Runs
+=======
+
+1. Table
+========
+
+Each row below is one run of the flow, named as in the run records. Timing is
+the flow's own report at the slow corner (SS, 5% OCV, 25 ps setup
+uncertainty) unless a column says FF; before the clock tree the clocks are
+ideal, and from the clock tree on the wires are estimated from placement until
+routing, then extracted. Overflow is the global router's, in tracks; DRC is
+the detailed router's violation count. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 12 10 10 14 8 6 12
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Die (um)
+   * - w6-place
+     - before f72bd44
+     - grf_slice
+     - placement
+     - 0 (+3.3)
+     - 0
+     - -5.1 (ideal clock)
+     - 0
+     - --
+     - 122.3 x 86.4
+   * - w6-place
+     - before f72bd44
+     - galjoen_rf
+     - placement
+     - -11.5
+     - --
+     - --
+     - --
+     - --
+     - 489.0 x 231.1
+   * - w8-place
+     - 8a6e08f
+     - grf_slice
+     - placement
+     - 0 (+93.7)
+     - 0
+     - -5.1 (ideal clock)
+     - --
+     - --
+     - 132.2 x 92.9
+   * - w8-place
+     - 8a6e08f
+     - galjoen_rf
+     - placement
+     - -12.6
+     - -64.4
+     - -5.4 (ideal clock)
+     - --
+     - --
+     - 528.8 x 244.1
+   * - ci-check
+     - de453fc
+     - grf_slice
+     - routed, GDS
+     - -12.1
+     - -41.1
+     - -13.4 (SS), -10.9 (FF)
+     - 76
+     - 0
+     - 132.2 x 92.9
+   * - ci-check
+     - de453fc
+     - galjoen_rf
+     - routed, GDS
+     - +26.7
+     - 0
+     - -13.1 (SS), -24.3 (FF)
+     - 1
+     - 0
+     - 528.8 x 244.1
+
+The commit of a row is the one whose files the run built. The ``w6-place``
+runs built the flow files before their first commit, and the ``w8-place``
+runs built the top's RTL as it was later committed in 8851cd5. Run
+``ci-check`` is ``make ci`` on a fresh clone, with its own build folder; a
+rebuild in the working folder at the same files gave the same figures to the
+last digit.
+
+2. Records
+==========
+
+The runs that decided something have a record of their own:
+
+* ``2026-12-24-sizing.rst``: the active-warp count from the first synthesis.
+* ``2026-12-24-closure.rst``: the tag loop, the load-register enable, the
+  scan-port constraints and the routed result.
