@@ -143,17 +143,17 @@ Warp w, register r lives in bank (r + w) mod 4. Each main-file read uses one
 bank for one T cycle. The operand latencies are listed below for an
 instruction issued at edge k that is at the head of the skid buffer at k.
 
-================================================= ==============================
-Instruction                                        ``opd_valid`` at edge
-================================================= ==============================
-every source an LRF or ORF hit, immediate or unused k+4
-main-file reads in distinct banks                  k+4
-n main-file reads of one bank (distinct registers) k+3+n
-a source that names a register with a pending load the fourth edge after the T
-                                                   cycle that serves it
-a warp without a slot, whose row a result in the  k+5
+==================================================== ==============================
+Instruction                                          ``opd_valid`` at edge
+==================================================== ==============================
+every source an LRF or ORF hit, immediate or unused  k+4
+main-file reads in distinct banks                    k+4
+n main-file reads of one bank (distinct registers)   k+3+n
+a source that names a register with a pending load   the fourth edge after the T
+                                                     cycle that serves it
+a warp without a slot, whose row a result in the     k+5
 same T cycle writes
-================================================= ==============================
+==================================================== ==============================
 
 Each T cycle serves every source that hits the LRF or ORF, is immediate or
 unused, and the first main-file read of each bank in source order. An
@@ -187,7 +187,7 @@ source that names a pending register waits in T. The load's macro rows are
 written with ``ld_mask`` two edges after the winning T cycle, and a waiting
 source then reads the merged row from the macro. A load is never forwarded to
 an operand, and the lanes of ``ld_data`` outside ``ld_mask`` never reach the
-main file. A load with ``ld_mask`` at 0 is pending and written like any other
+main file. A source that waits for a pending load claims no bank read port. A load with ``ld_mask`` at 0 is pending and written like any other
 and changes no lane.
 
 An instruction issued at l+1 or later sees the load. An instruction issued at
@@ -201,8 +201,9 @@ operand.
 Writes to one register take effect in the order in which they win a write
 port. A result wins its bank's port in the T cycle that closes at r+1 and is
 never held. The oldest pending load wins its bank's port in a T cycle in which
-no result writes that bank. The load path takes at most one port every two
-cycles. Loads win in the order in which they were accepted.
+no result writes that bank. The load path sustains at least one load every two
+cycles, and one a cycle while no result takes the loads' banks. Loads win in
+the order in which they were accepted.
 
 4. Meetings of requests
 =======================
@@ -260,8 +261,8 @@ cycle still waits, because the register is pending until the end of that
 cycle. It reads the row at the next T cycle or later, after the macro write.
 
 A source waits as long as any load to its register is pending. If loads to
-that register keep arriving, as often as every second cycle, the register
-stays pending and the source waits until they stop. The specification gives
+that register keep arriving, the register can stay pending without a break,
+and the source waits until they stop. The specification gives
 no bound for this wait, so a testbench must not set one, and the scheduler
 must not rely on one.
 
@@ -290,8 +291,9 @@ one bank, different registers        the result takes the port and the load
                                      five consecutive T cycles.
 different banks                      both are written in the same T cycle
 a result installed while its         the load's port win invalidates the LRF
-register is pending                  and ORF copies again, so no reader sees
-                                     the result in place of the merged row
+register is pending                  and ORF copies with priority over any
+                                     install, so no reader sees the result in
+                                     place of the merged row
 ==================================== ==========================================
 
 4.4 Results, sources and slots
@@ -355,19 +357,19 @@ counters.
   register in that slot, an entry whose fill is still in flight included.
 * A source is taken from the LRF if the LRF tag matches, else from the ORF if
   an ORF tag matches, else from the MRF.
-* A pending load's copies are invalidated in its first pending T cycle and
-  again, with priority over any install, in the T cycle in which it wins its
-  port. The order of the first invalidation and an install in the same T cycle
-  is free, because every source that names the register waits until after the
-  second.
+* A pending load's LRF and ORF copies are invalidated in the T cycle in which
+  it wins its port, with priority over any install. No source reads the
+  register before then, so the copies need no earlier invalidation.
 * An instruction whose warp holds no slot takes, in its first T cycle, the
   slot whose warp was least recently in T. A slot unused since reset counts as
   less recent than any used slot. All the slot's tags are invalidated at once
   and nothing is written back.
 * An ORF allocation takes the least recently used of the warp's four entries
   among those that the same word neither reads nor allocates. An entry becomes
-  most recently used when a word reads or allocates it. An invalid entry has no
-  priority in this choice.
+  most recently used when a word reads or allocates it, in source order within
+  one word. Where several sources name one register, the first of them in
+  source order decides whether its main-file read allocates an entry. An
+  invalid entry has no priority in this choice.
 
 5.2 Model checks
 ----------------
@@ -440,21 +442,21 @@ The edge at which each field acts is listed below, for a decision word that
 leaves T at edge e, a result accepted at edge r, a load that wins its port in
 the T cycle that closes at edge t, and a load capture driven at edge c.
 
-=========================== ====================================================
-Field                       Acts at
-=========================== ====================================================
-``dec_rd_en``, ``dec_rd_row`` macro read at e+2
-``dec_src_*``, ``dec_imm``  operand register and ORF fill at e+3
-``dec_late``                from the spine at r+1, operand register of the word
-                            that left T at r, at r+3
-``res_data``                result input register at r (every edge)
-``dec_res_take``            from the spine at r, last result register loaded
-                            at r+2
-``dec_res_*``               from the spine at r+1, LRF and macro write at r+3
-``dec_ld_*``                from the spine at t, macro write at t+2
-``ld_capture``              from the spine at c, load register loaded at c+1,
-                            not registered at B
-=========================== ====================================================
+============================== ==================================================
+Field                          Acts at
+============================== ==================================================
+``dec_rd_en``, ``dec_rd_row``  macro read at e+2
+``dec_src_*``, ``dec_imm``     operand register and ORF fill at e+3
+``dec_late``                   from the spine at r+1, operand register of the word
+                               that left T at r, at r+3
+``res_data``                   result input register at r (every edge)
+``dec_res_take``               from the spine at r, last result register loaded
+                               at r+2
+``dec_res_*``                  from the spine at r+1, LRF and macro write at r+3
+``dec_ld_*``                   from the spine at t, macro write at t+2
+``ld_capture``                 from the spine at c, load register loaded at c+1,
+                               not registered at B
+============================== ==================================================
 
 A macro row is never read and written at one edge. The partition's operand
 registers keep their value at every edge at which ``dec_src_load`` and the
@@ -554,16 +556,20 @@ Reset           Effect
 =============== ===============================================================
 ``rst_n``       clears the spine, the partitions, the counters and the core's
                 copy of CTRL, and discards every instruction, result and load
-                in flight. The MRF contents are kept. ``iss_ready``,
-                ``res_ready`` and ``ld_ready`` fall as soon as ``rst_n`` is
-                low, so no transfer completes at an edge at which ``rst_n`` is
-                low. They rise one edge after the partitions leave reset, and
-                the first transfer can complete at the first edge at which a
-                ready is 1. After this reset the core uses the CTRL reset value
-                until the resent configuration arrives.
-``apb_rst_n``   returns CTRL to 0x3 in ``apb_clk`` and holds ``apb_pready`` at
-                0. The core keeps its last CTRL value during the reset and
-                until the resent configuration arrives.
+                in flight. The MRF contents are kept, except that a write in
+                flight when ``rst_n`` is asserted may or may not land.
+                ``iss_ready``, ``res_ready`` and ``ld_ready`` fall as soon as
+                ``rst_n`` is low, so no transfer completes at an edge at which
+                ``rst_n`` is low. If the spine's synchronized reset rises at
+                edge s, the partitions' pins rise at s+1, their registered
+                reset at s+2 and the ready outputs at s+3, so the first
+                transfer can complete at s+4. After this reset the core uses
+                the CTRL reset value until the resent configuration arrives.
+``apb_rst_n``   returns CTRL to 0x3 in ``apb_clk``, ends any APB access and
+                holds ``apb_pready`` at 0. The core keeps its last CTRL value
+                during the reset and until the resent configuration arrives.
+                An access whose setup cycle falls while the synchronized APB
+                reset is still asserted takes one wait cycle.
 =============== ===============================================================
 
 When either reset ends, the APB side sends the whole configuration again, so
@@ -596,7 +602,9 @@ any access during ``apb_rst_n``      does not complete, ``apb_pready`` is 0
 access in progress when              ends without completing, and the master
 ``apb_rst_n`` is asserted            must start it again after the reset
 ID, CTRL or STATUS during ``rst_n``  completes normally, STATUS bit 0 reads 1
-                                     once the core's reset state has crossed
+                                     once the core's reset state has crossed,
+                                     and STATUS bit 1 reads 1 because a resend
+                                     of CTRL is due
 CTRL write during ``rst_n``          completes at once, the core receives the
                                      whole configuration when its reset ends
 counter read started or pending      ends with ``apb_pslverr`` at 1

@@ -1,0 +1,847 @@
+-- =============================================================================
+-- messages.m
+-- Message model of tags, arrays and main file
+-- =============================================================================
+
+-- The spine's tags act on one event at a time: a decision word, a result, a
+-- load accepted, a load captured, a load winning its port. Each event sends
+-- its work to the partition as messages on one ordered channel. The macro
+-- stage takes them in order, writes and reads the main file, and passes them
+-- on an ordered channel to the array stage, which writes the LRF, fills the
+-- ORF and reads the operands. Both stages may lag the tags by any amount that
+-- the channels hold, so only the order of the messages is relied on.
+--
+-- Warp 0 has registers 0 and 1 in bank 0, warp 1 has register 0 in bank 1,
+-- and the two warps share one slot with one ORF way. A run has at most
+-- N_ISSUE instructions, N_RESULT results and N_LOAD loads, and every order of
+-- their events is explored. A stored value is the
+-- register it belongs to and its age, the number of writes that have won a
+-- port for that register since it was written.
+
+const
+  SLOTS    : 1;
+  WAYS     : 1;
+  SRCS     : 2;
+  MAX_AGE  : 4;
+  DCAP     : 2;
+  ACAP     : 1;
+  INSTRS   : 5;
+  WRITES   : 3;
+
+  -- Requests in one run
+  N_ISSUE  : 3;
+  N_RESULT : 3;
+  N_LOAD   : 2;
+
+  -- Deliberately wrong rules, used to confirm that the checks fail
+  BUG_NO_BUFFER_PENDING      : false;
+  BUG_NO_WIN_INVALIDATE      : false;
+  BUG_NO_ORF_INVALIDATE      : false;
+  BUG_NO_FILL_INVALIDATE     : false;
+  BUG_EARLY_CAPTURE          : false;
+  BUG_NO_CAPTURE             : false;
+
+type
+  warp_t  : 0..1;
+  reg_t   : 0..1;
+  slot_t  : 0..SLOTS-1;
+  way_t   : 0..WAYS-1;
+  src_t   : 0..SRCS-1;
+  age_t   : 0..MAX_AGE;
+  queue_t : 0..1;
+  dpos_t  : 0..DCAP-1;
+  apos_t  : 0..ACAP-1;
+
+  datum_t : record
+    w   : warp_t;
+    r   : reg_t;
+    age : age_t;
+  end;
+
+  sel_t : enum { SEL_LRF, SEL_ORF, SEL_MRF };
+
+  source_t : record
+    sel  : sel_t;
+    r    : reg_t;
+    way  : way_t;
+    fill : boolean;
+    data : datum_t;
+    ok   : array [age_t] of boolean;
+  end;
+
+  kind_t : enum { MSG_WORD, MSG_RESULT, MSG_LOAD };
+
+  -- One message to the partition. A result carries its new value and, when
+  -- the warp holds a slot, the LRF entry to write.
+  msg_t : record
+    kind : kind_t;
+    w    : warp_t;
+    slot : slot_t;
+    src  : array [src_t] of source_t;
+    d    : datum_t;
+    lrf  : boolean;
+  end;
+
+  instr_t : record
+    w      : warp_t;
+    r      : array [src_t] of reg_t;
+    served : array [src_t] of boolean;
+    see    : 0..2;
+  end;
+
+  load_t : record
+    w        : warp_t;
+    r        : reg_t;
+    captured : boolean;
+  end;
+
+var
+  -- Spine tags
+  owner    : array [slot_t] of warp_t;
+  lrf_tag  : array [slot_t] of reg_t;
+  orf_tag  : array [slot_t] of array [way_t] of reg_t;
+  orf_mru  : array [slot_t] of way_t;
+
+  -- Issue skid buffer and load buffer, oldest first
+  skid : array [queue_t] of instr_t;
+  ldq  : array [queue_t] of load_t;
+
+  -- Channels, oldest first
+  dch : array [dpos_t] of msg_t;
+  ach : array [apos_t] of msg_t;
+
+  -- Partition state
+  mrf    : array [warp_t] of array [reg_t] of age_t;
+  ld_reg : datum_t;
+  lrf    : array [slot_t] of datum_t;
+  orf    : array [slot_t] of array [way_t] of datum_t;
+
+  -- Requests so far
+  issued  : 0..N_ISSUE;
+  results : 0..N_RESULT;
+  loads   : 0..N_LOAD;
+
+-- -----------------------------------------------------------------------------
+-- Helpers
+-- -----------------------------------------------------------------------------
+
+function holds(d : datum_t; w : warp_t; r : reg_t) : boolean;
+begin
+  if isundefined(d.w) then
+    return false;
+  endif;
+  return d.w = w & d.r = r;
+end;
+
+procedure age_datum(var d : datum_t; w : warp_t; r : reg_t);
+begin
+  if holds(d, w, r) & d.age < MAX_AGE then
+    d.age := d.age + 1;
+  endif;
+end;
+
+procedure shift_ok(var s : source_t; may_see : boolean);
+begin
+  s.ok[MAX_AGE] := s.ok[MAX_AGE] | s.ok[MAX_AGE - 1];
+  for a := MAX_AGE - 1 to 1 by -1 do
+    s.ok[a] := s.ok[a - 1];
+  end;
+  s.ok[0] := may_see;
+end;
+
+procedure age_msg(var m : msg_t; w : warp_t; r : reg_t; is_load : boolean);
+begin
+  if !isundefined(m.kind) then
+    age_datum(m.d, w, r);
+    if m.kind = MSG_WORD then
+      for i : src_t do
+        if !isundefined(m.src[i].sel) then
+          age_datum(m.src[i].data, w, r);
+          if m.w = w & m.src[i].r = r then
+            shift_ok(m.src[i], !is_load);
+          endif;
+        endif;
+      end;
+    endif;
+  endif;
+end;
+
+-- A write has won its port: every stored value of the register ages by one
+procedure age_all(w : warp_t; r : reg_t; is_load : boolean);
+begin
+  for s : slot_t do
+    age_datum(lrf[s], w, r);
+    for y : way_t do
+      age_datum(orf[s][y], w, r);
+    end;
+  end;
+  if mrf[w][r] < MAX_AGE then
+    mrf[w][r] := mrf[w][r] + 1;
+  endif;
+  for p : dpos_t do
+    age_msg(dch[p], w, r, is_load);
+  end;
+  for p : apos_t do
+    age_msg(ach[p], w, r, is_load);
+  end;
+end;
+
+function dcount() : 0..DCAP;
+var n : 0..DCAP;
+begin
+  n := 0;
+  for p : dpos_t do
+    if !isundefined(dch[p].kind) then
+      n := n + 1;
+    endif;
+  end;
+  return n;
+end;
+
+function acount() : 0..ACAP;
+var n : 0..ACAP;
+begin
+  n := 0;
+  for p : apos_t do
+    if !isundefined(ach[p].kind) then
+      n := n + 1;
+    endif;
+  end;
+  return n;
+end;
+
+function ldcount() : 0..2;
+var n : 0..2;
+begin
+  n := 0;
+  for q : queue_t do
+    if !isundefined(ldq[q].w) then
+      n := n + 1;
+    endif;
+  end;
+  return n;
+end;
+
+procedure send(m : msg_t);
+begin
+  dch[dcount()] := m;
+end;
+
+function has_slot(w : warp_t) : boolean;
+begin
+  for s : slot_t do
+    if !isundefined(owner[s]) then
+      if owner[s] = w then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function slot_of(w : warp_t) : slot_t;
+var found : slot_t;
+begin
+  undefine found;
+  for s : slot_t do
+    if !isundefined(owner[s]) then
+      if owner[s] = w then
+        found := s;
+      endif;
+    endif;
+  end;
+  return found;
+end;
+
+procedure invalidate_copies(w : warp_t; r : reg_t; orf_too : boolean);
+var s : slot_t;
+begin
+  if has_slot(w) then
+    s := slot_of(w);
+    if !isundefined(lrf_tag[s]) then
+      if lrf_tag[s] = r then
+        undefine lrf_tag[s];
+      endif;
+    endif;
+    if orf_too then
+      for y : way_t do
+        if !isundefined(orf_tag[s][y]) then
+          if orf_tag[s][y] = r then
+            undefine orf_tag[s][y];
+          endif;
+        endif;
+      end;
+    endif;
+  endif;
+end;
+
+function pending(w : warp_t; r : reg_t) : boolean;
+begin
+  for q : queue_t do
+    if !isundefined(ldq[q].w) then
+      if ldq[q].w = w & ldq[q].r = r & (ldq[q].captured | !BUG_NO_BUFFER_PENDING) then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function must_see_load(see : 0..2; w : warp_t; r : reg_t) : boolean;
+begin
+  for q : queue_t do
+    if q < see & !isundefined(ldq[q].w) then
+      if ldq[q].w = w & ldq[q].r = r then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function lrf_write_in_flight(s : slot_t) : boolean;
+begin
+  for p : dpos_t do
+    if !isundefined(dch[p].kind) then
+      if dch[p].kind = MSG_RESULT & dch[p].lrf & dch[p].slot = s then
+        return true;
+      endif;
+    endif;
+  end;
+  for p : apos_t do
+    if !isundefined(ach[p].kind) then
+      if ach[p].kind = MSG_RESULT & ach[p].lrf & ach[p].slot = s then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function msg_fills(m : msg_t; s : slot_t; y : way_t) : boolean;
+begin
+  if isundefined(m.kind) then
+    return false;
+  endif;
+  if m.kind != MSG_WORD | m.slot != s then
+    return false;
+  endif;
+  for i : src_t do
+    if !isundefined(m.src[i].sel) then
+      if m.src[i].fill & m.src[i].way = y then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function fill_in_flight(s : slot_t; y : way_t) : boolean;
+begin
+  for p : dpos_t do
+    if msg_fills(dch[p], s, y) then
+      return true;
+    endif;
+  end;
+  for p : apos_t do
+    if msg_fills(ach[p], s, y) then
+      return true;
+    endif;
+  end;
+  return false;
+end;
+
+function msg_reads(m : msg_t; sel : sel_t; s : slot_t; y : way_t) : boolean;
+begin
+  if isundefined(m.kind) then
+    return false;
+  endif;
+  if m.kind != MSG_WORD | m.slot != s then
+    return false;
+  endif;
+  for i : src_t do
+    if !isundefined(m.src[i].sel) then
+      if m.src[i].sel = sel & (sel = SEL_LRF | m.src[i].way = y) then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function reachable(sel : sel_t; s : slot_t; y : way_t) : boolean;
+begin
+  for p : dpos_t do
+    if msg_reads(dch[p], sel, s, y) then
+      return true;
+    endif;
+  end;
+  for p : apos_t do
+    if msg_reads(ach[p], sel, s, y) then
+      return true;
+    endif;
+  end;
+  return false;
+end;
+
+-- Data that no tag or message can reach is dropped
+procedure tidy();
+begin
+  for s : slot_t do
+    if isundefined(lrf_tag[s]) & !reachable(SEL_LRF, s, 0) then
+      undefine lrf[s];
+    endif;
+    for y : way_t do
+      if isundefined(orf_tag[s][y]) & !reachable(SEL_ORF, s, y) then
+        undefine orf[s][y];
+      endif;
+    end;
+  end;
+end;
+
+-- A word can serve a source that waits for no load: the first main-file read
+-- of a word always finds its bank free
+function can_serve(ins : instr_t) : boolean;
+begin
+  for i : src_t do
+    if !ins.served[i] & !pending(ins.w, ins.r[i]) then
+      return true;
+    endif;
+  end;
+  return false;
+end;
+
+procedure check_operand(s : source_t; w : warp_t; v : datum_t);
+begin
+  assert !isundefined(v.w) "operand read from an entry that was never written";
+  assert v.w = w & v.r = s.r "operand holds another register";
+  assert s.ok[v.age] "operand is a version that the visibility rules exclude";
+end;
+
+-- -----------------------------------------------------------------------------
+-- Scheduler and ALU side
+-- -----------------------------------------------------------------------------
+
+ruleset ic : 1..INSTRS do
+rule "issue"
+  isundefined(skid[1].w) & issued < N_ISSUE
+==>
+var q : queue_t;
+begin
+  if isundefined(skid[0].w) then
+    q := 0;
+  else
+    q := 1;
+  endif;
+  if ic = INSTRS then
+    skid[q].w := 1;
+    skid[q].r[0] := 0;
+    skid[q].r[1] := 0;
+  else
+    skid[q].w := 0;
+    skid[q].r[0] := (ic - 1) / 2;
+    skid[q].r[1] := (ic - 1) % 2;
+  endif;
+  for i : src_t do
+    skid[q].served[i] := false;
+  end;
+  skid[q].see := ldcount();
+  issued := issued + 1;
+end;
+end;
+
+-- A result wins its port when the tags take it
+ruleset rc : 1..WRITES do
+rule "result"
+  dcount() < DCAP & results < N_RESULT
+==>
+var m : msg_t;
+var w : warp_t;
+var r : reg_t;
+var s : slot_t;
+begin
+  w := (rc - 1) / 2;
+  r := (rc - 1) % 2;
+  results := results + 1;
+  age_all(w, r, false);
+  undefine m;
+  m.kind := MSG_RESULT;
+  m.w := w;
+  m.d.w := w;
+  m.d.r := r;
+  m.d.age := 0;
+  m.lrf := false;
+  if has_slot(w) then
+    s := slot_of(w);
+    lrf_tag[s] := r;
+    m.lrf := true;
+    m.slot := s;
+    if !BUG_NO_ORF_INVALIDATE then
+      for y : way_t do
+        if !isundefined(orf_tag[s][y]) then
+          if orf_tag[s][y] = r then
+            -- a fill still in flight counts as a copy
+            if !(BUG_NO_FILL_INVALIDATE & fill_in_flight(s, y)) then
+              undefine orf_tag[s][y];
+            endif;
+          endif;
+        endif;
+      end;
+    endif;
+  endif;
+  send(m);
+  tidy();
+end;
+end;
+
+-- A load is pending from its acceptance
+ruleset lc : 1..WRITES do
+rule "load accepted"
+  ldcount() < 2 & loads < N_LOAD
+==>
+var q : queue_t;
+begin
+  q := ldcount();
+  ldq[q].w := (lc - 1) / 2;
+  ldq[q].r := (lc - 1) % 2;
+  ldq[q].captured := false;
+  loads := loads + 1;
+  if !BUG_NO_BUFFER_PENDING then
+    invalidate_copies(ldq[q].w, ldq[q].r, true);
+  endif;
+  tidy();
+end;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Spine
+-- -----------------------------------------------------------------------------
+
+-- The oldest load moves to the partitions' load register once it is free
+-- The load register is free only after the previous load's macro write, which
+-- the spine knows from the fixed latency of the write
+rule "load captured"
+  !isundefined(ldq[0].w) & (isundefined(ld_reg.w) | BUG_EARLY_CAPTURE) & !BUG_NO_CAPTURE
+==>
+begin
+  if !ldq[0].captured then
+    ldq[0].captured := true;
+    ld_reg.w := ldq[0].w;
+    ld_reg.r := ldq[0].r;
+    ld_reg.age := 0;
+    if BUG_NO_BUFFER_PENDING then
+      invalidate_copies(ldq[0].w, ldq[0].r, true);
+    endif;
+  endif;
+end;
+
+rule "load wins its port"
+  !isundefined(ldq[0].w) & ldq[0].captured & dcount() < DCAP
+==>
+var m : msg_t;
+begin
+  age_all(ldq[0].w, ldq[0].r, true);
+  if !BUG_NO_WIN_INVALIDATE then
+    invalidate_copies(ldq[0].w, ldq[0].r, true);
+  endif;
+  undefine m;
+  m.kind := MSG_LOAD;
+  m.w := ldq[0].w;
+  m.d.w := ldq[0].w;
+  m.d.r := ldq[0].r;
+  m.d.age := 0;
+  send(m);
+  ldq[0] := ldq[1];
+  undefine ldq[1];
+  for q : queue_t do
+    if !isundefined(skid[q].w) then
+      if skid[q].see > 0 then
+        skid[q].see := skid[q].see - 1;
+      endif;
+    endif;
+  end;
+  tidy();
+end;
+
+-- One decision word for the instruction at the head of the skid buffer
+rule "decision word"
+  !isundefined(skid[0].w) & dcount() < DCAP & can_serve(skid[0])
+==>
+var
+  m         : msg_t;
+  w         : warp_t;
+  r         : reg_t;
+  sl        : slot_t;
+  bank_busy : boolean;
+  bank_reg  : reg_t;
+  read_way  : array [way_t] of boolean;
+  want_fill : boolean;
+  victim    : way_t;
+  done      : boolean;
+begin
+  alias ins : skid[0] do
+    w := ins.w;
+    if has_slot(w) then
+      sl := slot_of(w);
+    else
+      -- least recent issue; with one slot the other warp loses it
+      sl := 0;
+      owner[sl] := w;
+      undefine lrf_tag[sl];
+      for y : way_t do
+        undefine orf_tag[sl][y];
+      end;
+    endif;
+
+    undefine m;
+    m.kind := MSG_WORD;
+    m.w := w;
+    m.slot := sl;
+    bank_busy := false;
+    undefine bank_reg;
+    want_fill := false;
+    for y : way_t do
+      read_way[y] := false;
+    end;
+
+    for i : src_t do
+      if !ins.served[i] then
+        alias s : m.src[i] do
+          r := ins.r[i];
+          if pending(w, r) then
+            -- waits for the load
+          elsif !isundefined(lrf_tag[sl]) & lrf_tag[sl] = r then
+            s.sel := SEL_LRF;
+          else
+            for y : way_t do
+              if isundefined(s.sel) & !isundefined(orf_tag[sl][y]) then
+                if orf_tag[sl][y] = r then
+                  s.sel := SEL_ORF;
+                  s.way := y;
+                  read_way[y] := true;
+                endif;
+              endif;
+            end;
+            if isundefined(s.sel) then
+              if !bank_busy then
+                s.sel := SEL_MRF;
+                bank_busy := true;
+                bank_reg := r;
+                want_fill := true;
+              elsif bank_reg = r then
+                s.sel := SEL_MRF;
+              endif;
+            endif;
+          endif;
+          if !isundefined(s.sel) then
+            assert !must_see_load(ins.see, w, r) "source read before a load that it must see";
+            s.r := r;
+            s.fill := false;
+            for a : age_t do
+              s.ok[a] := false;
+            end;
+            s.ok[0] := true;
+            ins.served[i] := true;
+          endif;
+        end;
+      endif;
+    end;
+
+    for y : way_t do
+      if read_way[y] then
+        orf_mru[sl] := y;
+      endif;
+    end;
+
+    -- ORF allocation among the ways that this word leaves alone
+    if want_fill then
+      undefine victim;
+      for y : way_t do
+        if !read_way[y] then
+          if isundefined(victim) then
+            victim := y;
+          elsif y != orf_mru[sl] then
+            victim := y;
+          endif;
+        endif;
+      end;
+      if !isundefined(victim) then
+        orf_tag[sl][victim] := bank_reg;
+        orf_mru[sl] := victim;
+        for i : src_t do
+          if !isundefined(m.src[i].sel) then
+            if m.src[i].sel = SEL_MRF then
+              m.src[i].fill := true;
+              m.src[i].way := victim;
+            endif;
+          endif;
+        end;
+      endif;
+    endif;
+
+    done := true;
+    for i : src_t do
+      if !ins.served[i] then
+        done := false;
+      endif;
+    end;
+  end;
+  send(m);
+  if done then
+    skid[0] := skid[1];
+    undefine skid[1];
+  endif;
+  tidy();
+end;
+
+-- -----------------------------------------------------------------------------
+-- Partition
+-- -----------------------------------------------------------------------------
+
+rule "macro stage"
+  !isundefined(dch[0].kind) & acount() < ACAP
+==>
+var m : msg_t;
+begin
+  m := dch[0];
+  for p : dpos_t do
+    if p < DCAP - 1 then
+      dch[p] := dch[p + 1];
+    endif;
+  end;
+  undefine dch[DCAP - 1];
+
+  switch m.kind
+  case MSG_RESULT:
+    assert m.d.age < mrf[m.d.w][m.d.r] "result write out of port order";
+    mrf[m.d.w][m.d.r] := m.d.age;
+  case MSG_LOAD:
+    assert holds(ld_reg, m.d.w, m.d.r) "load write without its data in the load register";
+    assert m.d.age < mrf[m.d.w][m.d.r] "load write out of port order";
+    mrf[m.d.w][m.d.r] := m.d.age;
+    undefine ld_reg;
+  case MSG_WORD:
+    for i : src_t do
+      if !isundefined(m.src[i].sel) then
+        if m.src[i].sel = SEL_MRF then
+          m.src[i].data.w := m.w;
+          m.src[i].data.r := m.src[i].r;
+          m.src[i].data.age := mrf[m.w][m.src[i].r];
+        endif;
+      endif;
+    end;
+  endswitch;
+
+  -- A load write needs nothing from the array stage
+  if m.kind = MSG_WORD | m.kind = MSG_RESULT & m.lrf then
+    ach[acount()] := m;
+  endif;
+  tidy();
+end;
+
+rule "array stage"
+  !isundefined(ach[0].kind)
+==>
+var m : msg_t;
+var v : datum_t;
+begin
+  m := ach[0];
+  for p : apos_t do
+    if p < ACAP - 1 then
+      ach[p] := ach[p + 1];
+    endif;
+  end;
+  undefine ach[ACAP - 1];
+
+  if m.kind = MSG_RESULT then
+    if holds(lrf[m.slot], m.d.w, m.d.r) then
+      assert m.d.age < lrf[m.slot].age "LRF write out of port order";
+    endif;
+    lrf[m.slot] := m.d;
+  else
+    assert m.kind = MSG_WORD "load message reached the arrays";
+    for i : src_t do
+      if !isundefined(m.src[i].sel) then
+        switch m.src[i].sel
+        case SEL_LRF:
+          v := lrf[m.slot];
+        case SEL_ORF:
+          v := orf[m.slot][m.src[i].way];
+        case SEL_MRF:
+          v := m.src[i].data;
+        endswitch;
+        check_operand(m.src[i], m.w, v);
+      endif;
+    end;
+    for i : src_t do
+      if !isundefined(m.src[i].sel) then
+        if m.src[i].fill then
+          orf[m.slot][m.src[i].way] := m.src[i].data;
+        endif;
+      endif;
+    end;
+  endif;
+  tidy();
+end;
+
+-- -----------------------------------------------------------------------------
+-- Reset state
+-- -----------------------------------------------------------------------------
+
+startstate "reset"
+begin
+  undefine owner;
+  undefine lrf_tag;
+  undefine orf_tag;
+  for s : slot_t do
+    orf_mru[s] := 0;
+  end;
+  undefine skid;
+  undefine ldq;
+  undefine dch;
+  undefine ach;
+  for w : warp_t do
+    for r : reg_t do
+      mrf[w][r] := 0;
+    end;
+  end;
+  undefine ld_reg;
+  undefine lrf;
+  undefine orf;
+  issued := 0;
+  results := 0;
+  loads := 0;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Properties
+-- -----------------------------------------------------------------------------
+
+invariant "ownership of LRF copies"
+  forall s : slot_t do
+    isundefined(owner[s]) | isundefined(lrf_tag[s]) | lrf_write_in_flight(s)
+    | (!isundefined(lrf[s].w) & lrf[s].w = owner[s] & lrf[s].r = lrf_tag[s] & lrf[s].age = 0)
+  end;
+
+invariant "ownership of ORF copies"
+  forall s : slot_t do
+    forall y : way_t do
+      isundefined(owner[s]) | isundefined(orf_tag[s][y]) | fill_in_flight(s, y)
+      | (!isundefined(orf[s][y].w) & orf[s][y].w = owner[s] & orf[s][y].r = orf_tag[s][y]
+         & orf[s][y].age = 0)
+    end
+  end;
+
+-- Once every request is in, a state with nothing left to do must be drained;
+-- any other state with no enabled rule is a deadlock
+function drained() : boolean;
+begin
+  return isundefined(skid[0].w) & isundefined(ldq[0].w) & isundefined(dch[0].kind)
+       & isundefined(ach[0].kind);
+end;
+
+rule "quiescent"
+  drained() & issued = N_ISSUE & results = N_RESULT & loads = N_LOAD
+==>
+begin
+end;
