@@ -34,7 +34,8 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset +seed=3"
+      "+test=reset +seed=3",
+      "+test=retention"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,7 +49,9 @@ one read port, one write port, a bit write mask). Bank b of partition p is
 and its write clock by the bank's write enable, through ``grf_clock_gate``.
 
 A macro reads its row at the rising edge of its read clock and drives the data
-until its next read. A write lands at the rising edge of its write clock. A row
+until its next read. An MRF source takes the data of its bank's last read, and
+a reset clears the read enables, so the read data holds over idle words and
+across a reset. A write lands at the rising edge of its write clock. A row
 is never read and written at the same edge: the tag stage schedules no such
 pair (section 5.2), and the simulation model returns unknown data if it
 happens.
@@ -326,7 +328,7 @@ Field                         Acts at
 ``dec_src_*``, ``dec_imm``    operand register and ORF fill at e+3
 ``dec_late``                  from the spine at r+1, for the word in R, operand register at r+3
 ``res_data``                  result input register at r (every edge)
-``dec_res_take``              from the spine at r, last result register loaded at r+2
+``dec_res_take``              from the spine at r, last result register loaded at r+2, held to the next take
 ``dec_res_*``                 from the spine at r+1, LRF and macro write at r+3
 ``dec_ld_*``                  from the spine at t, macro write at t+2
 ``ld_capture``                from the spine at c, load register loaded at c+1 (an enable, not registered at B)
@@ -447,7 +449,8 @@ The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1, both clocks run at 10 ns, and every flop but the
 synchronizers and the asynchronously cleared ready flops is on a chain. Chains
 stay inside one clock domain. ``test_mode`` bypasses the reset synchronizers
-and turns on every clock gate. ASAP7's scan flops have no asynchronous reset,
+and turns on every register clock gate. The macros still read and write only
+at their enables, so a test leaves the MRF contents and read data unchanged. ASAP7's scan flops have no asynchronous reset,
 so every other flop resets synchronously.
 
 The top has 36 chains: chains 0 to 2 hold the spine's ``clk`` flops, chain 3
