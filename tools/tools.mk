@@ -75,3 +75,11 @@ equiv_run = $(call equiv_search,$(1),$(2)); exit $$status
 
 # $(call equiv_differs,folder,title): exit 0 only when a difference is proved
 equiv_differs = $(call equiv_search,$(1),$(2)); test $$status -eq $(EQUIV_DIFFERENT)
+
+# =============================================================================
+# Flat timing
+# =============================================================================
+# $(call timer_run,script,log): a timing session on OpenSTA's Tcl, run by the
+# layout tool, which reads the flat design several times faster than sta
+TIMER := $(PNR)
+timer_run = $(TIMER) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
