@@ -32,7 +32,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # =============================================================================
 # Drive and load
 # =============================================================================
+# The clock pin is driven by the top's tap buffer (BUFx12f), taken here at the
+# strongest drive that the sign-off configuration allows, in place of the
+# small buffer of every other input.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L [get_ports clk]
 set_load 4 [all_outputs]
 
 # =============================================================================
@@ -44,6 +48,11 @@ set data_inputs [get_ports {dec_* rst_n ld_capture ld_data[*] ld_mask[*] res_dat
 set data_outputs [get_ports {opd_src0[*] opd_src1[*] opd_src2[*] scan_out[*]}]
 
 set_input_delay  {*}$outside -max 2000 $data_inputs
-set_input_delay  {*}$outside -min 0    $data_inputs
+set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
+
+# The spine's registers and the top's lane ports change the inputs exactly
+# as in the functional mode.
+set_input_delay  {*}$outside -min 10   [get_ports {dec_* rst_n ld_capture ld_data[*] ld_mask[*]}]
+set_input_delay  {*}$outside -min -25  [get_ports {res_data[*]}]
 set_output_delay {*}$outside -max 2000 $data_outputs
 set_output_delay {*}$outside -min 0    $data_outputs

@@ -698,9 +698,15 @@ Ports                 Dir    Budget   Derivation
                                       ``res_data``
 ===================== ====== ======== ===============================================
 
-Every budget counts from the partition's mean clock arrival, with a minimum
-of 0 ps, and the partition repairs hold with 5 ps to spare for the flat timing
-of the top.
+Every budget counts from the partition's mean clock arrival. The inputs that
+spine registers drive (``dec_*``, ``rst_n`` and ``ld_*``) change no sooner
+than 10 ps after that edge, the clock-to-output of a spine register at FF,
+which the top's hold analysis holds them to. ``res_data`` comes straight from
+the top's lane ports, whose budget counts from the top's mean edge, so it may
+change up to 25 ps before the partition's mean edge. The clock pin is driven by
+the top's ``BUFx12f`` tap. The partition repairs hold with 8 ps to spare for
+the flat timing of the top, where a single end cannot have both that and its
+setup.
 
 11.3 Static drop
 ----------------

@@ -3,7 +3,7 @@
 # Floorplan checks and the integration run
 # =============================================================================
 
-.PHONY: ci check-floorplan-mutant $(addprefix check-floorplan-,$(LEVELS))
+.PHONY: ci signoff check-floorplan-mutant $(addprefix check-floorplan-,$(LEVELS))
 
 # =============================================================================
 # Floorplan and scan targets
@@ -33,3 +33,11 @@ check-floorplan-mutant: $(BUILD)/grf_slice/3_3_place.def
 # =============================================================================
 ci:
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/ci.sh
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# Every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks. RECORD= leaves the run out of runs/signoff.csv.
+signoff:
+	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff.sh

@@ -5,12 +5,13 @@
 
 ROUTE_LIB := flow/lib/route.tcl
 
-.PHONY: $(foreach stage,grt route fill final gds,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: $(foreach stage,grt route eco fill final gds,$(addprefix $(stage)-,$(LEVELS)))
 .PHONY: views $(addprefix handoff-,$(LEVELS))
 
 $(addprefix grt-,$(LEVELS)):   grt-%:   $(BUILD)/%/5_1_grt.odb
 $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/5_2_route.odb
-$(addprefix fill-,$(LEVELS)):  fill-%:  $(BUILD)/%/5_3_fill.odb
+$(addprefix eco-,$(LEVELS)):   eco-%:   $(BUILD)/%/5_3_eco.odb
+$(addprefix fill-,$(LEVELS)):  fill-%:  $(BUILD)/%/5_4_fill.odb
 $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final_layout.png
 $(addprefix gds-,$(LEVELS)):   gds-%:   $(BUILD)/%/6_final.gds
 
@@ -34,24 +35,35 @@ $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.def: $(BUILD)/%/5_2_route.stamp
 	$(call layout_step,flow/$*/route.tcl,$(BUILD)/$*/5_1_grt.odb,$(BUILD)/$*/5_2_route)
 
 # =============================================================================
+# Timing ECO
+# =============================================================================
+# Setup and hold repair on the extracted wires, and the changed nets routed
+# again; the step fails on any router or antenna violation.
+$(BUILD)/%/5_3_eco.stamp: $(BUILD)/%/5_2_route.odb FORCE
+	$(call stamp,$< flow/lib/eco.tcl flow/$*/eco.tcl $(ROUTE_LIB) $(ROUTE_HOOK) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+
+$(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_3_eco.def: $(BUILD)/%/5_3_eco.stamp
+	$(call layout_step,flow/lib/eco.tcl,$(BUILD)/$*/5_2_route.odb,$(BUILD)/$*/5_3_eco)
+
+# =============================================================================
 # Fill
 # =============================================================================
-$(BUILD)/%/5_3_fill.stamp: $(BUILD)/%/5_2_route.odb FORCE
+$(BUILD)/%/5_4_fill.stamp: $(BUILD)/%/5_3_eco.odb FORCE
 	$(call stamp,$< flow/lib/fill.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
-$(BUILD)/%/5_3_fill.odb $(BUILD)/%/5_3_fill.def: $(BUILD)/%/5_3_fill.stamp
-	$(call layout_step,flow/lib/fill.tcl,$(BUILD)/$*/5_2_route.odb,$(BUILD)/$*/5_3_fill)
+$(BUILD)/%/5_4_fill.odb $(BUILD)/%/5_4_fill.def: $(BUILD)/%/5_4_fill.stamp
+	$(call layout_step,flow/lib/fill.tcl,$(BUILD)/$*/5_3_eco.odb,$(BUILD)/$*/5_4_fill)
 
 # =============================================================================
 # Final database
 # =============================================================================
 # Database and DEF, netlist, constraints as timed, and the extracted wires
-$(BUILD)/%/6_final.stamp: $(BUILD)/%/5_3_fill.odb FORCE
+$(BUILD)/%/6_final.stamp: $(BUILD)/%/5_4_fill.odb FORCE
 	$(call stamp,$< flow/lib/final.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.sdc \
 $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.stamp
-	$(call layout_step,flow/lib/final.tcl,$(BUILD)/$*/5_3_fill.odb,$(BUILD)/$*/6_final)
+	$(call layout_step,flow/lib/final.tcl,$(BUILD)/$*/5_4_fill.odb,$(BUILD)/$*/6_final)
 
 # Layout picture, drawn by OpenROAD's GUI off screen
 $(BUILD)/%/6_final_layout.png: $(BUILD)/%/6_final.def flow/lib/picture.tcl $(FLOW_LIB)

@@ -33,35 +33,61 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # Port budgets
 # =============================================================================
 # Shares of the period derived in the specification (section 11)
+# The clock pin is driven by the top's BUFx12f tap, taken at the strongest
+# drive allowed here; every other input by a small buffer of the spine.
 [[timing.port]]
 name      = "*"
-driver    = "BUFx2_ASAP7_75t_R"
+driver    = "BUFx8_ASAP7_75t_L"
 load_ff   = 4.0
+
+[[timing.port]]
+name      = "dec_*"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "ld_*"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "res_data*"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "rst_n"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_*"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "test_mode"
+driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 0.65]
+input_ns  = [0.01, 0.65]
 
 [[timing.port]]
 name      = "dec_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.65]
+input_ns  = [0.01, 0.65]
 
 [[timing.port]]
 name      = "ld_capture"
 modes     = ["func"]
-input_ns  = [0.0, 0.50]
+input_ns  = [0.01, 0.50]
 
 [[timing.port]]
 name      = "ld_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.65]
+input_ns  = [0.01, 0.65]
 
 [[timing.port]]
 name      = "res_data*"
 modes     = ["func"]
-input_ns  = [0.0, 0.40]
+input_ns  = [-0.025, 0.40]
 
 [[timing.port]]
 name      = "opd_*"
@@ -74,9 +100,21 @@ modes     = ["func"]
 input_ns  = [0.0, 0.05]
 output_ns = [0.0, 0.05]
 
-# Shift mode: every port at a fifth of the 10 ns shift period
+# Shift mode: every port at a fifth of the 10 ns shift period, the inputs
+# changing no sooner than in the functional mode
 [[timing.port]]
 name      = "*"
+modes     = ["shift"]
+input_ns  = [0.01, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "res_data*"
+modes     = ["shift"]
+input_ns  = [-0.025, 2.0]
+
+[[timing.port]]
+name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]

@@ -138,6 +138,10 @@ source flow/lib/scan_stitch.tcl
 # =============================================================================
 # Repair
 # =============================================================================
+# Every input that switches meets a buffer first. Those on the lane nets are
+# taken out again before global routing.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Repeaters on the buses
 estimate_parasitics -placement
 

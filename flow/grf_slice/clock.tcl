@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 #                   cell                         fanout                   span (um)
 set leaf_cell       BUFx12f_ASAP7_75t_L;  set leaf_fanout       16;  set leaf_span   60
 set gate_cell       ICGx8DC_ASAP7_75t_L
-set drive_cell      BUFx4f_ASAP7_75t_L;   set drive_fanout       8;  set drive_span  40
+set drive_cell      BUFx6f_ASAP7_75t_L;   set drive_fanout       8;  set drive_span  40
 set trunk_cell      BUFx16f_ASAP7_75t_L;  set trunk_fanout       8;  set trunk_span  40
 set root_cell       BUFx24_ASAP7_75t_L;   set root_fanout        9;  set root_span  150
 

@@ -23,6 +23,10 @@ source flow/lib/scan_stitch.tcl
 # =============================================================================
 # Repair
 # =============================================================================
+# Every input that switches meets a buffer first, ahead of the repairs that
+# time the port paths.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+
 estimate_parasitics -placement
 
 repair_design

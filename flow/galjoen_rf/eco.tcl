@@ -1,0 +1,11 @@
+# =============================================================================
+# eco.tcl
+# Top slack aims for the routed ECO
+# =============================================================================
+
+set eco_setup_margin 5
+set eco_hold_margin  5
+
+# Port buffer, and delay cells for the hold leftovers from the least delay
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set hold_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# =============================================================================
+# signoff.sh
+# Both levels to GDS, sign-off and own checks
+# =============================================================================
+set -uo pipefail
+
+THREADS=${THREADS:-8}
+BUILD=${BUILD:-build}
+RECORD=${RECORD:---record}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED ($((SECONDS - started)) s)"
+    fi
+}
+
+# Layout of the partition, its views, then the top, each to GDS
+step "layout grf_slice" make gds-grf_slice views-grf_slice final-grf_slice BUILD="$BUILD" THREADS="$THREADS"
+step "layout galjoen_rf" make gds-galjoen_rf final-galjoen_rf BUILD="$BUILD" THREADS="$THREADS"
+step "hand-off views" make views BUILD="$BUILD" THREADS="$THREADS"
+
+# The sign-off command, one level at a time: the top's run reads the
+# partition's verdict from its default folder.
+step "signoff grf_slice" signoff run signoff/grf_slice.toml -j "$THREADS" $RECORD
+step "signoff galjoen_rf" signoff run signoff/galjoen_rf.toml -j "$THREADS" $RECORD
+
+# Targets that the command does not measure
+step "targets" make targets BUILD="$BUILD" THREADS=4
+step "clock grf_slice" make clock-report-grf_slice BUILD="$BUILD" THREADS=4
+step "clock galjoen_rf" make clock-report-galjoen_rf BUILD="$BUILD" THREADS=4
+step "floorplan grf_slice" make check-floorplan-grf_slice BUILD="$BUILD"
+step "floorplan galjoen_rf" make check-floorplan-galjoen_rf BUILD="$BUILD"
+step "scan shift grf_slice" make scan-sim-grf_slice BUILD="$BUILD" THREADS=4
+step "scan shift galjoen_rf" make scan-sim-galjoen_rf BUILD="$BUILD" THREADS=4
+step "reset check grf_slice" make xcheck-grf_slice BUILD="$BUILD"
+step "reset check galjoen_rf" make xcheck-galjoen_rf BUILD="$BUILD"
+step "equivalence grf_slice" make equiv-final-grf_slice BUILD="$BUILD" THREADS=4
+step "equivalence galjoen_rf" make equiv-final-galjoen_rf BUILD="$BUILD" THREADS=4
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
