@@ -100,8 +100,10 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 $(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
 	$(call stamp,$< flow/$*/floorplan.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
-$(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.stamp
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
 	$(call layout_step,flow/$*/floorplan.tcl,$(BUILD)/$*/1_synth.v,$(BUILD)/$*/2_floorplan)
+
+$(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.odb ;
 
 # =============================================================================
 # Placement
@@ -111,22 +113,28 @@ $(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.st
 $(BUILD)/%/3_1_scan.stamp: $(BUILD)/%/2_floorplan.odb FORCE
 	$(call stamp,$< flow/lib/scan_swap.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
-$(BUILD)/%/3_1_scan.odb $(BUILD)/%/3_1_scan.def: $(BUILD)/%/3_1_scan.stamp
+$(BUILD)/%/3_1_scan.odb: $(BUILD)/%/3_1_scan.stamp
 	$(call layout_step,flow/lib/scan_swap.tcl,$(BUILD)/$*/2_floorplan.odb,$(BUILD)/$*/3_1_scan)
+
+$(BUILD)/%/3_1_scan.def: $(BUILD)/%/3_1_scan.odb ;
 
 $(BUILD)/%/3_2_grid.stamp: $(BUILD)/%/3_1_scan.odb FORCE
 	$(call stamp,$< $(wildcard flow/$*/pdn.tcl) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
-$(BUILD)/%/3_2_grid.odb $(BUILD)/%/3_2_grid.def: $(BUILD)/%/3_2_grid.stamp
+$(BUILD)/%/3_2_grid.odb: $(BUILD)/%/3_2_grid.stamp
 	$(if $(wildcard flow/$*/pdn.tcl), \
 	  $(call layout_step,flow/$*/pdn.tcl,$(BUILD)/$*/3_1_scan.odb,$(BUILD)/$*/3_2_grid), \
 	  cp $(BUILD)/$*/3_1_scan.odb $(BUILD)/$*/3_2_grid.odb && cp $(BUILD)/$*/3_1_scan.def $(BUILD)/$*/3_2_grid.def)
 
+$(BUILD)/%/3_2_grid.def: $(BUILD)/%/3_2_grid.odb ;
+
 $(BUILD)/%/3_3_place.stamp: $(BUILD)/%/3_2_grid.odb FORCE
 	$(call stamp,$< flow/$*/place.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
-$(BUILD)/%/3_3_place.odb $(BUILD)/%/3_3_place.def: $(BUILD)/%/3_3_place.stamp
+$(BUILD)/%/3_3_place.odb: $(BUILD)/%/3_3_place.stamp
 	$(call layout_step,flow/$*/place.tcl,$(BUILD)/$*/3_2_grid.odb,$(BUILD)/$*/3_3_place)
+
+$(BUILD)/%/3_3_place.def: $(BUILD)/%/3_3_place.odb ;
 
 # =============================================================================
 # Clock tree
@@ -134,8 +142,10 @@ $(BUILD)/%/3_3_place.odb $(BUILD)/%/3_3_place.def: $(BUILD)/%/3_3_place.stamp
 $(BUILD)/%/4_clock.stamp: $(BUILD)/%/3_3_place.odb FORCE
 	$(call stamp,$< flow/$*/clock.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
-$(BUILD)/%/4_clock.odb $(BUILD)/%/4_clock.def: $(BUILD)/%/4_clock.stamp
+$(BUILD)/%/4_clock.odb: $(BUILD)/%/4_clock.stamp
 	$(call layout_step,flow/$*/clock.tcl,$(BUILD)/$*/3_3_place.odb,$(BUILD)/$*/4_clock)
+
+$(BUILD)/%/4_clock.def: $(BUILD)/%/4_clock.odb ;
 
 # =============================================================================
 # Pictures

@@ -21,8 +21,10 @@ $(addprefix gds-,$(LEVELS)):   gds-%:   $(BUILD)/%/6_final.gds
 $(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_clock.odb FORCE
 	$(call stamp,$< flow/$*/global_route.tcl $(ROUTE_LIB) $(ROUTE_HOOK) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
-$(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_1_grt.def: $(BUILD)/%/5_1_grt.stamp
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
 	$(call layout_step,flow/$*/global_route.tcl,$(BUILD)/$*/4_clock.odb,$(BUILD)/$*/5_1_grt)
+
+$(BUILD)/%/5_1_grt.def: $(BUILD)/%/5_1_grt.odb ;
 
 # =============================================================================
 # Detailed route
@@ -31,8 +33,10 @@ $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_1_grt.def: $(BUILD)/%/5_1_grt.stamp
 $(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
 	$(call stamp,$< flow/$*/route.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
-$(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.def: $(BUILD)/%/5_2_route.stamp
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
 	$(call layout_step,flow/$*/route.tcl,$(BUILD)/$*/5_1_grt.odb,$(BUILD)/$*/5_2_route)
+
+$(BUILD)/%/5_2_route.def: $(BUILD)/%/5_2_route.odb ;
 
 # =============================================================================
 # Timing ECO
@@ -42,8 +46,10 @@ $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.def: $(BUILD)/%/5_2_route.stamp
 $(BUILD)/%/5_3_eco.stamp: $(BUILD)/%/5_2_route.odb FORCE
 	$(call stamp,$< flow/lib/eco.tcl flow/$*/eco.tcl $(ROUTE_LIB) $(ROUTE_HOOK) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
-$(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_3_eco.def: $(BUILD)/%/5_3_eco.stamp
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.stamp
 	$(call layout_step,flow/lib/eco.tcl,$(BUILD)/$*/5_2_route.odb,$(BUILD)/$*/5_3_eco)
+
+$(BUILD)/%/5_3_eco.def: $(BUILD)/%/5_3_eco.odb ;
 
 # =============================================================================
 # Fill
@@ -51,8 +57,10 @@ $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_3_eco.def: $(BUILD)/%/5_3_eco.stamp
 $(BUILD)/%/5_4_fill.stamp: $(BUILD)/%/5_3_eco.odb FORCE
 	$(call stamp,$< flow/lib/fill.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
-$(BUILD)/%/5_4_fill.odb $(BUILD)/%/5_4_fill.def: $(BUILD)/%/5_4_fill.stamp
+$(BUILD)/%/5_4_fill.odb: $(BUILD)/%/5_4_fill.stamp
 	$(call layout_step,flow/lib/fill.tcl,$(BUILD)/$*/5_3_eco.odb,$(BUILD)/$*/5_4_fill)
+
+$(BUILD)/%/5_4_fill.def: $(BUILD)/%/5_4_fill.odb ;
 
 # =============================================================================
 # Final database
@@ -61,9 +69,10 @@ $(BUILD)/%/5_4_fill.odb $(BUILD)/%/5_4_fill.def: $(BUILD)/%/5_4_fill.stamp
 $(BUILD)/%/6_final.stamp: $(BUILD)/%/5_4_fill.odb FORCE
 	$(call stamp,$< flow/lib/final.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.sdc \
-$(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.stamp
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp
 	$(call layout_step,flow/lib/final.tcl,$(BUILD)/$*/5_4_fill.odb,$(BUILD)/$*/6_final)
+
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.sdc $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb ;
 
 # Layout picture, drawn by OpenROAD's GUI off screen
 $(BUILD)/%/6_final_layout.png: $(BUILD)/%/6_final.def flow/lib/picture.tcl $(FLOW_LIB)

@@ -36,15 +36,15 @@ $(BUILD)/cell_models/%_SL.v: $(CELL_KIT)/%.v
 # =============================================================================
 # Scan shift
 # =============================================================================
-# Every chain of the stitched, placed netlists at the 10 ns shift period. The
+# Every chain of the final netlists at the 10 ns shift period. The
 # top runs on the partitions' netlists, so its chains 4 to 35 are shifted
 # too. SCAN_NETLIST takes the place of the level's own netlist, and SCAN_LOG
 # that of its log.
 SCAN_NETLIST ?=
 SCAN_LOG     ?=
 
-scan_netlists.grf_slice  := $(BUILD)/grf_slice/3_3_place_netlist.v
-scan_netlists.galjoen_rf := $(BUILD)/galjoen_rf/3_3_place_netlist.v $(BUILD)/grf_slice/3_3_place_netlist.v
+scan_netlists.grf_slice  := $(BUILD)/grf_slice/6_final.v
+scan_netlists.galjoen_rf := $(BUILD)/galjoen_rf/6_final.v $(BUILD)/grf_slice/6_final.v
 
 scan_reports.grf_slice   := +chains=$(BUILD)/grf_slice/reports/scan_chains.txt
 scan_reports.galjoen_rf  := +chains=$(BUILD)/galjoen_rf/reports/scan_chains.txt \

@@ -26,14 +26,15 @@ step() {
     fi
 }
 
-# Function: benches and mutants on the RTL
-step "signoff grf_slice lock,design,bench,mutants" \
-    signoff run signoff/grf_slice.toml --only lock,design,bench,mutants -j "$THREADS" --out "$BUILD/ci/grf_slice"
-step "signoff galjoen_rf lock,design,bench,mutants" \
-    signoff run signoff/galjoen_rf.toml --only lock,design,bench,mutants -j "$THREADS" --out "$BUILD/ci/galjoen_rf"
+# Function: benches, mutants and coverage on the frozen RTL
+step "signoff grf_slice lock,design,bench,mutants,coverage" \
+    signoff run signoff/grf_slice.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out "$BUILD/ci/grf_slice"
+step "signoff galjoen_rf lock,design,bench,mutants,coverage" \
+    signoff run signoff/galjoen_rf.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out "$BUILD/ci/galjoen_rf"
 
 # Layout of the partition to its routed views, then the top, through
-# detailed routing; the routing stage fails on any router violation
+# detailed routing and the timing ECO; the routing and ECO stages fail on any
+# router violation
 step "flow grf_slice" make final-grf_slice views-grf_slice BUILD="$BUILD" THREADS=4
 step "flow galjoen_rf" make final-galjoen_rf BUILD="$BUILD" THREADS=4
 
@@ -45,6 +46,15 @@ step "slack galjoen_rf" python3 scripts/check_slack.py galjoen_rf "$BUILD/galjoe
 step "equivalence grf_slice" make equiv-final-grf_slice BUILD="$BUILD" THREADS=4
 step "equivalence galjoen_rf" make equiv-final-galjoen_rf BUILD="$BUILD" THREADS=4
 step "equivalence on a changed gate" make equiv-mutant-grf_slice BUILD="$BUILD" THREADS=4
+
+# Flat timing of both levels, cell mix and hold buffers against the targets,
+# and each check seen to fail on a bad input
+step "flat timing" make check-flat-timing BUILD="$BUILD" THREADS=4
+step "cells" make check-cells BUILD="$BUILD"
+step "flat timing on a broken netlist" make check-flat-timing-mutant BUILD="$BUILD" THREADS=4
+step "flat timing against a tighter target" make check-flat-timing-tight BUILD="$BUILD" THREADS=4
+step "cells on a changed layout" make check-cells-mutant BUILD="$BUILD"
+step "static drop on reports over the target" make check-ir-mutant BUILD="$BUILD"
 
 # Constraints and taps on the placed layouts
 step "early grf_slice" \
