@@ -615,7 +615,9 @@ the inner edge. A root and trunk level stand in the middle of the partition,
 so the pin sees one wire and two buffers. Below them, the entry clock gates
 stand one level above the leaves, each at the centre of the leaf buffers it
 drives, and registers without a gate get a buffer level in their place so
-that every register sits equally deep. A leaf drives 16 registers at most,
+that every register sits equally deep. That level is a ``BUFx6f`` whose delay
+follows the clock gate's at both SS and FF, so the ungated port registers see
+the edge with the gated cache registers at every corner. A leaf drives 16 registers at most,
 within 60 um. The macro clock gates drive their macro's clock pin alone. Every
 wire above the leaves is double width and double spaced.
 
@@ -624,24 +626,23 @@ wire above the leaves is double width and double spaced.
 
 The insertion delay from the corner pin is held to 650 ps at SS. The
 partition's tree has 230 ps of it, from its pin to its registers, which
-leaves 420 ps from the corner pin to a tap. The budgets and the figures of the
-runs are given below.
+leaves 420 ps from the corner pin to a tap. The budgets and the figures of
+flat timing across both routed levels (run eco-final: extracted wires, SS,
+both modes) are given below.
 
 =========================================== ========= ===================
-Item at SS                                  Budget    Runs
+Item at SS                                  Budget    Flat timing
 =========================================== ========= ===================
-corner pin to a partition tap               420 ps    369.8 ps
-partition pin to registers, min/mean/max    230 ps    129/192/221 ps
-insertion from the corner pin               650 ps    597 ps
-skew, all registers                         120 ps    108 ps
-skew in a partition                         120 ps    92 ps
-spread of the eight partition taps          20 ps     1.1 ps
+corner pin to a partition tap               420 ps    319.1 to 320.0 ps
+partition pin to registers, min/max         230 ps    138.0/224.9 ps
+insertion from the corner pin, min/max      650 ps    457.0/544.8 ps
+skew, all registers and macro clock pins    120 ps    87.8 ps
+spread of the eight partition taps          20 ps     0.9 ps
 =========================================== ========= ===================
 
 The balanced spine taps set the latest register, so the insertion delay is
-that of the spine's latest register. The spine's registers see the edge
-about 590 ps after the corner pin on average, and the port budgets of
-section 11.1 count from this mean arrival.
+that of the spine's latest register. The port budgets of section 11.1 count
+from the mean arrival at the block's registers.
 
 11. Budgets
 ===========

@@ -34,35 +34,15 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # =============================================================================
 # Shares of the period derived in the specification (section 11)
 # The clock pin is driven by the top's BUFx12f tap, taken at the strongest
-# drive allowed here; every other input by a small buffer of the spine.
+# drive allowed; every other input by a small buffer of the spine.
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx8_ASAP7_75t_L"
+
 [[timing.port]]
 name      = "*"
-driver    = "BUFx8_ASAP7_75t_L"
+driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
-
-[[timing.port]]
-name      = "dec_*"
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "ld_*"
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "res_data*"
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "rst_n"
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "scan_*"
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "test_mode"
-driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "rst_n"
