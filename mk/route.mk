@@ -108,12 +108,12 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.gds.stamp
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# GDS, netlist and constraints of the final database, its abstract, and one
-# Liberty view a corner, each from a session of its own. The views'
+# GDS, netlist, constraints and extracted wires of the final database, its
+# abstract, and one Liberty view a corner, each from a session of its own. The views'
 # constraints leave out the driving cell, which write_timing_model would
 # otherwise count into every arc.
 define handoff_rules
-handoff-$(1): $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .v .sdc .lef $(foreach corner,$(CORNERS),_$(corner).lib))
+handoff-$(1): $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .v .sdc .spef .lef $(foreach corner,$(CORNERS),_$(corner).lib))
 
 $(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/6_final.gds
 	@mkdir -p $$(@D)
@@ -124,6 +124,10 @@ $(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/6_final.v
 	cp $$< $$@
 
 $(BUILD)/$(1)/handoff/$(1).sdc: $(BUILD)/$(1)/6_final.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/handoff/$(1).spef: $(BUILD)/$(1)/6_final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
