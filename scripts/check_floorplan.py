@@ -282,18 +282,22 @@ def check_top(report, design, sizes, classes, setup):
     report.check(sorted(slices) == list(range(8)), f"eight partitions u_slice0 to u_slice7 ({sorted(slices)})")
     if len(slices) != 8:
         return
+    edge_gaps = []
     for index, (component, outline) in slices.items():
         north = index < 4
         report.check(component["orient"] == ("N" if north else "FS"),
                      f"u_slice{index} placed {'R0' if north else 'MX'} ({component['orient']})")
         edge_gap = (die[3] - outline[3]) if north else (outline[1] - die[1])
-        report.check(abs(edge_gap) < 0.5, f"u_slice{index} touches the {'north' if north else 'south'} die edge ({edge_gap:.2f} um)")
+        edge_gaps.append(edge_gap)
+        report.check(0 < edge_gap <= CHANNEL_MAX_UM,
+                     f"u_slice{index} stands a lane strip of at most {CHANNEL_MAX_UM} um from the {'north' if north else 'south'} die edge ({edge_gap:.2f} um)")
     channels = []
     for row in (range(0, 4), range(4, 8)):
         ordered = [slices[index][1] for index in row]
         report.check(all(a[0] < b[0] for a, b in zip(ordered, ordered[1:])), f"partitions {list(row)} run west to east")
         channels += [b[0] - a[2] for a, b in zip(ordered, ordered[1:])]
     report.figure("channel_max_um", round(max(channels), 2))
+    report.figure("lane_strip_um", round(max(edge_gaps), 2))
     report.check(max(channels) <= CHANNEL_MAX_UM, f"channels between partitions at most {CHANNEL_MAX_UM} um ({max(channels):.2f})")
 
     pins = design["pins"]

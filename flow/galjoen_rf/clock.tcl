@@ -129,7 +129,7 @@ set spine_north [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    if {[$box yMin] == 0} {
+    if {[$box yMax] < [[$block getDieArea] yMax] / 2} {
       set spine_south [expr {max($spine_south, [$box yMax])}]
     } else {
       set spine_north [expr {min($spine_north, [$box yMin])}]
@@ -138,12 +138,15 @@ foreach inst [$block getInsts] {
 }
 set spine_y [expr {($spine_south + $spine_north) / 2}]
 
-# Rows nearest each edge of the spine
+# Rows nearest each edge of the spine, leaving out the lane strips
 set row_bottom $spine_north
 set row_top    $spine_south
 foreach row [$block getRows] {
-  set row_bottom [expr {min($row_bottom, [[$row getBBox] yMin])}]
-  set row_top    [expr {max($row_top, [[$row getBBox] yMin])}]
+  set y [[$row getBBox] yMin]
+  if {$y >= $spine_south && $y < $spine_north} {
+    set row_bottom [expr {min($row_bottom, $y)}]
+    set row_top    [expr {max($row_top, $y)}]
+  }
 }
 
 # The tree is symmetric about the die's centre line.

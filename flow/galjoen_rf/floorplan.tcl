@@ -109,6 +109,45 @@ puts [format "Spine: %.2f um at %.0f%% use, %.3f um on the row grid" \
   $spine_needed [expr {100 * $track_use}] [um $spine_height]]
 
 # =============================================================================
+# Lane strips
+# =============================================================================
+# Each lane port has a buffer of its own in a strip of rows between the die
+# edge and the partitions' outer pins. A strip holds half the lane buffers at
+# under half use of its rows, and reaches across one of the spine's M6
+# straps, through which its rails join the grid above.
+set lane_ports [llength [get_ports {res_data[*] opd_src0[*] opd_src1[*] opd_src2[*]}]]
+set lane_cell  [$db findMaster BUFx2_ASAP7_75t_R]
+set strip_use  0.45
+set die_width  [expr {$columns * $partition_width}]
+set rows_min   [expr {ceil($lane_ports / 2.0 * [$lane_cell getWidth] / ($strip_use * $die_width))}]
+
+foreach {layer width spacing pitch offset} $spine_straps {
+  if {$layer eq "M6"} {
+    lassign [list $width $pitch $offset] m6_width m6_pitch m6_offset
+  }
+}
+proc strap_inside {low high} {
+  global m6_width m6_pitch m6_offset
+  set width [expr {round($m6_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set pitch [expr {round($m6_pitch * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set first [expr {round($m6_offset * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  for {set y $first} {$y < $high} {incr y $pitch} {
+    if {$y - $width >= $low && $y + 2 * $width <= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set strip [round_up [expr {$rows_min * [um [$site_master getHeight]]}] $y_step]
+set inner [expr {2 * $partition_height + $spine_height}]
+while {![strap_inside 0 $strip] || ![strap_inside [expr {$inner + $strip}] [expr {$inner + 2 * $strip}]]} {
+  incr strip $y_step
+}
+puts [format "Lane strips: %d lane ports, at least %d rows, %.3f um at each edge" \
+  $lane_ports [expr {int($rows_min)}] [um $strip]]
+
+# =============================================================================
 # Outline
 # =============================================================================
 # The partitions abut, with no channels, because nothing of the top passes
@@ -117,10 +156,9 @@ puts [format "Spine: %.2f um at %.0f%% use, %.3f um on the row grid" \
 if {$partition_width % $x_step || $partition_height % $y_step} {
   error "partition of [um $partition_width] x [um $partition_height] um is off the top's grid"
 }
-set die_width   [expr {$columns * $partition_width}]
-set die_height  [expr {2 * $partition_height + $spine_height}]
-set spine_south $partition_height
-set spine_north [expr {$partition_height + $spine_height}]
+set die_height  [expr {$inner + 2 * $strip}]
+set spine_south [expr {$strip + $partition_height}]
+set spine_north [expr {$spine_south + $spine_height}]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 [um $die_width] [um $die_height]] \
@@ -139,7 +177,7 @@ set column 0
 foreach upper $north lower $south {
   set x [um [expr {$column * $partition_width}]]
   place_macro -macro_name [$upper getName] -location [list $x [um $spine_north]] -orientation R0 -exact
-  place_macro -macro_name [$lower getName] -location [list $x 0] -orientation MX -exact
+  place_macro -macro_name [$lower getName] -location [list $x [um $strip]] -orientation MX -exact
   incr column
 }
 foreach inst $partitions {
@@ -149,7 +187,8 @@ foreach inst $partitions {
 # =============================================================================
 # Pins
 # =============================================================================
-# Lane pins on outer pins
+# Lane pins on the die edge straight across the strip from the partitions'
+# outer pins
 set lane_pins 0
 foreach bus {res_data opd_src0 opd_src1 opd_src2} {
   foreach name [bus_bits $bus] {
@@ -165,16 +204,17 @@ foreach bus {res_data opd_src0 opd_src1 opd_src2} {
     }
     set box   [$outer getBBox]
     set layer [[lindex [[lindex [[$outer getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-    if {[$box yMin] > 0 && [$box yMax] < $die_height} {
-      error "$name reaches [[$outer getInst] getName] away from the die edge"
+    if {[$box yMin] > $strip && [$box yMax] < $die_height - $strip} {
+      error "$name reaches [[$outer getInst] getName] away from the lane strips"
     }
-    set centre [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {[$box yMin] <= $strip ? [um [$box dy]] / 2 : [um $die_height] - [um [$box dy]] / 2}]
     place_pin -pin_name $name -layer [$layer getName] \
-      -pin_size [list [um [$box dx]] [um [$box dy]]] -location $centre
+      -pin_size [list [um [$box dx]] [um [$box dy]]] -location [list $x $y] -force_to_die_boundary
     incr lane_pins
   }
 }
-puts "Pins: $lane_pins lane pins on the partitions' outer pins"
+puts "Pins: $lane_pins lane pins across the strips from the partitions' outer pins"
 
 # Side pins, northmost first
 set side_tracks {}

@@ -17,32 +17,6 @@ if {[info exists ::env(ROUTE_HOOK)]} {
 }
 
 # =============================================================================
-# Lane nets
-# =============================================================================
-# Each lane net joins a partition pin to the port drawn over it, and no row
-# lies near either. A buffer there would put two nets on one pin shape, so
-# the buffers that earlier repairs left are taken out, and later repairs
-# leave these nets alone. An empty list would strip every buffer.
-set lane_ports   [get_ports {res_data[*] opd_src0[*] opd_src1[*] opd_src2[*]}]
-set lane_buffers {}
-set found        {-}
-while {[llength $found]} {
-  set found {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects $lane_ports]] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-      lappend found [get_full_name $cell]
-    }
-  }
-  if {[llength $found]} {
-    remove_buffers {*}$found
-    lappend lane_buffers {*}$found
-  }
-}
-puts "Lane nets: [llength $lane_buffers] buffers taken out"
-set_dont_touch [get_nets -of_objects $lane_ports]
-
-# =============================================================================
 # Global route
 # =============================================================================
 set_global_routing_layer_adjustment $signal_layers 0.25

@@ -72,8 +72,29 @@ proc gather {registers ports} {
 # Fences over the spine's rows
 set region_density 0.50
 
-set rows_south [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
-set rows_north [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
+# The spine's rows lie between the two rows of partitions, away from the lane
+# strips at the die edges.
+set middle      [expr {[[$block getDieArea] yMax] / 2}]
+set spine_south 0
+set spine_north [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMax] < $middle} {
+      set spine_south [expr {max($spine_south, [$box yMax])}]
+    } else {
+      set spine_north [expr {min($spine_north, [$box yMin])}]
+    }
+  }
+}
+set spine_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= $spine_south && [[$row getBBox] yMax] <= $spine_north} {
+    lappend spine_rows $row
+  }
+}
+set rows_south [tcl::mathfunc::min {*}[lmap row $spine_rows {[$row getBBox] yMin}]]
+set rows_north [tcl::mathfunc::max {*}[lmap row $spine_rows {[$row getBBox] yMax}]]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set die_width  [[$block getDieArea] xMax]
 
@@ -138,9 +159,9 @@ source flow/lib/scan_stitch.tcl
 # =============================================================================
 # Repair
 # =============================================================================
-# Every input that switches meets a buffer first. Those on the lane nets are
-# taken out again before global routing.
-buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+# Every port that switches has a buffer of its own, the lane ports theirs in
+# the lane strips.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # Repeaters on the buses
 estimate_parasitics -placement
