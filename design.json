@@ -50,19 +50,21 @@
       "tb/galjoen_rf_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=pipeline",
+      "+test=pipeline,slots",
       "+test=meetings",
       "+test=loads",
-      "+test=slots",
-      "+test=apb",
+      "+test=load_rate",
+      "+test=cases",
+      "+test=apb,apb_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=core_reset",
-      "+test=apb_reset",
       "+test=reset_crossing",
       "+test=reset_min"
     ]
