@@ -96,8 +96,9 @@ Output         Is 0
 
 ``opd_valid`` is 1 for exactly one cycle for each accepted instruction, in
 issue order. ``opd_tag`` and ``opd_src0..2`` are meaningful only in that
-cycle. The operand outputs keep their last value in other cycles, and a
-testbench must not check them there.
+cycle. In other cycles the operand outputs may show sources that earlier
+decision words served, and a testbench must not check them there. From the
+third edge of a core reset to its end they hold.
 
 2.3 Issue word
 --------------
@@ -201,9 +202,9 @@ operand.
 Writes to one register take effect in the order in which they win a write
 port. A result wins its bank's port in the T cycle that closes at r+1 and is
 never held. The oldest pending load wins its bank's port in a T cycle in which
-no result writes that bank. The load path sustains at least one load every two
-cycles, and one a cycle while no result takes the loads' banks. Loads win in
-the order in which they were accepted.
+no result writes that bank. While no result takes the loads' banks, the load
+path sustains at least one load every two cycles, not one a cycle. Loads win
+in the order in which they were accepted.
 
 4. Meetings of requests
 =======================

@@ -239,9 +239,10 @@ Writes to one register take effect in the order in which they win a write
 port. The scheduler must not have a result and a load for one register in
 flight if it depends on their order.
 
-The load path sustains at least one load every two cycles, and one a cycle
-while no result takes the loads' banks. ``ld_ready`` is 0 while the load
-buffer is full.
+While no result takes the loads' banks, the load path sustains at least one
+load every two cycles. It does not take one a cycle, because a captured load
+holds the partitions' load register until it wins its port. ``ld_ready`` is 0
+while the load buffer is full.
 
 5.3 Slots and victims
 ---------------------
@@ -525,10 +526,14 @@ the 131 east of it.
 The top is two rows of four partitions about a horizontal spine. The north
 row (``u_slice0`` to ``u_slice3``, lanes 0 to 15) is placed R0 and the south
 row (``u_slice4`` to ``u_slice7``, lanes 16 to 31) MX, so every outer edge
-faces out and the lanes run west to east on both edges. The partitions touch
-the north and south die edges and abut each other with no channel, because
-nothing of the top passes between them and every micron of width lengthens
-the load bus and the decision broadcast.
+faces out and the lanes run west to east on both edges. The partitions abut
+each other with no channel, because nothing of the top passes between them
+and every micron of width lengthens the load bus and the decision broadcast.
+
+A lane strip of rows lies between each row of partitions and its die edge. It
+holds the buffer of each of its 2,048 lane ports, at under 45% use of its
+rows, and it reaches across one of the spine's M6 straps, through which its
+rails join the grid above. That takes 6.48 um, 24 rows, at each edge.
 
 The spine's height is set by its horizontal tracks, since only M4 and M6 run
 horizontally among the top's signal layers. It carries each net of a
@@ -546,14 +551,16 @@ height at 60% track use                     57.74 um
 height on the 2.16 um grid                  58.320 um
 =========================================== ===============================
 
-The die is 528.768 um wide (four partitions) and 244.080 um high (two
-partitions and the spine), or 2.17:1. The top's pins are listed below.
+The die is 528.768 um wide (four partitions) and 257.040 um high (two
+partitions, the spine and two lane strips), or 2.06:1. The top's pins are
+listed below.
 
 ========== ====== =========== =====================================================
 Edge       Pins   Layer       Contents
 ========== ====== =========== =====================================================
-north,     4,096  M5          ``res_data`` and ``opd_src0..2``, each pin on the
-south                         partition pin that it connects to
+north,     4,096  M5          ``res_data`` and ``opd_src0..2``, each pin across
+south                         the lane strip from the partition pin that it
+                              connects to
 west       243    M4, M6      issue, result control, ``opd_valid``, ``opd_tag``,
                               APB, ``rst_n`` and test ports, within the spine
 east       1,067  M4, M6      ``ld_data`` and ``ld_mask`` lane by lane, north
