@@ -293,6 +293,19 @@ foreach bterm [$block getBTerms] {
 }
 
 # =============================================================================
+# Edge rows
+# =============================================================================
+# The lane pins on M5 keep the grid's straps off the die edge, so the rails of
+# the two rows along each edge would have few vias. Those rows are taken out.
+set edge_rows [expr {2 * [$site_master getHeight]}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $edge_rows || [$box yMax] > $die_height - $edge_rows} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# =============================================================================
 # Taps
 # =============================================================================
 # Within the kit's 30 um

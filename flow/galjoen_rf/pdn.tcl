@@ -24,10 +24,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Spine straps
+# Spine straps, out to the die edge so that they reach the outer rails of
+# the lane strips
 foreach {layer width spacing pitch offset} $spine_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
-    -pitch $pitch -offset $offset -snap_to_grid
+    -pitch $pitch -offset $offset -snap_to_grid -extend_to_boundary
 }
 
 # Straps from edge to edge
