@@ -640,11 +640,11 @@ both modes) are given below.
 =========================================== ========= ===================
 Item at SS                                  Budget    Flat timing
 =========================================== ========= ===================
-corner pin to a partition tap               420 ps    319.1 to 320.0 ps
-partition pin to registers, min/max         230 ps    138.0/224.9 ps
-insertion from the corner pin, min/max      650 ps    457.0/544.8 ps
-skew, all registers and macro clock pins    120 ps    87.8 ps
-spread of the eight partition taps          20 ps     0.9 ps
+corner pin to a partition tap               420 ps    331.5 to 332.8 ps
+partition pin to registers, min/max         230 ps    138.0/225.0 ps
+insertion from the corner pin, min/max      650 ps    469.4/557.7 ps
+skew, all registers and macro clock pins    120 ps    88.3 ps
+spread of the eight partition taps          20 ps     1.4 ps
 =========================================== ========= ===================
 
 The balanced spine taps set the latest register, so the insertion delay is
@@ -722,4 +722,6 @@ setup.
 The static drop is held to 3% of the supply on each rail, counted from the
 top's M9 straps. A partition has 1% from its M6 supply straps to its cells,
 and the top has 2% from the M9 straps to the partitions' straps and the
-spine's cells. The drop has not yet been analysed in the runs.
+spine's cells. The sign-off runs of ``eco-final`` read 0.59% (VDD) and
+0.55% (VSS) in the partition and 1.53% on each rail at the top, 2.12% and
+2.08% in all, with the register file macros at 3.5 mW each.

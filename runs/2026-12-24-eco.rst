@@ -70,8 +70,8 @@ setup window of ``ld_data``.
 ==========
 
 The table below gives the flow's routed slack before and after, and the sign-off
-command's verdicts. ``eco-final`` is the build of commit 0349fd2 with the
-partition configuration of 5af94ea.
+command's verdicts. ``eco-final`` builds the partition's flow files of
+0349fd2 (its sign-off configuration of 5af94ea) and the top's of a406058.
 
 ===================== =============== ======================= =====================
 Figure                ci-check        eco-final               Sign-off (eco-final)
@@ -79,12 +79,13 @@ Figure                ci-check        eco-final               Sign-off (eco-fina
 partition setup, SS   -12.1 ps        +7.1 ps                 +13.5 ps
 partition hold        -13.4 SS, -10.9 +15.4 SS, +8.7 FF       +4.9 ps (worst corner)
                       FF
-top setup, SS         +26.7 ps        +57.6 ps
-top hold              -13.1 SS, -24.3 +23.5 SS, +3.4 FF
+top setup, SS         +26.7 ps        +55.2 ps                +58.2 ps
+top hold              -13.1 SS, -24.3 +26.7 SS, +5.4 FF       +2.4 ps (worst corner)
                       FF
-flat setup, SS        --              +63.8 ps
-flat hold             --              +22.8 SS, +5.1 FF
+flat setup, SS        --              +61.8 ps
+flat hold             --              +22.9 SS, +5.0 FF
 partition verdict     --              --                      SIGNOFF PASS
+top verdict           --              --                      SIGNOFF PASS
 ===================== =============== ======================= =====================
 
 On the way there, the ``BUFx12f`` drive level with the ECO reached +0.3 ps
@@ -98,8 +99,110 @@ let the inputs change at the mean edge and which the flow did not time at TT.
 The sign-off command reads hold about 3 to 6 ps worse than the flow on the
 same database, and setup about 6 ps better.
 
-5. Not run or open
+5. Sign-off runs
+================
+
+The whole runs below were made with ``--record`` on the ``eco-final`` build:
+the partition on the files of 5af94ea, the top on those of a406058 (the
+top's bench of 04fd9cc), after the partition's. Each check's line is shown
+without its notes.
+
+The partition's run:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 18 s
+   PASS  grid         7 of 7 items passed, 25 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  macros       7 of 7 items passed, 31 s
+   PASS  design       14 of 14 items passed, 32 s
+   PASS  structure    6 of 6 items passed, 34 s
+   PASS  lvs          7 of 7 items passed, 138 s
+   PASS  parasitics   3 of 3 items passed, 191 s
+   PASS  electrical   13 of 13 items passed, 191 s
+   PASS  slack        36 of 36 items passed, 192 s
+   PASS  corners      11 of 11 items passed, 192 s
+   PASS  rtl          6 of 6 items passed, 215 s
+   PASS  crossings    2 of 2 items passed, 222 s
+   PASS  coverage     3 of 3 items passed, 349 s
+   PASS  equiv        6 of 6 items passed, 356 s
+   PASS  bench        9 of 9 items passed, 460 s
+   PASS  exceptions   3 of 3 items passed, 471 s
+   PASS  constrained  19 of 19 items passed, 471 s
+   PASS  clocks       10 of 10 items passed, 471 s
+   PASS  sdc          20 of 20 items passed, 472 s
+   PASS  gatesim      12 of 12 items passed, 487 s
+   PASS  routing      6 of 6 items passed, 499 s
+   PASS  mutants      2 of 2 items passed, 508 s
+   PASS  drc          3 of 3 items passed, 518 s
+   PASS  power        3 of 3 items passed, 610 s
+   PASS  ir           2 of 2 items passed, 644 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=12031 synth_cells=21932 die_area_um2=12278 core_area_um2=11324 cell_area_um2=5111.4 wire_length_um=3.1807e+05 power_mw=54.063 pe
+   SIGNOFF PASS grf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's run:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 52 s
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  design       14 of 14 items passed, 70 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 300 s
+   PASS  parasitics   3 of 3 items passed, 421 s
+   PASS  electrical   13 of 13 items passed, 422 s
+   PASS  slack        42 of 42 items passed, 423 s
+   PASS  corners      11 of 11 items passed, 426 s
+   PASS  crossings    12 of 12 items passed, 495 s
+   PASS  lvs          7 of 7 items passed, 522 s
+   PASS  rtl          6 of 6 items passed, 607 s
+   PASS  bench        16 of 16 items passed, 609 s
+   PASS  power        4 of 4 items passed, 643 s
+   PASS  grid         7 of 7 items passed, 681 s
+   PASS  coverage     3 of 3 items passed, 822 s
+   PASS  macros       7 of 7 items passed, 861 s
+   PASS  gatesim      24 of 24 items passed, 970 s
+   PASS  ir           2 of 2 items passed, 1192 s
+   PASS  routing      6 of 6 items passed, 1622 s
+   PASS  clocks       16 of 16 items passed, 1827 s
+   PASS  exceptions   3 of 3 items passed, 1828 s
+   PASS  constrained  19 of 19 items passed, 1828 s
+   PASS  sdc          21 of 21 items passed, 1836 s
+   PASS  mutants      2 of 2 items passed, 1913 s
+   PASS  drc          3 of 3 items passed, 2206 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_conflict_free_issue_pct=100 bench_load_stream_cycles=52 synth_cells=13304 die_area_um2=1.3591e+05 core_area_um2=1.3534e+05 cell_area_um
+   SIGNOFF PASS galjoen_rf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Between the two, the top's first whole run (on the build before the lane
+strips) failed its bench on the load-stream run, its structure check on 30 unread
+APB write-data bits, its
+crossings check on 797 unlisted crossings, its parasitics and port-buffer
+checks on the 4,096 lane nets, which joined the top's ports to the partition
+pins by abutment with no wire and no buffer, and hold at FF by 1.2 ps on
+``res_data``. The lane strips, the listed crossings and the allowed unread
+bits cured these. A run with the lane strips then failed its drop check
+(18.2% at the rows along the die edges, then 3.43% at the partitions'
+centres), which the denser top straps and the removed edge rows cured (1.53%).
+
+6. Not run or open
 ==================
 
-A disk that filled during the first recorded partition run ended that run
+``make signoff`` was not run from end to end; each of its steps was run on
+its own on the ``eco-final`` build, and each passed. A disk that filled during the first recorded partition run ended that run
 and a final stage in the middle; both were run again on a clean build.

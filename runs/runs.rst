@@ -91,6 +91,36 @@ the detailed router's violation count. Area is the die.
      - 1
      - 0
      - 528.8 x 244.1
+   * - eco-alt1
+     - before 0349fd2
+     - grf_slice
+     - routed, ECO
+     - +0.3
+     - 0
+     - +13.8 (SS), -1.0 (FF)
+     - --
+     - 0
+     - 132.2 x 92.9
+   * - eco-final
+     - 0349fd2
+     - grf_slice
+     - routed, ECO, GDS
+     - +7.1
+     - 0
+     - +15.4 (SS), +8.7 (FF)
+     - --
+     - 0
+     - 132.2 x 92.9
+   * - eco-final
+     - a406058
+     - galjoen_rf
+     - routed, ECO, GDS
+     - +55.2
+     - 0
+     - +26.7 (SS), +5.4 (FF)
+     - --
+     - 0
+     - 528.8 x 257.0
 
 The commit of a row is the one whose files the run built. The ``w6-place``
 runs built the flow files before their first commit, and the ``w8-place``
@@ -107,3 +137,9 @@ The runs that decided something have a record of their own:
 * ``2026-12-24-sizing.rst``: the active-warp count from the first synthesis.
 * ``2026-12-24-closure.rst``: the tag loop, the load-register enable, the
   scan-port constraints and the routed result.
+* ``2026-12-24-eco.rst``: the routed timing ECO, the partition's drive level
+  and port budgets, the top's lane strips and grid, and the first whole
+  sign-off runs.
+
+The sign-off runs that decide a verdict are recorded by ``signoff run
+--record`` in ``signoff.csv``. The RTL is frozen at the files of de453fc.

@@ -18,42 +18,74 @@ the east.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS with no router
-violation, but the routed slack misses below stand in `signoff/pending`, and
-the whole sign-off run of each level has not been made yet.
+Both levels are **signed off**: the whole `signoff run` of the partition
+`grf_slice` ends in SIGNOFF PASS (27 checks) and that of the top `galjoen_rf`,
+which reads the partition's run, in SIGNOFF PASS (29 checks), both in the
+`func` and `shift` modes at every corner, and both recorded in
+`runs/signoff.csv`. Flat timing across both levels and every own target check
+pass. Short excerpts of both runs stand in `runs/2026-12-24-eco.rst`. The RTL
+is frozen.
 
-The figures below come from run `ci-check` of `runs/runs.rst`, which built
-commit de453fc from a fresh clone, with `ACTIVE_WARPS` = 8. Timing is the flow's own analysis on
-extracted wires at the slow (SS, 5% OCV) and fast corners, not the sign-off
-command's.
+The figures below come from run `eco-final` of `runs/runs.rst`, the build of
+the flow files of commit a406058 (partition files unchanged since 0349fd2),
+with `ACTIVE_WARPS` = 8. Sign-off figures are the `signoff` command's; flat
+timing, the cell mix, the clock figures and the summed drop are the project's
+own checks (`make targets`, `make clock-report-LEVEL`).
 
-| Target (the specification's) | Limit | Measured | Run |
+| Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock period, both levels | 850 ps | top setup +26.7 ps; partition -12.1 ps at SS (routed) | ci-check |
-| Hold, SS and FF | >= 0 ps | top -13.1 / -24.3 ps; partition -13.4 / -10.9 ps (routed) | ci-check |
-| Router DRC | 0 | 0 at both levels | ci-check |
-| Insertion delay from the corner pin | 650 ps | 584 ps at SS | ci-check, clock stage |
-| Skew | 120 ps | 92 ps top, 83 ps partition at SS | ci-check, clock stage |
-| Partition taps within | 20 ps | 1.1 ps | ci-check, clock stage |
-| Partition clock tree | 230 ps | 210 ps at SS | ci-check, clock stage |
-| Hold buffers | < 7% of cell area | 4.4% top, 3.7% partition | ci-check, clock stage |
-| Partition utilization | 63% | 62% placed, 66% routed | ci-check |
-| Plain channels | 12 um | 0 um (abutted rows) | ci-check |
-| SLVT share | 35% | 9% top, under 2% partition (synthesis and placement) | ci-check |
+| Clock period, partition | 850 ps | setup +13.5 ps, hold +4.9 ps (worst corner) | sign-off, grf_slice |
+| Clock period, top | 850 ps | setup +58.2 ps, hold +2.4 ps (worst corner), partitions by their views | sign-off, galjoen_rf |
+| Flat timing, both levels | >= 0 ps | setup +61.8 ps at SS; hold +22.9 SS / +5.0 FF, both modes | `make check-flat-timing` |
+| Insertion delay from the corner pin | 650 ps | 557.7 ps at SS | flat timing |
+| Skew | 120 ps | 88.3 ps (flat, all registers and macro clock pins) | flat timing |
+| Partition taps within | 20 ps | 1.4 ps | flat timing |
+| Partition clock tree | 230 ps | 225.0 ps at SS | flat timing |
+| Hold buffers | < 7% of cell area | 5.54% flat (4.79% partition, 13.91% top alone) | `make check-cells` |
+| SLVT share | 35% | 1.72% flat | `make check-cells` |
+| Partition utilization | 63% | 62% placed, 66% routed | floorplan check |
+| Plain channels | 12 um | 0 um between partitions; 6.48 um lane strips at the die edges | floorplan check |
+| Static IR drop, per rail | 3% | 0.59% partition + 1.53% top = 2.12% (VDD), 2.12% (VSS) | sign-off ir, `make check-ir` |
+| Router DRC | 0 | 0 at both levels | flow |
 | Issue rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Issue to operands | 7 cycles | 4 cycles | bench `+test=pipeline` |
-| Result to operands | 3 cycles | 3 cycles | bench `+test=pipeline` |
-| Static IR drop | 3% a rail | not run | |
-| Cells, eight partitions and the top | about 330,000 | 188,628 synthesized at `ACTIVE_WARPS` = 8, the largest accepted value | ci-check |
+| Cells, eight partitions and the top | about 330,000 | 188,628 synthesized, 261,198 placed and routed with buffers | synthesis, `make check-cells` |
 
-Open items:
+The SDC sets no slew limit on clock paths, so no clock-pin slew target
+applies beyond Liberty's, which sign-off's electrical check judges; the clock
+check reports the clock-pin slew at every corner as well (49.6 ps worst, SS).
 
-- Routed slack: the partition misses setup by 12.1 ps at SS on its `ld_data` inputs, and both levels miss hold (top -24.3 ps at FF, partition -13.4 ps at SS). No timing ECO has run yet. Both stand in `signoff/pending`.
-- The whole `signoff run` of each level, flat timing across both levels, static IR drop, power, coverage and the gate-level runs have not been run. CI runs the benches, mutants and the early constraint check through the sign-off command.
-- The cell count is far below the planned 330,000 even at 8 active warps (`runs/2026-12-24-sizing.rst`).
-- The Murphi counterexamples are written as cases in `tests/cases/`, but no bench run reads them yet.
-- Mutant survivors, each waiting for a better test: in the partition, `dec_res_take_q` stuck at 1, one macro write-enable pin stuck at 1, and a reset bit of one bank's read enable; at the top, `u_slice3.reset_q` stuck at 1, an inverted reset in the way-order update, and an inverted request in the counter read capture.
-- RTL is not frozen.
+Open items and known weaknesses:
+
+- `make signoff` has not been run from end to end; each of its steps was run
+  on its own on the `eco-final` build and passed.
+- The load path takes at least one load every two cycles (32 back-to-back
+  loads in 52 cycles), not one a cycle as the specification first said: a
+  captured load holds the partitions' load register until it wins its port.
+  The specification now states the rate that the RTL reaches; reaching one a
+  cycle needs a second load register in each partition.
+- The reader-wait rule lets a reader wait without bound in T while loads to
+  its register keep arriving (Murphi model, `model/murphi/README.rst`); the
+  bench shows a 42-cycle wait under a 32-load stream. A bounding rule is
+  proposed there and not adopted.
+- Two top-level mutants survive: an inverted reset of one slot's way order
+  (unobservable from the all-zero and all-one starts of the mutant runs; the
+  bench catches it from random starts) and an inverted request in the counter
+  snapshot (the specification leaves the snapshot edge free). The three
+  partition survivors of the first pass are now caught.
+- The register-file macro has a typical Liberty view only, so paths through
+  it and its power and drop are estimates (the sign-off notes say so).
+- Static drop is computed with ideal supplies on the top's M9 straps, not at
+  bumps.
+- Hold at the partition's `ld_data` inputs has little room between the setup
+  and hold windows; the sign-off command reads hold 3 to 6 ps worse than the
+  flow on the same database.
+
+## RTL freeze
+
+The RTL is frozen at the files of de453fc, the last commit that changed
+`rtl/`. Later RTL changes need a reason from a report, a review or a failing
+test. Coverage runs in CI from the freeze on.
 
 ## Layout of the repository
 
@@ -74,17 +106,24 @@ Open items:
 
 The flow needs the ASAP7 platform of the OpenROAD flow scripts (`FLOW_HOME`),
 the tools listed in `tools/README.rst`, and the sign-off command `signoff`,
-which is required: it judges the benches, mutants, constraints and layouts.
+which is required: it judges the benches, coverage, mutants, constraints,
+timing and layouts of each level.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs the benches and mutants of both levels through the sign-off command,
-builds both levels from RTL through detailed routing, checks the routed slack
-against the pending list, proves the routed netlists equal to the RTL, runs
-the early constraint check on each placed layout, holds the placed layouts to
-the floorplan and scan targets, and runs the scan shift and four-state reset
-simulations. Single stages are `make place-LEVEL`, `make final-LEVEL`,
-`make gds-LEVEL`, `make views` and `make model` (the Murphi models, outside
-CI).
+It runs the benches, mutants and coverage of both levels through the
+sign-off command, builds both levels from RTL through detailed routing and the
+timing ECO, checks the routed slack against `signoff/pending`, proves the
+routed netlists equal to the RTL, runs flat timing and the cell-mix check with
+their bad-input runs, the early constraint check on each placed layout, the
+floorplan and scan targets, and the scan shift and four-state reset
+simulations.
+
+`make signoff` rebuilds both levels to GDS, runs `signoff run` on the
+partition and then on the top (recording the runs), and the project's own
+checks. `make views` writes the hand-off views of each level (GDS, LEF,
+Liberty a corner, netlist, SPEF, SDC) under `build/LEVEL/handoff/`. Single
+stages are `make place-LEVEL`, `make eco-LEVEL`, `make final-LEVEL`,
+`make gds-LEVEL` and `make model` (the Murphi models, outside CI).
