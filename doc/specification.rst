@@ -584,15 +584,19 @@ partition  M6 straps    M1 and M2 rails; M5 0.120 um at 6.480 um; M6 0.288 um
                         at 4.480 um; M5 0.120 um at 2.592 um across the
                         macros' M4 supply pins
 top        M9 straps    spine M5 0.120 um at 6.480 um and M6 0.288 um at
-                        8.960 um; M7 0.544 um at 10.880 um; M8 and M9
-                        1.600 um at 21.600 um, VDD and VSS 1.000 um apart,
-                        the first 5.400 um from the west edge, from edge to
-                        edge
+                        8.960 um, out to the die edge; M7 0.544 um at
+                        5.440 um; M8 and M9 1.600 um at 10.800 um, VDD and
+                        VSS 1.000 um apart, the first 5.400 um from the west
+                        edge, from edge to edge
 ========== ============ =====================================================
 
 The spine's M6 straps stand at twice the partition's pitch to leave its
 horizontal tracks to signals. The top's M7 straps drop onto the partitions'
-M6 straps through V6.
+M6 straps through V6. The top's straps above M6 stand at twice the density of
+the first grid, which let 3.4% of drop at the partitions' centres, where the
+static analysis draws each partition's current. The lane strips reach the
+grid through the spine's M6 straps that cross them, and their two rows along
+the die edge are left out, since the lane pins keep the straps from the edge.
 
 10. Clock tree
 ==============
