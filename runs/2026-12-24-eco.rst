@@ -203,6 +203,7 @@ centres), which the denser top straps and the removed edge rows cured (1.53%).
 6. Not run or open
 ==================
 
-``make signoff`` was not run from end to end; each of its steps was run on
-its own on the ``eco-final`` build, and each passed. A disk that filled during the first recorded partition run ended that run
+``make signoff`` then ran on the ``eco-final`` build from end to end: all
+16 steps passed, and both sign-off runs ended in SIGNOFF PASS again, with the
+recorded figures unchanged. A disk that filled during the first recorded partition run ended that run
 and a final stage in the middle; both were run again on a clean build.

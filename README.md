@@ -23,8 +23,10 @@ Both levels are **signed off**: the whole `signoff run` of the partition
 which reads the partition's run, in SIGNOFF PASS (29 checks), both in the
 `func` and `shift` modes at every corner, and both recorded in
 `runs/signoff.csv`. Flat timing across both levels and every own target check
-pass. Short excerpts of both runs stand in `runs/2026-12-24-eco.rst`. The RTL
-is frozen.
+pass. `make signoff` on the `eco-final` build ran all 16 of its steps with
+none failing, both runs again SIGNOFF PASS with the recorded figures
+unchanged. Short excerpts of both runs stand in `runs/2026-12-24-eco.rst`.
+The RTL is frozen.
 
 The figures below come from run `eco-final` of `runs/runs.rst`, the build of
 the flow files of commit a406058 (partition files unchanged since 0349fd2),
@@ -57,8 +59,6 @@ check reports the clock-pin slew at every corner as well (49.6 ps worst, SS).
 
 Open items and known weaknesses:
 
-- `make signoff` has not been run from end to end; each of its steps was run
-  on its own on the `eco-final` build and passed.
 - The load path takes at least one load every two cycles (32 back-to-back
   loads in 52 cycles), not one a cycle as the specification first said: a
   captured load holds the partitions' load register until it wins its port.
