@@ -243,3 +243,67 @@ listed below.
      - ``ld_capture`` is a data enable of the load register, with its own
        budget of 500 ps (section 6.2).
      - partition placed and routed timing; partition ``+test=directed``
+
+5. Review of the reader-wait rule
+=================================
+
+Under the first rule for pending loads, a source waited while any load to its
+register was pending, so a stream of loads to one register held a reader
+without bound. A review of the changed rule against the requirements and the
+specification, made before the RTL changed, worked six cases through: a
+recorded and a newer load to one register in both orders of their wins, a
+load win in a reader's T cycle and in the cycles on either side, a result to
+the register while the load is pending, a slot reassignment around the first T
+cycle, a core reset during each of these, and a 32-load stream with results
+on the bank in every allowed cycle. Its four findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 24
+     - Loads to one register win their ports in adjacent T cycles, which the
+       load rate needs. A reader that did not record them and may not read in
+       a winning T cycle is held by every win, so its wait has no bound.
+     - serious
+     - A load does not win its port in a T cycle whose decision word serves a
+       source that names its register, so the reader goes first. The held
+       cycle counts as a loss, and a reader holds a load once at most, so a
+       load still loses at most five times in a row. An instruction leaves T
+       at most 18 T cycles after its first, with the derivation in section
+       5.2.
+     - Murphi pipeline model (not yet run under the rule); top bench
+       reader-wait run (not yet written)
+   * - 25
+     - The rule said that a source waits only while a recorded load has not
+       won, though a source also waits for its bank and for a result to its
+       row.
+     - minor
+     - A source waits for a load only while a recorded load to its register
+       has not won its port (section 5.2).
+     - wording
+   * - 26
+     - A source that did not record a load reads its register and allocates
+       an ORF entry in the T cycle before the load wins. If the win spares the
+       entry because its fill is still in flight, a reader that must see the
+       load hits the stale fill.
+     - serious
+     - The winning T cycle invalidates every LRF and ORF copy of the
+       register, an entry whose fill is still in flight included (section
+       5.2). The tag stage applies it to the fills that it writes a cycle
+       late.
+     - Murphi pipeline model (not yet run under the rule)
+   * - 27
+     - Eleven sentences stated the first rule: every source of a pending
+       register waits, no source reads the register before the win, and the
+       wait has no bound. One said that a waiting source reads the macro,
+       though a result accepted after the win is read from the LRF.
+     - minor
+     - Rewritten in sections 2, 4 and 5.2, and in the interface document,
+       sections 2.2, 3.1, 3.3, 3.4, 4.2, 4.3, 5.1, 5.2 and 7.4.
+     - this record

@@ -89,8 +89,8 @@ conditions under which each ready is 0 are listed below.
 Output         Is 0
 ============== ================================================================
 ``iss_ready``  while the two-entry issue skid buffer is full, and in reset
-``res_ready``  for one cycle after a load has lost its bank's write port to a
-               result in four consecutive T cycles, and in reset
+``res_ready``  for one cycle after a load has lost its bank's write port in
+               four consecutive T cycles (section 3.4), and in reset
 ``ld_ready``   while the two-entry load buffer is full, and in reset
 ============== ================================================================
 
@@ -150,14 +150,15 @@ Instruction                                          ``opd_valid`` at edge
 every source an LRF or ORF hit, immediate or unused  k+4
 main-file reads in distinct banks                    k+4
 n main-file reads of one bank (distinct registers)   k+3+n
-a source that names a register with a pending load   the fourth edge after the T
+a source that waits for a load (section 3.3)         the fourth edge after the T
                                                      cycle that serves it
 a warp without a slot, whose row a result in the     k+5
 same T cycle writes
 ==================================================== ==============================
 
-Each T cycle serves every source that hits the LRF or ORF, is immediate or
-unused, and the first main-file read of each bank in source order. An
+Each T cycle serves every source that is immediate or unused or hits the LRF
+or ORF, and the first main-file read of each bank in source order, among the
+sources that do not wait for a load. An
 instruction waiting in T holds the instructions behind it in the skid buffer.
 The operands of the sources served by earlier words stay in the partitions'
 operand registers until the last word's O edge, at which ``opd_valid`` rises.
@@ -182,14 +183,18 @@ sees every result accepted at or before k+1.
 3.3 Visibility of loads
 -----------------------
 
-A load accepted at edge l is pending from the T cycle that starts at l+1
-until the end of the T cycle in which it wins its bank's write port. Every
-source that names a pending register waits in T. The load's macro rows are
-written with ``ld_mask`` two edges after the winning T cycle, and a waiting
-source then reads the merged row from the macro. A load is never forwarded to
-an operand, and the lanes of ``ld_data`` outside ``ld_mask`` never reach the
-main file. A source that waits for a pending load claims no bank read port. A load with ``ld_mask`` at 0 is pending and written like any other
-and changes no lane.
+A load accepted at edge l is pending from the T cycle that starts at l+1 to
+the end of the T cycle in which it wins its bank's write port. In its first T
+cycle an instruction records the loads that are pending. A source waits in T
+while a recorded load to its register has not won its port, the winning T
+cycle included. A load that becomes pending later holds no source of the
+instruction. A source that waits for a load claims no bank read port. The
+load's macro rows are written with ``ld_mask`` two edges after the winning T
+cycle. A source that waited for the load then reads the merged row, or the LRF
+if a result accepted after the win has installed it. A load is never forwarded
+to an operand, and the lanes of ``ld_data`` outside ``ld_mask`` never reach
+the main file. A load with ``ld_mask`` at 0 is pending and written like any
+other and changes no lane.
 
 An instruction issued at l+1 or later sees the load. An instruction issued at
 l or earlier does not see it, except that a source still waiting in T or in
@@ -202,9 +207,12 @@ operand.
 Writes to one register take effect in the order in which they win a write
 port. A result wins its bank's port in the T cycle that closes at r+1 and is
 never held. The oldest pending load wins its bank's port in a T cycle in which
-no result writes that bank. While no result takes the loads' banks, the load
-path sustains at least one load every two cycles, not one a cycle. Loads win
-in the order in which they were accepted.
+no result writes that bank and the decision word serves no source that names
+its register. A T cycle in which either happens counts as a loss for the
+starvation rule (section 4.3). While no result takes the loads' banks and no
+source names a pending load's register, the load path sustains at least one
+load every two cycles, not one a cycle. Loads win in the order in which they
+were accepted.
 
 4. Meetings of requests
 =======================
@@ -257,15 +265,16 @@ l >= k, source still waiting in T or order free, the old value or the merged
 in the skid buffer at edge l+1       row, whole for each operand
 ==================================== ==========================================
 
-A source that names a register whose load wins its port in the current T
-cycle still waits, because the register is pending until the end of that
-cycle. It reads the row at the next T cycle or later, after the macro write.
+No source is served in the T cycle in which a load to its register wins its
+port. A source that recorded the load waits in that cycle and reads the row at
+the next T cycle or later, after the macro write. A source that did not record
+the load is served first, and the load is held back for that cycle, so the
+macro read falls before the write.
 
-A source waits as long as any load to its register is pending. If loads to
-that register keep arriving, the register can stay pending without a break,
-and the source waits until they stop. The specification gives
-no bound for this wait, so a testbench must not set one, and the scheduler
-must not rely on one.
+A source waits for a load only if the load was pending in its instruction's
+first T cycle. At most three loads are pending at once, and each of them wins
+its port within six T cycles of becoming the oldest. The specification,
+section 5.2, derives from this the longest stay of an instruction in T.
 
 4.3 A result and a load
 -----------------------
@@ -288,13 +297,18 @@ one bank, different registers        the result takes the port and the load
                                      waits. After four consecutive losses,
                                      ``res_ready`` is 0 for one cycle, and the
                                      load wins in the next T cycle that begins
-                                     without a result. A load loses at most
+                                     without a result. A T cycle in which a
+                                     source of its register is served also
+                                     counts as a loss. A load loses at most
                                      five consecutive T cycles.
 different banks                      both are written in the same T cycle
 a result installed while its         the load's port win invalidates the LRF
 register is pending                  and ORF copies with priority over any
-                                     install, so no reader sees the result in
-                                     place of the merged row
+                                     install. A source that waits for the load
+                                     reads the merged row. A source that does
+                                     not wait for it may read the result before
+                                     the load wins, which is the old value of
+                                     section 3.3.
 ==================================== ==========================================
 
 4.4 Results, sources and slots
@@ -358,9 +372,11 @@ counters.
   register in that slot, an entry whose fill is still in flight included.
 * A source is taken from the LRF if the LRF tag matches, else from the ORF if
   an ORF tag matches, else from the MRF.
-* A pending load's LRF and ORF copies are invalidated in the T cycle in which
-  it wins its port, with priority over any install. No source reads the
-  register before then, so the copies need no earlier invalidation.
+* A load's LRF and ORF copies are invalidated in the T cycle in which it wins
+  its port, an entry whose fill is still in flight included, with priority over
+  any install. A source that did not record the load may read or create a copy
+  while the load is pending, and the invalidation removes that copy before any
+  source that must see the load reads the register.
 * An instruction whose warp holds no slot takes, in its first T cycle, the
   slot whose warp was least recently in T. A slot unused since reset counts as
   less recent than any used slot. All the slot's tags are invalidated at once
@@ -375,12 +391,10 @@ counters.
 5.2 Model checks
 ----------------
 
-The rules of sections 3 to 5.1 were checked in two Murphi models of the
+The rules of sections 3 to 5.1 are checked in two Murphi models of the
 protocol, one of its messages and one of the pipeline cycle by cycle, at the
 smallest size at which requests collide. Their coverage, their limits and
-their results are described with the models in ``model/murphi``. The checks
-found no violation of ownership, data or write order and no deadlock under
-these rules. They found the unbounded wait of section 4.2.
+their results are described with the models in ``model/murphi``.
 
 6. Partition interface
 ======================
@@ -536,10 +550,10 @@ i   Counter        Increment
 === ============== ===============================================================
 
 A counter read raises a request with the counter number. The core copies the
-counter into a snapshot register and acknowledges, and the APB side returns
-the snapshot. The snapshot holds the counter's value at one edge between the
-request and the acknowledge, and which edge is free. A source held by a
-pending load does not count as a conflict. The snapshot register is not
+counter into a snapshot register and acknowledges, and the APB side returns the
+snapshot. The snapshot holds the counter's value at one edge between the
+request and the acknowledge, and which edge is free. A source that waits for a
+load (section 3.3) does not count as a conflict. The snapshot register is not
 cleared by the core reset, so an acknowledged read stays stable.
 
 8. Resets

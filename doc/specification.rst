@@ -53,8 +53,8 @@ until its next read. An MRF source takes the data of its bank's last read, and
 a reset clears the read enables, so the read data holds over idle words and
 across a reset. A write lands at the rising edge of its write clock. A row
 is never read and written at the same edge: the tag stage schedules no such
-pair (section 5.2), and the simulation model returns unknown data if it
-happens.
+pair (sections 5.1 and 5.2), and the simulation model returns unknown data if
+it happens.
 
 3. Top-level interface
 ======================
@@ -160,9 +160,10 @@ k+4  O     LRF, ORF and macro data muxed into the operand registers; ORF
 An instruction whose sources need no more than one read of each bank leaves
 T in one cycle, and its operands are at the pins after edge k+4. Each further
 read of one bank holds the instruction in T for one more cycle. Each cycle in
-T produces one decision word, which serves the sources that it can: every
-source that hits the LRF or ORF, is immediate or unused, and the first main-file
-read of each bank in source order. The operand registers of a partition keep
+T produces one decision word, which serves the sources that it can. These are
+the immediate and unused sources, the sources that hit the LRF or ORF, and the
+first main-file read of each bank in source order, among the sources that do
+not wait for a load (section 5.2). The operand registers of a partition keep
 the sources already served until the last word arrives, and ``opd_valid`` rises
 with the last word's O edge. Sources that name one register count as one read
 and one ORF allocation.
@@ -208,41 +209,83 @@ Cached copies follow these rules in every T cycle.
 ---------
 
 A load is accepted at edge l into the two-entry load buffer at the east edge.
-From the T cycle that starts at l+1 its register is pending, and every source
-that names it waits in T. Pending is
-recorded for every accepted load, whether its data is still in the load buffer
-or already in the partitions' load registers.
+It is pending from the T cycle that starts at l+1 to the end of the T cycle in
+which it wins its bank's write port. The spine tracks every pending load,
+whether its data is still in the load buffer or already in the partitions'
+load registers, so at most three loads are pending at once.
 
-The oldest pending load competes for its bank's write port in every T cycle
-and takes it in a T cycle in which no result writes that bank. Its macro rows
-are written two edges later with ``ld_mask`` applied. In the T cycle in which
-it wins the port, its register's LRF and ORF copies are invalidated, with
-priority over an install in that cycle, so a result that installed the
-register while the load was pending leaves no stale copy. Until then no source
-reads the register, so the copies are not needed earlier. The register stops
-being pending after that T cycle, and a waiting source then reads the merged
-row from the macro. A source that waits for a pending load claims no bank read
-port. A load is never forwarded to an operand.
+In the first T cycle of an instruction, the cycle in which it first stands at
+the head of T, the spine records the loads that are pending. A source waits in
+T for a load only while a recorded load to its register has not won its port,
+and it still waits in the T cycle of that win. A load that becomes pending
+after the first T cycle holds no source of the instruction. A source that waits
+for a load claims no bank read port.
 
-A load that has lost its bank's write port to a result in four consecutive T
-cycles takes it in the next T cycle that begins with no result. For this
-``res_ready`` is 0 for the one cycle after the fourth loss. The result accepted
-at the edge that ends the fourth loss can still take the port once more, so a
-load loses at most five times in a row. ``res_ready`` falls for no other
-reason while ``rst_n`` is high.
+Loads win their ports in the order in which they were accepted. The oldest
+pending load competes for its bank's write port in every T cycle and takes it
+in a T cycle in which no result writes that bank and the decision word serves
+no source that names its register. A reader therefore goes first, and its
+macro read at e+2 falls before the load's write. The load's macro rows are
+written two edges after the winning T cycle with ``ld_mask`` applied. In the
+winning T cycle every LRF and ORF copy of its register is invalidated, an entry
+whose fill is still in flight included, with priority over an install in that
+cycle. A copy made while the load was pending, by a result install or by a
+source that did not wait for the load, therefore leaves no stale value. A
+source that waited for the load reads its register in a later T cycle and finds
+the merged row in the macro, or in the LRF a result accepted after the win. A
+load is never forwarded to an operand.
+
+A load loses its port in a T cycle in which a result writes its bank or the
+decision word serves a source that names its register. A load that has lost
+its port in four consecutive T cycles takes it in the next T cycle that begins
+with no result. For this ``res_ready`` is 0 for the one cycle after the fourth
+loss. The result accepted at the edge that ends the fourth loss can still take
+the port once more, so a load loses at most five times in a row. A reader holds
+a load back in one T cycle at most, and only in one of the first three T cycles
+in which the load is the oldest. Only the instruction that is in T when the
+load becomes pending can hold it, because every later instruction records the
+load or finds it written. By the time the load is the oldest, the recorded
+loads of that instruction have won, and one decision word serves all of its
+sources that name one register, so its last sources are served within three T
+cycles. ``res_ready`` falls for no other reason while ``rst_n`` is high.
 
 An instruction issued at l+1 or later sees the load. An instruction issued at
 l or earlier does not see it, except that a source still waiting in T or in
-the issue buffer at edge l+1 may see either value, whole for each operand.
+the issue buffer at edge l+1 may see either value, whole for each operand. An
+instruction issued at l+1 or later has its first T cycle at l+1 or later, so it
+records the load or finds it already written.
+
+An instruction leaves T at most 18 T cycles after its first T cycle, so its
+operands reach the pins at most 22 edges after the edge at which it reaches the
+head of the issue buffer. The bound is derived below, with the first T cycle
+numbered 0.
+
+* The instruction records at most three loads. They are the oldest pending
+  loads, so the first competes from cycle 0 and each of the others from the
+  cycle after the previous win.
+* No reader holds a recorded load, because every source that names its
+  register waits for it. A recorded load loses only to results, at most five
+  times in a row, and wins within six T cycles of becoming the oldest. The last
+  recorded win falls in cycle 17 at the latest.
+* After cycle 0 a source waits only for a recorded load to its register or for
+  its bank, taken by an earlier source of the same word. The result-row wait
+  of section 5.1 arises only in cycle 0, and a load that was not recorded never
+  holds a source.
+* One load wins in a T cycle, so the recorded wins free one register a cycle at
+  most, and each bank serves one read a cycle. A register that is free in cycle
+  0 is read by cycle 2, and one freed by a win in cycle j is read by cycle j+1
+  or cycle 2, whichever is later. The sources freed by the last recorded win
+  name one register and are read in cycle 18 at the latest.
 
 Writes to one register take effect in the order in which they win a write
 port. The scheduler must not have a result and a load for one register in
 flight if it depends on their order.
 
-While no result takes the loads' banks, the load path sustains at least one
-load every two cycles. It does not take one a cycle, because a captured load
-holds the partitions' load register until it wins its port. ``ld_ready`` is 0
-while the load buffer is full.
+While no result takes the loads' banks and no source names a pending load's
+register, the load path sustains at least one load every two cycles. It does
+not take one a cycle, because a captured load holds the partitions' load
+register until it wins its port. ``ld_ready`` is 0 while the load buffer is
+full.
 
 5.3 Slots and victims
 ---------------------
