@@ -18,6 +18,7 @@ import sys
 UTILIZATION_TARGET = 63.0
 UTILIZATION_BAND   = 3.0
 CHANNEL_MAX_UM     = 12.0
+ASPECT_RANGE       = (2.4, 2.6)
 CLOCK_PIN_WINDOW   = 0.10
 KEEPOUT_UM         = 1.0
 ROW_HEIGHT_UM      = 0.27
@@ -274,6 +275,11 @@ def check_partition(report, design, sizes, classes, setup):
 # =============================================================================
 def check_top(report, design, sizes, classes, setup):
     die = design["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    report.figure("die_um", f"{die[2] - die[0]:.3f}x{die[3] - die[1]:.3f}")
+    report.figure("die_aspect", round(aspect, 3))
+    report.check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
+                 f"die aspect {aspect:.3f} within {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
     slices = {}
     for name, component in design["components"].items():
         match = re.fullmatch(r"u_slice(\d)", name)

@@ -123,16 +123,18 @@ set rows_min   [expr {ceil($lane_ports / 2.0 * [$lane_cell getWidth] / ($strip_u
 
 foreach {layer width spacing pitch offset} $spine_straps {
   if {$layer eq "M6"} {
-    lassign [list $width $pitch $offset] m6_width m6_pitch m6_offset
+    lassign [list $width $spacing $pitch $offset] m6_width m6_spacing m6_pitch m6_offset
   }
 }
 proc strap_inside {low high} {
-  global m6_width m6_pitch m6_offset
-  set width [expr {round($m6_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set pitch [expr {round($m6_pitch * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set first [expr {round($m6_offset * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  global m6_width m6_spacing m6_pitch m6_offset
+  set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
+  set width   [expr {round($m6_width * $dbu)}]
+  set spacing [expr {round($m6_spacing * $dbu)}]
+  set pitch   [expr {round($m6_pitch * $dbu)}]
+  set first   [expr {round($m6_offset * $dbu)}]
   for {set y $first} {$y < $high} {incr y $pitch} {
-    if {$y - $width >= $low && $y + 2 * $width <= $high} {
+    if {$y - $width >= $low && $y + 3 * $width + $spacing <= $high} {
       return 1
     }
   }

@@ -27,11 +27,12 @@ set scan_chains {
 # Power grid
 # =============================================================================
 # The spine's M6 straps stand at twice the partition's pitch, to leave its
-# horizontal tracks to signals
+# horizontal tracks to signals. Their offset puts one pair inside each
+# 6.48 um lane strip, so that the strips' rails reach the grid.
 #                    layer  width  spacing  pitch   offset
 set spine_straps {
                      M5     0.120  0.120    6.480   1.080
-                     M6     0.288  0.160    8.960   2.208
+                     M6     0.288  0.160    8.960   5.376
 }
 set top_straps {
                      M7     0.544  0.224    5.440   2.720

@@ -53,8 +53,9 @@ foreach lib [$db getLibs] {
 set x_step [common_pitch [$site_master getWidth]  [[$tech findLayer M5] getPitch]]
 set y_step [common_pitch [$site_master getHeight] [[$tech findLayer M4] getPitch]]
 
-# Width over height is chosen so that four partitions span the top's die.
-set aspect 1.45
+# Width over height is chosen so that four partitions side by side, with the
+# spine and the lane strips, give the top its outline of about 2.5:1.
+set aspect 1.86
 
 # Core and die size
 set width       [expr {sqrt($core_area * $aspect)}]
@@ -148,12 +149,12 @@ foreach x [[$block findTrackGrid [$tech findLayer $pin_layer]] getGridX] {
   }
 }
 
-# Pins on every step-th track
-proc place_row {names first step edge} {
-  global tracks pin_layer pin_width pin_length
+# Pins on every step-th track of a list
+proc place_row {names row first step edge} {
+  global pin_layer pin_width pin_length
   foreach name $names {
     place_pin -pin_name $name -layer $pin_layer -pin_size [list $pin_width $pin_length] \
-      -location [list [um [lindex $tracks $first]] $edge] -force_to_die_boundary
+      -location [list [um [lindex $row $first]] $edge] -force_to_die_boundary
     incr first $step
   }
 }
@@ -177,7 +178,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 set step  [expr {[llength $tracks] / [llength $north]}]
 set first [expr {([llength $tracks] - ([llength $north] - 1) * $step) / 2}]
-place_row $north $first $step [expr {[um $die_height] - $pin_length / 2}]
+place_row $north $tracks $first $step [expr {[um $die_height] - $pin_length / 2}]
 puts [format "Outer edge: %d pins at %.3f um" [llength $north] [um [expr {$step * $pin_pitch}]]]
 
 # The clock enters at the centre of the inner edge, and each lane's load
@@ -193,12 +194,29 @@ set east [concat \
   [bus_bits dec_ld_row] [bus_bits dec_late] ld_capture [bus_bits scan_out] \
   [lane_bits ld_data 2 $lanes] [lindex $mask 2] [lane_bits ld_data 3 $lanes] [lindex $mask 3]]
 
-set centre [lsearch -bisect -integer $tracks [expr {$die_width / 2}]]
-set step   [expr {min($centre / [llength $west], ([llength $tracks] - 1 - $centre) / [llength $east])}]
-place_row clk $centre 1 [expr {$pin_length / 2}]
-place_row $west [expr {$centre - [llength $west] * $step}] $step [expr {$pin_length / 2}]
-place_row $east [expr {$centre + $step}] $step [expr {$pin_length / 2}]
-puts [format "Inner edge: %d pins at %.3f um" [expr {[llength $west] + [llength $east] + 1}] [um [expr {$step * $pin_pitch}]]]
+# Inner pins stand only between the macros, so that each reaches the logic
+# through a channel and none runs along the edge under a macro.
+set open_tracks {}
+foreach x $tracks {
+  set clear 1
+  foreach inst [array names macro] {
+    set box [$macro($inst) getBBox]
+    if {$x >= [$box xMin] - $pin_pitch && $x <= [$box xMax] + $pin_pitch} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    lappend open_tracks $x
+  }
+}
+
+set centre [lsearch -bisect -integer $open_tracks [expr {$die_width / 2}]]
+set step   [expr {min($centre / [llength $west], ([llength $open_tracks] - 1 - $centre) / [llength $east])}]
+place_row clk $open_tracks $centre 1 [expr {$pin_length / 2}]
+place_row $west $open_tracks [expr {$centre - [llength $west] * $step}] $step [expr {$pin_length / 2}]
+place_row $east $open_tracks [expr {$centre + $step}] $step [expr {$pin_length / 2}]
+puts [format "Inner edge: %d pins on %d of %d tracks clear of the macros, every %d-th" \
+  [expr {[llength $west] + [llength $east] + 1}] [llength $open_tracks] [llength $tracks] $step]
 
 # Every port placed
 foreach bterm [$block getBTerms] {
