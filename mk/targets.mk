@@ -4,7 +4,7 @@
 # =============================================================================
 
 .PHONY: targets targets-mutants flat-timing check-flat-timing check-cells check-ir
-.PHONY: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-ir-mutant check-ir-missing
+.PHONY: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-cells-mend-mutant check-ir-mutant check-ir-missing
 
 TARGETS_DIR := $(BUILD)/targets
 
@@ -120,6 +120,16 @@ check-cells-mutant:
 	! $(call cells_run,$(MUTANT_DIR)/slvt.def,$(TOP_FINAL).def) > $(MUTANT_DIR)/cells.txt
 	grep -q 'MISSED slvt_share' $(MUTANT_DIR)/cells.txt
 
+# The partition with its setup repair buffers named as the ECO's hold delay
+# cells
+check-cells-mend-mutant:
+	mkdir -p $(MUTANT_DIR)
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	  inside && $$1 == "-" && $$2 ~ /^rebuffer[0-9]+$$/ {$$2 = "hold_mend_9_" ++count} {print}' \
+	  $(PARTITION_FINAL).def > $(MUTANT_DIR)/mend.def
+	! $(call cells_run,$(MUTANT_DIR)/mend.def,$(TOP_FINAL).def) > $(MUTANT_DIR)/cells_mend.txt
+	grep -q 'MISSED hold_share' $(MUTANT_DIR)/cells_mend.txt
+
 # Reports whose drops sum to more than the target, and a folder with no report
 fake_ir = printf '{"checks": {"ir": {"status": "pass", "items": [%s, %s]}}}\n' \
   '{"name": "drop/VDD", "status": "pass", "text": "$(1) % (at most 5), $(2) mV at fake (0, 0)"}' \
@@ -139,4 +149,4 @@ check-ir-missing:
 	  > $(MUTANT_DIR)/ir/missing.txt
 	grep -q 'top: no report at' $(MUTANT_DIR)/ir/missing.txt
 
-targets-mutants: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-ir-mutant check-ir-missing
+targets-mutants: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-cells-mend-mutant check-ir-mutant check-ir-missing

@@ -11,8 +11,10 @@ Usage: check_cells.py --partition DEF --top DEF --lef LEF...
 A counted cell is a standard cell with at least one signal pin. Cells with
 supply pins alone (fillers, taps, decaps) and blocks (macros and the
 partition) are left out. The flavour is the suffix of the cell name
-(_R, _L or _SL after _ASAP7_75t). A hold buffer is an instance named
-hold<number>, the name that hold repair gives. Areas are the LEF sizes.
+(_R, _L or _SL after _ASAP7_75t). A hold cell is an instance named
+hold<number>, the name that hold repair gives, or hold_mend_<round>_<number>,
+the delay cells that the timing ECO puts at single ends. Areas are the LEF
+sizes.
 The flat design is the top's cells and each copy of the partition.
 """
 
@@ -27,7 +29,7 @@ HOLD_LIMIT = 7.0
 
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-HOLD = re.compile(r"hold[0-9]+$")
+HOLD = re.compile(r"hold([0-9]+|_mend_[0-9]+_[0-9]+)$")
 
 
 class Master:
