@@ -113,7 +113,8 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.gds.stamp
 # constraints leave out the driving cell, which write_timing_model would
 # otherwise count into every arc.
 define handoff_rules
-handoff-$(1): $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .v .sdc .spef .lef $(foreach corner,$(CORNERS),_$(corner).lib))
+handoff-$(1): $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .v .spef .lef $(foreach corner,$(CORNERS),_$(corner).lib)) \
+              $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(1).$(mode).sdc)
 
 $(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/6_final.gds
 	@mkdir -p $$(@D)
@@ -123,9 +124,15 @@ $(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(BUILD)/$(1)/handoff/$(1).sdc: $(BUILD)/$(1)/6_final.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# Each mode's constraints, resolved on the final database, must neither
+# source a file nor name a folder of this machine.
+$(BUILD)/$(1)/handoff/$(1).%.sdc: constraints/$(1).%.sdc $(BUILD)/$(1)/6_final.odb flow/lib/handoff_sdc.tcl $(FLOW_LIB)
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS='$($(1).macros)' SDC_FILE=$$< \
+	  STAGE_IN=$(BUILD)/$(1)/6_final.odb STAGE_OUT=$$@.new \
+	  $$(call pnr_run,flow/lib/handoff_sdc.tcl,$(BUILD)/$(1)/logs/handoff_$$*_sdc.log)
+	python3 scripts/check_handoff_sdc.py $$@.new
+	mv $$@.new $$@
 
 $(BUILD)/$(1)/handoff/$(1).spef: $(BUILD)/$(1)/6_final.spef
 	@mkdir -p $$(@D)
@@ -145,6 +152,8 @@ $(BUILD)/$(1)/handoff/$(1).lef: $(BUILD)/$(1)/handoff/$(1).stamp
 $(BUILD)/$(1)/handoff/$(1)_%.lib: $(BUILD)/$(1)/handoff/$(1).stamp
 	$$(call handoff_step,$(1),$$*,$(BUILD)/$(1)/handoff/$(1)_$$*)
 endef
+
+MODES := func shift
 
 handoff_step = mkdir -p $(BUILD)/$(1)/logs && \
   LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS='$($(1).macros)' SDC_FILE=$(BUILD)/$(1)/handoff/views.sdc \
