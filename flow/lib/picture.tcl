@@ -20,6 +20,25 @@ proc draw {} {
   gui::set_display_controls {Heat Maps/Routing Congestion} visible true
   gui::set_heatmap Routing rebuild
   save_image -width 1600 $::env(STAGE_OUT)_congestion.png
+  overview
   gui::hide
+}
+
+# Overview: cells, pins and the clock tree's wires, with the grid, the signal
+# wires and the layers above M7 hidden
+proc overview {} {
+  global level
+  gui::set_display_controls {Heat Maps/Routing Congestion} visible false
+  gui::set_display_controls {Instances/*} visible true
+  gui::set_display_controls {Layers/*} visible true
+  foreach layer {V7 M8 V8 M9} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+  gui::set_display_controls {Nets/Power} visible false
+  gui::set_display_controls {Nets/Ground} visible false
+  gui::set_display_controls {Nets/Signal} visible false
+  gui::set_display_controls {Nets/Clock} visible true
+  select -type Net -name {clk|clock_.*|clknet_.*} -highlight 0
+  save_image -width 1600 $::env(STAGE_OUT)_overview.png
 }
 gui::show draw false
