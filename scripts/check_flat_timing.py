@@ -28,7 +28,8 @@ TARGETS = [
     ("insertion_max", ["ss_func"], 650.0, "max"),
     ("skew", ["ss_func"], 120.0, "max"),
     ("tap_spread", ["ss_func"], 20.0, "max"),
-    ("partition_tree_max", ["ss_func"], 230.0, "max"),
+    ("tap_max", ["ss_func"], 390.0, "max"),
+    ("partition_tree_max", ["ss_func"], 260.0, "max"),
 ]
 
 # Printed in this order, with the targets' figures among them

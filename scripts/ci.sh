@@ -54,6 +54,7 @@ step "cells" make check-cells BUILD="$BUILD"
 step "flat timing on a broken netlist" make check-flat-timing-mutant BUILD="$BUILD" THREADS=4
 step "flat timing against a tighter target" make check-flat-timing-tight BUILD="$BUILD" THREADS=4
 step "cells on a changed layout" make check-cells-mutant BUILD="$BUILD"
+step "hold cells with the ECO's delay cells over the target" make check-cells-mend-mutant BUILD="$BUILD"
 step "static drop on reports over the target" make check-ir-mutant BUILD="$BUILD"
 
 # Constraints and taps on the placed layouts
@@ -66,6 +67,8 @@ step "early galjoen_rf" \
 step "floorplan grf_slice" make check-floorplan-grf_slice BUILD="$BUILD"
 step "floorplan galjoen_rf" make check-floorplan-galjoen_rf BUILD="$BUILD"
 step "floorplan check on a bad layout" make check-floorplan-mutant BUILD="$BUILD"
+step "floorplan check on the 2.06:1 outline" make check-floorplan-aspect-mutant BUILD="$BUILD"
+step "hand-off constraints check on the working constraints" make check-handoff-sdc-mutant BUILD="$BUILD"
 
 # Scan shift and four-state reset simulations
 step "scan shift grf_slice" make scan-sim-grf_slice BUILD="$BUILD" THREADS=4
