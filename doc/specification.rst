@@ -521,22 +521,26 @@ added for repair and the clock tree. The derivation is given below.
 Item                                        Value
 =========================================== ===============================
 synthesized cells                           about 22,000
-cell area with scan flops                   4,393 um2
+cell area with scan flops                   4,394 um2
 repair and clock tree, 10%                  439 um2
 macros, 8 of 8.36 x 33.6 um                 2,247 um2
-core area at 63%                            11,237 um2
-core, width 1.45 x height, on the grid      127.872 x 88.560 um
-die, one 2.16 um step added on each side    132.192 x 92.880 um
+core area at 63%                            11,240 um2
+core, width 1.86 x height, on the grid      144.720 x 77.760 um
+die, one 2.16 um step added on each side    149.040 x 82.080 um
+die area                                    12,233 um2
 =========================================== ===============================
 
 Widths snap to 0.432 um, the common pitch of the placement site and the M5
 tracks, and heights to 2.16 um, the common pitch of the rows and the M4
 tracks, so that the pins of both rows of partitions stand on the top's
 tracks. The step added on each side keeps the macros' M4 pins on tracks. The
-width of 1.45 times the height gives the outer edge room for its 512 pins.
+width of 1.86 times the height is chosen so that four partitions side by
+side, with the spine and the lane strips of section 9.2, give the top its
+outline of about 2.5:1. At that ratio the core height rounds to 36 rows of
+the 2.16 um grid, so the placed core is 11,253 um2 and its utilization 62.8%.
 
-The eight macros stand along the inner edge in four facing pairs, 31.968 um
-apart, with the west macro of each pair mirrored so that the pair shares one
+The eight macros stand along the inner edge in four facing pairs, 36.180 um
+apart (a quarter of the core width), with the west macro of each pair mirrored so that the pair shares one
 pin channel. The channel is 9.352 um wide, enough for about five hold buffers
 for every input of its two macros at the target density, between 2 um halos.
 The lanes 4p and 4p+1 macros (``h0``) fill the west half and the lanes 4p+2
@@ -549,7 +553,7 @@ Edge       Pins   Pitch         Contents
 ========== ====== ============= ===================================================
 outer      512    0.240 um      ``res_data`` and ``opd_src0..2`` bit by bit, lane
                                 4p at the west
-inner      273    0.432 um      ``clk`` at the centre; to its west the load data
+inner      273    0.240 um      ``clk`` at the centre; to its west the load data
                                 and mask of lanes 4p and 4p+1, ``dec_src_*``,
                                 ``dec_imm``, ``rst_n``, ``scan_en``, ``test_mode``
                                 and ``scan_in``; to its east ``dec_rd_*``,
@@ -558,10 +562,13 @@ inner      273    0.432 um      ``clk`` at the centre; to its west the load data
                                 mask of lanes 4p+2 and 4p+3
 ========== ====== ============= ===================================================
 
-The outer pitch is every fifth M5 track. The 2,574 tracks clear of the corners
-hold 512 pins at five tracks each, so the pins span 122.9 um. The inner pitch
-is every ninth track, the widest that fits the 141 pins west of ``clk`` and
-the 131 east of it.
+The outer pitch is every fifth M5 track. The 2,925 tracks clear of the corners
+hold 512 pins at five tracks each, so the pins span 122.6 um about the centre
+of the edge. The inner pins stand only on the 1,517 tracks that no macro
+covers, so that each pin reaches the logic through a pin channel or the gap
+between two pairs, and no wire runs along the edge under a macro. Their pitch
+is every fifth of those tracks, the widest that fits the 141 pins west of
+``clk`` and the 131 east of it.
 
 9.2 Top
 -------
@@ -594,8 +601,9 @@ height at 60% track use                     57.74 um
 height on the 2.16 um grid                  58.320 um
 =========================================== ===============================
 
-The die is 528.768 um wide (four partitions) and 257.040 um high (two
-partitions, the spine and two lane strips), or 2.06:1. The top's pins are
+The die is 596.160 um wide (four partitions) and 235.440 um high (two
+partitions, the spine and two lane strips), 140,360 um2 at an aspect ratio
+of 2.53:1. The top's pins are
 listed below.
 
 ========== ====== =========== =====================================================
@@ -627,7 +635,7 @@ partition  M6 straps    M1 and M2 rails; M5 0.120 um at 6.480 um; M6 0.288 um
                         at 4.480 um; M5 0.120 um at 2.592 um across the
                         macros' M4 supply pins
 top        M9 straps    spine M5 0.120 um at 6.480 um and M6 0.288 um at
-                        8.960 um, out to the die edge; M7 0.544 um at
+                        8.960 um from 5.376 um, out to the die edge; M7 0.544 um at
                         5.440 um; M8 and M9 1.600 um at 10.800 um, VDD and
                         VSS 1.000 um apart, the first 5.400 um from the west
                         edge, from edge to edge
@@ -640,6 +648,9 @@ the first grid, which let 3.4% of drop at the partitions' centres, where the
 static analysis draws each partition's current. The lane strips reach the
 grid through the spine's M6 straps that cross them, and their two rows along
 the die edge are left out, since the lane pins keep the straps from the edge.
+The spine's M6 straps start 5.376 um from the south die edge, so that one
+VDD and VSS pair lies inside each 6.48 um strip (at 5.376 um in the south
+strip and at 229.376 um in the north strip, which starts at 228.960 um).
 
 10. Clock tree
 ==============
@@ -678,20 +689,24 @@ wire above the leaves is double width and double spaced.
 10.3 Insertion delay and skew
 -----------------------------
 
-The insertion delay from the corner pin is held to 650 ps at SS. The
-partition's tree has 230 ps of it, from its pin to its registers, which
-leaves 420 ps from the corner pin to a tap. The budgets and the figures of
-flat timing across both routed levels (run eco-final: extracted wires, SS,
-both modes) are given below.
+The insertion delay from the corner pin is held to 650 ps at SS. It is split
+between the partition's tree, from its pin to its registers, and the top's
+trunk and H-tree, from the corner pin to a tap. In the 149 um wide partition
+the registers of one cache entry span all four lanes, about 145 um, so a
+gate's leaf net is long and its gated registers see the edge last. The
+partition's tree is therefore given 260 ps, and the 596 um die leaves 390 ps
+from the corner pin to a tap, about 64 um of trunk more than the first
+outline needed. The budgets and the figures of flat timing across both routed
+levels (run outline-a: extracted wires, SS, both modes) are given below.
 
 =========================================== ========= ===================
 Item at SS                                  Budget    Flat timing
 =========================================== ========= ===================
-corner pin to a partition tap               420 ps    331.5 to 332.8 ps
-partition pin to registers, min/max         230 ps    138.0/225.0 ps
-insertion from the corner pin, min/max      650 ps    469.4/557.7 ps
-skew, all registers and macro clock pins    120 ps    88.3 ps
-spread of the eight partition taps          20 ps     1.4 ps
+corner pin to a partition tap               390 ps    362.9 to 364.5 ps
+partition pin to registers, min/max         260 ps    141.2/244.3 ps
+insertion from the corner pin, min/max      650 ps    504.1/608.7 ps
+skew, all registers and macro clock pins    120 ps    104.6 ps
+spread of the eight partition taps          20 ps     1.5 ps
 =========================================== ========= ===================
 
 The balanced spine taps set the latest register, so the insertion delay is
@@ -737,7 +752,7 @@ Ports                 Dir    Budget   Derivation
 ===================== ====== ======== ===============================================
 ``dec_*``, ``rst_n``  in     650 ps   the spine's decision and reset registers reach
                                       the farthest partition, up to the die's
-                                      528.8 um along the spine, within 650 ps;
+                                      596.2 um along the spine, within 650 ps;
                                       each input is registered at the pin in the
                                       remaining 200 ps
 ``ld_data``,          in     650 ps   the east-end load buffer reaches the west
