@@ -51,6 +51,8 @@ step "equivalence on a changed gate" make equiv-mutant-grf_slice BUILD="$BUILD" 
 # and each check seen to fail on a bad input
 step "flat timing" make check-flat-timing BUILD="$BUILD" THREADS=4
 step "cells" make check-cells BUILD="$BUILD"
+step "timing exceptions" make exceptions BUILD="$BUILD" THREADS=4
+step "timing exceptions on a bad constraint" make exceptions-mutant BUILD="$BUILD" THREADS=4
 step "flat timing on a broken netlist" make check-flat-timing-mutant BUILD="$BUILD" THREADS=4
 step "flat timing against a tighter target" make check-flat-timing-tight BUILD="$BUILD" THREADS=4
 step "cells on a changed layout" make check-cells-mutant BUILD="$BUILD"

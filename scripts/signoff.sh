@@ -39,6 +39,7 @@ step "signoff galjoen_rf" signoff run signoff/galjoen_rf.toml -j "$THREADS" $REC
 
 # Targets that the command does not measure
 step "targets" make targets BUILD="$BUILD" THREADS=4
+step "timing exceptions" make exceptions BUILD="$BUILD" THREADS=4
 step "clock grf_slice" make clock-report-grf_slice BUILD="$BUILD" THREADS=4
 step "clock galjoen_rf" make clock-report-galjoen_rf BUILD="$BUILD" THREADS=4
 step "floorplan grf_slice" make check-floorplan-grf_slice BUILD="$BUILD"
