@@ -105,7 +105,8 @@ The first review's fourteen findings are listed below.
        torn data or hangs.
      - serious
      - The core's reset state crosses into ``apb_clk``; pending and new counter
-       reads end with ``apb_pslverr``; the snapshot is not reset (section 7).
+       reads end with ``apb_pslverr``; the snapshot is not reset (sections 7
+       and 8.2).
      - top ``+test=reset_crossing`` (reset in each cycle of a counter read and
        of a CTRL write)
    * - 10
@@ -241,7 +242,7 @@ listed below.
        setup and early clock left the port path short.
      - minor
      - ``ld_capture`` is a data enable of the load register, with its own
-       budget of 500 ps (section 6.2).
+       budget of 500 ps (sections 6.2 and 11.2).
      - partition placed and routed timing; partition ``+test=directed``
 
 5. Review of the reader-wait rule

@@ -19,11 +19,12 @@ budgets in the specification, section 11.1.
 2. Clock latency
 ================
 
-The port budgets count from the block's mean clock arrival, which is about
-590 ps after the ``clk`` pin at the slow corner (the specification, section
-10.3). The chip's registers that drive or capture the block's ``clk`` ports
-must therefore be clocked with a similar latency from the same clock source,
-so that their edge falls within 20 ps of the block's mean arrival at every
+The port budgets count from the block's mean clock arrival, which at the slow
+corner lies between the shortest and the longest insertion delay from the
+``clk`` pin, 504.1 ps and 608.7 ps (the specification, section 10.3). The
+chip's registers that drive or capture the block's ``clk`` ports must
+therefore be clocked with a similar latency from the same clock source, so
+that their edge falls within 20 ps of the block's mean arrival at every
 corner.
 
 An offset beyond this window comes out of the chip's side of the budget. A
@@ -44,7 +45,7 @@ whose budget leaves ample room.
 Both resets are asserted asynchronously and released synchronously inside the
 block, so the chip can drive them from any clean source. Both clocks must run
 while either reset is asserted, for at least the lengths given in the
-interface document, section 5.15. The order of release is free.
+interface document, section 8.2. The order of release is free.
 
 The block follows each release on its own. After ``rst_n`` the ready outputs
 rise three edges after the block's synchronized reset, and the chip must wait

@@ -735,10 +735,14 @@ operands        ``opd_*``                                     --       300 ps
 APB             ``apb_p*``, in ``apb_clk``                    2,500 ps 2,500 ps
 =============== ============================================= ======== ========
 
-The resets are asynchronous, and only their wire is bounded, to 850 ps. In
-the functional mode the scan ports carry nothing and are not timed. In the
-shift mode, at 10 ns, every port of ``clk`` and ``apb_clk`` has 2,000 ps in
-and out, the scan ports timed in their chain's clock.
+The resets are asynchronous, and only their wire is bounded, to 850 ps.
+``scan_en`` and ``test_mode`` are held by case analysis, at 0 in the
+functional mode and at 1 in the shift mode, and have no budget. In the
+functional mode the chain ports ``scan_in`` and ``scan_out`` carry nothing,
+but they still have 50 ps in and out in their chain's clock, so that every
+endpoint is constrained. The partition's chain ports have the same 50 ps in
+``clk``. In the shift mode, at 10 ns, every port of ``clk`` and ``apb_clk``
+has 2,000 ps in and out, the scan ports timed in their chain's clock.
 
 11.2 Partition ports
 --------------------

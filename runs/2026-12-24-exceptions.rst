@@ -165,9 +165,9 @@ repository, and each failed as it should:
 ============
 
 The run found no path between the clocks beyond the crossings listed in the
-top's sign-off configuration and in the specification, section 7: the two
-requests and the two acknowledges into their synchronizers, the CTRL value
-into ``cfg_count_en`` and ``cfg_orf_alloc``, the counter index into the
+top's sign-off configuration and in the specification, sections 7 and 8.1:
+the two requests and the two acknowledges into their synchronizers, the CTRL
+value into ``cfg_count_en`` and ``cfg_orf_alloc``, the counter index into the
 snapshot (1,224 paths into 32 endpoints), the snapshot into ``apb_prdata``,
 and ``ready_en_q`` into the core-ready synchronizer. The clock pairs cover
 nothing more today, but they would bound any new crossing without a record.

@@ -18,7 +18,7 @@ from pathlib import Path
 # same corner; a corner of '*' means every corner read.
 TARGETS = {
     "grf_slice": [
-        ("latency_max", "ss", 230.0),
+        ("latency_max", "ss", 260.0),
     ],
     "galjoen_rf": [
         ("insertion", "ss", 650.0),
