@@ -278,8 +278,10 @@ on the bank in every allowed cycle. Its four findings are listed below.
        load still loses at most five times in a row. An instruction leaves T
        at most 18 T cycles after its first, with the derivation in section
        5.2.
-     - Murphi pipeline model (not yet run under the rule); top bench
-       reader-wait run (not yet written)
+     - Murphi pipeline model with the wait bound (``make model``), and its
+       mutants of the first rule, of a win in a reading cycle and of a hold
+       not counted as a loss (``make model-mutants``); top bench reader-wait
+       run (not yet written)
    * - 25
      - The rule said that a source waits only while a recorded load has not
        won, though a source also waits for its bank and for a result to its
@@ -298,7 +300,8 @@ on the bank in every allowed cycle. Its four findings are listed below.
        register, an entry whose fill is still in flight included (section
        5.2). The tag stage applies it to the fills that it writes a cycle
        late.
-     - Murphi pipeline model (not yet run under the rule)
+     - Murphi pipeline model, and its mutant of a win that spares a fill in
+       flight (``make model-mutants``)
    * - 27
      - Eleven sentences stated the first rule: every source of a pending
        register waits, no source reads the register before the win, and the

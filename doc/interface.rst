@@ -394,7 +394,11 @@ counters.
 The rules of sections 3 to 5.1 are checked in two Murphi models of the
 protocol, one of its messages and one of the pipeline cycle by cycle, at the
 smallest size at which requests collide. Their coverage, their limits and
-their results are described with the models in ``model/murphi``.
+their results are described with the models in ``model/murphi``. The pipeline
+model checks the record of pending loads, the reader's hold and the reader-wait
+bound of the specification, section 5.2, at its own size. Its last run found
+no violation of ownership, data or write order, no deadlock and no wait beyond
+the bound.
 
 6. Partition interface
 ======================

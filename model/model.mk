@@ -12,17 +12,12 @@ MODEL_CHECK := $(MODEL_DIR)/run_check.sh $(MODEL_BUILD)
 # ------------------------------------------------------------------------------
 # Configurations that must pass
 # ------------------------------------------------------------------------------
-# The reader-wait bound fails under the specification's own rule for pending
-# loads, so it is run and reported as a listed miss until section 5.2 takes
-# the rule that the proposed configurations check.
+# The pipeline runs check the reader-wait bound too. The paired run takes
+# most of five minutes, so it gets ten.
 model:
 	$(MODEL_CHECK) messages messages pass
 	$(MODEL_CHECK) pipeline pipeline pass
-	$(MODEL_CHECK) pipeline_paired pipeline pass PAIRED=true
-	$(MODEL_CHECK) pipeline_proposed pipeline pass OLDER_LOADS_ONLY=true CHECK_T_WAIT=true
-	$(MODEL_CHECK) pipeline_proposed_paired pipeline pass OLDER_LOADS_ONLY=true CHECK_T_WAIT=true PAIRED=true
-	$(MODEL_CHECK) pipeline_reader_wait pipeline pass CHECK_T_WAIT=true \
-	  || echo "pipeline_reader_wait: listed miss, a reader of a register with a stream of loads waits without bound"
+	MODEL_TIME_LIMIT=600 $(MODEL_CHECK) pipeline_paired pipeline pass PAIRED=true
 
 # ------------------------------------------------------------------------------
 # Wrong rules that every check must catch
@@ -41,3 +36,8 @@ model-mutants:
 	$(MODEL_CHECK) pipeline_install_reassign pipeline "ownership of LRF copies" BUG_INSTALL_AFTER_REASSIGN=true
 	$(MODEL_CHECK) pipeline_same_row pipeline "row read and written by a result at one edge" BUG_NO_SAME_ROW_WAIT=true
 	$(MODEL_CHECK) pipeline_drain pipeline "the pipeline drains within DRAIN idle edges" DRAIN=3
+	MODEL_TIME_LIMIT=600 $(MODEL_CHECK) pipeline_wait_bound pipeline "instruction held in T beyond the bound" T_WAIT=10 PAIRED=true
+	$(MODEL_CHECK) pipeline_first_rule pipeline "instruction held in T beyond the bound" BUG_WAIT_ALL_PENDING=true
+	$(MODEL_CHECK) pipeline_win_while_read pipeline "row read and written by a load at one edge" BUG_WIN_WHILE_READ=true
+	$(MODEL_CHECK) pipeline_hold_not_counted pipeline "load lost its port too often" BUG_HOLD_NOT_COUNTED=true
+	$(MODEL_CHECK) pipeline_win_spares_fill pipeline "ownership of ORF copies" BUG_WIN_SPARES_FILL=true

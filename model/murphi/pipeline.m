@@ -23,7 +23,7 @@ const
   WAYS     : 1;
   SRCS     : 2;
   MAX_AGE  : 3;
-  T_WAIT   : 15;
+  T_WAIT   : 11;
   DRAIN    : 12;
   INSTRS   : 5;
   WRITES   : 3;
@@ -35,18 +35,21 @@ const
   BUG_NO_ORF_INVALIDATE : false;
   BUG_INSTALL_AFTER_REASSIGN : false;
   BUG_NO_SAME_ROW_WAIT  : false;
+  BUG_WAIT_ALL_PENDING  : false;
+  BUG_WIN_WHILE_READ    : false;
+  BUG_HOLD_NOT_COUNTED  : false;
+  BUG_WIN_SPARES_FILL   : false;
 
-  -- Hold an instruction in T for at most T_WAIT cycles after its first
-  CHECK_T_WAIT : false;
+  -- Hold an instruction in T for at most T_WAIT cycles after its first. The
+  -- derivation of the specification's section 5.2 gives 12 cycles for the two
+  -- loads that fit here. One load comes at an edge, so the older of two
+  -- recorded loads has already lost its port once when the first T cycle
+  -- begins, and the bound is 11. The paired inputs reach it.
+  CHECK_T_WAIT : true;
 
   -- Inputs. With PAIRED a result can come at the same edge as an issue or a
   -- load, and warp 1 stays idle; otherwise one transfer comes at an edge.
   PAIRED : false;
-
-  -- Proposed rule: a source waits only for the loads that were pending in its
-  -- instruction's first T cycle and never reads in the T cycle in which a load
-  -- to its row wins
-  OLDER_LOADS_ONLY : false;
 
 type
   warp_t  : 0..WARPS-1;
@@ -143,6 +146,7 @@ var
   ld_w1   : datum_t;
   ld_w2   : datum_t;
   starve  : 0..5;
+  losses  : 0..5;
 
   -- Edges since the last transfer
   idle    : 0..DRAIN;
@@ -211,26 +215,6 @@ begin
   return false;
 end;
 
-procedure invalidate_copies(w : warp_t; r : reg_t);
-var s : slot_t;
-begin
-  if has_slot(w) then
-    s := slot_of(w);
-    if !isundefined(lrf_tag[s]) then
-      if lrf_tag[s] = r then
-        undefine lrf_tag[s];
-      endif;
-    endif;
-    for y : way_t do
-      if !isundefined(orf_tag[s][y]) then
-        if orf_tag[s][y] = r then
-          undefine orf_tag[s][y];
-        endif;
-      endif;
-    end;
-  endif;
-end;
-
 function pending(w : warp_t; r : reg_t) : boolean;
 begin
   for q : queue_t do
@@ -246,14 +230,34 @@ begin
   return false;
 end;
 
+-- A source waits for the loads recorded in its instruction's first T cycle.
+-- The first rule waited for every pending load.
 function waits_for(ins : instr_t; w : warp_t; r : reg_t) : boolean;
 begin
-  if !OLDER_LOADS_ONLY then
+  if BUG_WAIT_ALL_PENDING then
     return pending(w, r);
   endif;
   for q : queue_t do
     if q < ins.older & !isundefined(ldq[q].w) then
-      if ldq[q].w = w & ldq[q].r = r then
+      if ldq[q].w = w & ldq[q].r = r & (!BUG_NO_BUFFER_PENDING | q = 0) then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function word_names(wd : word_t; w : warp_t; r : reg_t) : boolean;
+begin
+  if isundefined(wd.w) then
+    return false;
+  endif;
+  if wd.w != w then
+    return false;
+  endif;
+  for i : src_t do
+    if !isundefined(wd.src[i].sel) then
+      if wd.src[i].sel != SEL_ZERO & wd.src[i].r = r then
         return true;
       endif;
     endif;
@@ -328,6 +332,29 @@ function fill_in_flight(s : slot_t; y : way_t) : boolean;
 begin
   return word_fills(word_t_reg, s, y) | word_fills(word_b_reg, s, y)
        | word_fills(word_r_reg, s, y);
+end;
+
+-- A load's win clears every copy of its register, an entry whose fill is in
+-- flight included. The word in R has filled its entries at this edge already.
+procedure invalidate_copies(w : warp_t; r : reg_t);
+var s : slot_t;
+begin
+  if has_slot(w) then
+    s := slot_of(w);
+    if !isundefined(lrf_tag[s]) then
+      if lrf_tag[s] = r then
+        undefine lrf_tag[s];
+      endif;
+    endif;
+    for y : way_t do
+      if !isundefined(orf_tag[s][y]) then
+        if orf_tag[s][y] = r
+           & !(BUG_WIN_SPARES_FILL & (word_fills(word_t_reg, s, y) | word_fills(word_b_reg, s, y))) then
+          undefine orf_tag[s][y];
+        endif;
+      endif;
+    end;
+  endif;
 end;
 
 procedure age_word(var wd : word_t; w : warp_t; r : reg_t; must : boolean; is_load : boolean);
@@ -431,6 +458,8 @@ var
   win_w     : warp_t;
   win_r     : reg_t;
   lost      : boolean;
+  held      : boolean;
+  counted   : boolean;
   sl        : slot_t;
   w         : warp_t;
   r         : reg_t;
@@ -538,28 +567,6 @@ begin
     endif;
   endif;
 
-  -- T: write port for the oldest pending load
-  win := false;
-  lost := false;
-  undefine new_ld;
-  if !isundefined(ldq[0].w) then
-    if ldq[0].phase != L_NEW then
-      if has_res & res_w = ldq[0].w then
-        lost := true;
-      else
-        win := true;
-        win_w := ldq[0].w;
-        win_r := ldq[0].r;
-        if !BUG_NO_WIN_INVALIDATE then
-          invalidate_copies(win_w, win_r);
-        endif;
-        new_ld.w := win_w;
-        new_ld.r := win_r;
-        new_ld.age := 0;
-      endif;
-    endif;
-  endif;
-
   -- T: the instruction at the head of the skid buffer
   undefine new_wd;
   done := false;
@@ -581,7 +588,9 @@ begin
         undefine res_slot;
       endif;
       slot_mru := sl;
-      if OLDER_LOADS_ONLY & isundefined(ins.older) then
+
+      -- Loads pending in the first T cycle are recorded
+      if isundefined(ins.older) then
         ins.older := 0;
         for q : queue_t do
           if !isundefined(ldq[q].w) then
@@ -608,8 +617,6 @@ begin
             r := ins.r[i];
             if waits_for(ins, w, r) then
               -- waits in T for the load
-            elsif OLDER_LOADS_ONLY & win & win_w = w & win_r = r then
-              -- row written by this cycle's load, read next cycle
             elsif !isundefined(lrf_tag[sl]) & lrf_tag[sl] = r then
               s.sel := SEL_LRF;
             else
@@ -701,6 +708,36 @@ begin
     lrf_tag[res_slot] := res_r;
   endif;
 
+  -- T: write port for the oldest pending load. The word goes first, so a
+  -- load whose register it reads is held back, and that cycle is a loss.
+  win := false;
+  lost := false;
+  held := false;
+  counted := false;
+  undefine new_ld;
+  if !isundefined(ldq[0].w) then
+    if ldq[0].phase != L_NEW then
+      held := !BUG_WIN_WHILE_READ & word_names(new_wd, ldq[0].w, ldq[0].r);
+      if has_res & res_w = ldq[0].w then
+        lost := true;
+        counted := true;
+      elsif held then
+        lost := true;
+        counted := !BUG_HOLD_NOT_COUNTED;
+      else
+        win := true;
+        win_w := ldq[0].w;
+        win_r := ldq[0].r;
+        if !BUG_NO_WIN_INVALIDATE then
+          invalidate_copies(win_w, win_r);
+        endif;
+        new_ld.w := win_w;
+        new_ld.r := win_r;
+        new_ld.age := 0;
+      endif;
+    endif;
+  endif;
+
   -- Late bypass select for the word that left T at the last edge
   if has_res & !isundefined(word_t_reg.w) then
     if word_t_reg.w = res_w then
@@ -736,6 +773,7 @@ begin
     ldq[0] := ldq[1];
     undefine ldq[1];
     starve := 0;
+    losses := 0;
     for q : queue_t do
       if !isundefined(skid[q].w) then
         if skid[q].see > 0 then
@@ -749,11 +787,16 @@ begin
       endif;
     end;
   endif;
+  -- The losses are counted apart from the starvation count that drives
+  -- res_ready, so a hold left out of that count is still caught.
   if lost then
-    assert starve < 5 "load lost its port too often";
+    assert losses < 5 "load lost its port too often";
+    losses := losses + 1;
+  endif;
+  if counted & starve < 5 then
     starve := starve + 1;
   endif;
-  res_ready := !(lost & starve = 4);
+  res_ready := !(counted & starve = 4);
   for q : queue_t do
     if !isundefined(ldq[q].w) then
       if ldq[q].phase = L_NEW then
@@ -866,6 +909,7 @@ begin
   undefine ld_w1;
   undefine ld_w2;
   starve := 0;
+  losses := 0;
   idle := 0;
 end;
 
