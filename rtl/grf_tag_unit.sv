@@ -103,6 +103,7 @@ module grf_tag_unit
   logic [4:0]            last_source_reg  [SOURCES];
 
   logic [SOURCES-1:0]    served;
+  logic [LOADS-1:0]      recorded;
 
   // ---------------------------------------------------------------------------
   // Writes of the last word
@@ -287,12 +288,21 @@ module grf_tag_unit
   // Results and loads against the current slot map
   // ---------------------------------------------------------------------------
   // Copies of a loaded register are invalidated when the load wins its port.
-  // Until then the register is pending, so no source
-  // reads a copy and none is allocated, and an earlier invalidation would
-  // change no decision. A result never installs the register of the winning
-  // load in the same cycle, because both would need one bank.
+  // A source that did not record the load may read or allocate a copy while
+  // it is pending, and the win removes it. A result never installs the
+  // register of the winning load in the same cycle, because both would need
+  // one bank.
+  //
+  // The copies are cleared in every T cycle in which no result takes the
+  // load's bank, which adds the cycle in which a reader holds the load back.
+  // That clear changes no operand, because the holding word serves every
+  // source of the register at once and each later instruction records the
+  // load and waits for its win. It keeps the reader hold off the tag
+  // invalidation.
   logic [SLOTS-1:0] result_slot;
   logic [SLOTS-1:0] cand_slot;
+  logic             cand_bank_taken;
+  logic             cand_clear;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -300,18 +310,20 @@ module grf_tag_unit
       cand_slot[k]   = slot_valid[k] && slot_warp[k] == cand_warp;
     end
 
-    ld_win  = cand_valid && !(res_t_valid && bank_of(res_t_warp, res_t_reg) == bank_of(cand_warp, cand_reg));
-    ld_lost = cand_valid && !ld_win;
+    cand_bank_taken = res_t_valid && bank_of(res_t_warp, res_t_reg) == bank_of(cand_warp, cand_reg);
+    cand_clear      = cand_valid && !cand_bank_taken;
   end
 
   // ---------------------------------------------------------------------------
   // Tag compare for the head
   // ---------------------------------------------------------------------------
   // The head slot's tags are picked by the hit vector first, so each source
-  // field drives a few comparators, not one in every slot. The winning load
-  // is still in pend_, so its invalidation can be left out of the next-state
-  // view. Last cycle's fills are compared apart and chosen at the end, so the
-  // bypass stays off the tag side of the compare.
+  // field drives a few comparators, not one in every slot. The oldest load's
+  // clear is left out of the next-state view. No source of its register is
+  // served in the cycle of its win, since a source that recorded the load
+  // waits and any other holds it back, and in a holding cycle the sources
+  // read ahead of the load's write. Last cycle's fills are compared apart and
+  // chosen at the end, so the bypass stays off the tag side of the compare.
   logic                result_to_head;
   logic                head_filled;
   logic                head_lrf_valid;
@@ -325,9 +337,11 @@ module grf_tag_unit
   logic [SOURCES-1:0]  orf_hit;
   logic [ORF_WAYS-1:0] orf_way_hit    [SOURCES];
   logic [SOURCES-1:0]  result_same;
-  logic [SOURCES-1:0]  pending;
+  logic [LOADS-1:0]    waited;
+  logic [SOURCES-1:0]  load_wait;
 
   always_comb begin
+    waited         = pend_valid & recorded;
     result_to_head = res_t_valid && res_t_warp == head_warp && slot_found;
     head_filled    = |(slot_hit & last_slot);
 
@@ -359,9 +373,9 @@ module grf_tag_unit
       orf_hit[s]     = |orf_way_hit[s];
       result_same[s] = res_t_valid && res_t_warp == head_warp && res_t_reg == source_reg[s];
 
-      pending[s] = 1'b0;
+      load_wait[s] = 1'b0;
       for (int i = 0; i < LOADS; i++) begin
-        pending[s] |= pend_valid[i] && pend_warp[4*i +: 4] == head_warp && pend_reg[5*i +: 5] == source_reg[s];
+        load_wait[s] |= waited[i] && pend_warp[4*i +: 4] == head_warp && pend_reg[5*i +: 5] == source_reg[s];
       end
     end
   end
@@ -383,7 +397,7 @@ module grf_tag_unit
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       is_register[s] = source_mode[s] == MODE_REG || source_mode[s] == MODE_NOALLOC;
-      usable[s]      = head_valid && !served[s] && is_register[s] && !pending[s];
+      usable[s]      = head_valid && !served[s] && is_register[s] && !load_wait[s];
       lrf_take[s]    = usable[s] && lrf_hit[s];
       orf_take[s]    = usable[s] && !lrf_hit[s] && orf_hit[s];
 
@@ -412,10 +426,31 @@ module grf_tag_unit
       served_now[s] = head_valid && !served[s]
                    && (!is_register[s] || lrf_take[s] || orf_take[s] || bank_read[s] || read_shared[s]);
       waiting[s]    = !served[s] && is_register[s]
-                   && (pending[s] || bank_conflict[s] || !lrf_hit[s] && !orf_hit[s] && result_same[s]);
+                   && (load_wait[s] || bank_conflict[s] || !lrf_hit[s] && !orf_hit[s] && result_same[s]);
     end
 
     head_done = head_valid && !(|waiting);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Load port
+  // ---------------------------------------------------------------------------
+  // The oldest pending load loses its port to a result on its bank, and to a
+  // word that serves a source of its register, whose row read then comes
+  // before the load's write. When no result takes the bank, such a source is
+  // served exactly when it is usable and free of a bank conflict, since a
+  // result to its row would take the bank, so the hold uses those two terms.
+  logic [SOURCES-1:0] names_cand;
+  logic               reader_hold;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      names_cand[s] = is_register[s] && head_warp == cand_warp && source_reg[s] == cand_reg;
+    end
+    reader_hold = |(names_cand & usable & ~bank_conflict);
+
+    ld_win  = cand_valid && !cand_bank_taken && !reader_hold;
+    ld_lost = cand_valid && !ld_win;
   end
 
   // ---------------------------------------------------------------------------
@@ -546,17 +581,19 @@ module grf_tag_unit
       end else if (res_t_valid && result_slot[k]) begin
         lrf_valid_next[k] = 1'b1;
         lrf_reg_next[k]   = res_t_reg;
-      end else if (ld_win && cand_slot[k] && cand_reg == lrf_reg[k]) begin
+      end else if (cand_clear && cand_slot[k] && cand_reg == lrf_reg[k]) begin
         lrf_valid_next[k] = 1'b0;
       end
 
-      // ORF invalidation. This cycle's fills follow through the bypass and
-      // win over it.
+      // ORF invalidation, the last word's fills included. This word's own
+      // fills land in the tags next cycle and are not cleared here: a
+      // result's register hits the LRF instead, and a load does not win in a
+      // cycle whose word serves its register.
       for (int w = 0; w < ORF_WAYS; w++) begin
         orf_valid_next[k][w] = orf_valid[k][w]
                             && !slot_cleared[k]
                             && !(res_t_valid && result_slot[k] && res_t_reg == orf_reg[k][w])
-                            && !(ld_win && cand_slot[k] && cand_reg == orf_reg[k][w]);
+                            && !(cand_clear && cand_slot[k] && cand_reg == orf_reg[k][w]);
       end
     end
   end
@@ -564,13 +601,16 @@ module grf_tag_unit
   // ---------------------------------------------------------------------------
   // State registers
   // ---------------------------------------------------------------------------
-  // Slot 0 and way 0 start as the least recently used.
+  // Slot 0 and way 0 start as the least recently used. The loads recorded
+  // for the head are all ones before its first T cycle, so that cycle waits
+  // for every pending load, and then shift down with the pending record.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
       slot_order <= '1;
       lrf_valid  <= '0;
       served     <= '0;
+      recorded   <= '1;
       last_slot  <= '0;
       for (int k = 0; k < SLOTS; k++) begin
         stored_orf_valid[k] <= '0;
@@ -581,6 +621,7 @@ module grf_tag_unit
       slot_order <= slot_order_next;
       lrf_valid  <= lrf_valid_next;
       served     <= head_done ? '0 : served | served_now;
+      recorded   <= !head_valid || head_done ? '1 : ld_win ? waited >> 1 : waited;
       last_slot  <= slot_select;
       for (int k = 0; k < SLOTS; k++) begin
         stored_orf_valid[k] <= orf_valid_next[k];
