@@ -212,7 +212,8 @@ A load is accepted at edge l into the two-entry load buffer at the east edge.
 It is pending from the T cycle that starts at l+1 to the end of the T cycle in
 which it wins its bank's write port. The spine tracks every pending load,
 whether its data is still in the load buffer or already in the partitions'
-load registers, so at most three loads are pending at once.
+load registers. At most three loads are pending at once, two in the load
+buffer and one in the load registers.
 
 In the first T cycle of an instruction, the cycle in which it first stands at
 the head of T, the spine records the loads that are pending. A source waits in
