@@ -124,12 +124,16 @@ puts "Port buffers: $port_buffers inserted"
 # Slew and load first, then setup, keeping the port buffers. Slew is held
 # to 280 ps with a fifth in hand and load keeps a tenth, since the final
 # extraction read slews up to 15% over the round's own, and sign-off's a few
-# percent over that, on the repair buffer trees (320 ps is the limit). Hold is aimed a
+# percent over that (320 ps is the limit). The scan enable is freed for the
+# repair, since its case analysis hides the slew of its buffer tree, which
+# sign-off reads in both modes. Hold is aimed a
 # few picoseconds over, since flat timing across the levels reads hold inside
 # a block slightly worse than the block alone, and a second hold pass without
 # the margin takes the ends that cannot have it all.
 set_max_transition 280 [current_design]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold  -hold_margin  $eco_hold_margin
 repair_timing -hold
@@ -146,11 +150,15 @@ read_extracted $::env(STAGE_OUT)_round1.spef
 puts "ECO round 1: [slack_summary]"
 
 # Slew on the routed wires is held to the same fifth in hand.
+unset_case_analysis [get_ports scan_en]
 set slew_room [sta::max_slew_check_slack_limit]
+set_case_analysis 0 [get_ports scan_en]
 puts [format "ECO round 1: slew room %.1f%% of the limit" [expr {100 * $slew_room}]]
 
 if {[sta::worst_slack_cmd min] < 0 || [sta::worst_slack_cmd max] < 0 || $slew_room < 0.2} {
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -hold
   repair_timing -setup -skip_buffer_removal
   mend_hold 2
