@@ -59,7 +59,7 @@
       "+test=pipeline,slots",
       "+test=meetings",
       "+test=loads",
-      "+test=load_rate",
+      "+test=load_rate,reader_wait",
       "+test=cases",
       "+test=apb,apb_reset",
       "+test=random +seed=1",

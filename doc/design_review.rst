@@ -280,8 +280,10 @@ on the bank in every allowed cycle. Its four findings are listed below.
        5.2.
      - Murphi pipeline model with the wait bound (``make model``), and its
        mutants of the first rule, of a win in a reading cycle and of a hold
-       not counted as a loss (``make model-mutants``); top bench reader-wait
-       run (not yet written)
+       not counted as a loss (``make model-mutants``); top bench run
+       ``+test=load_rate,reader_wait`` (eight readers under a 32-load
+       stream, worst stay 14 T cycles against 18) and the stay of every
+       delivered instruction in every bench run
    * - 25
      - The rule said that a source waits only while a recorded load has not
        won, though a source also waits for its bank and for a result to its
