@@ -24,9 +24,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 # Rails and straps
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# M5 straps at 3.24 um, since at 6.48 um the cells between the macro pairs
-# dropped 1.08% against the partition's 1% (0.34% at 3.24 um)
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.120 -pitch 3.240 -offset 1.080 -snap_to_grid
+# M5 straps 0.216 um wide, since at 0.120 um the cells between the macro
+# pairs, which M6 cannot reach over the macros, dropped 1.08% against the
+# partition's 1%. Twice the straps at 0.120 um also passed (0.34%), but the
+# crowded M5 took 700 more hold buffers.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.120 -pitch 6.480 -offset 1.080 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.160 -pitch 4.480 -offset 1.088 -snap_to_grid
 
 # Vias
