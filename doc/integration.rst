@@ -21,7 +21,7 @@ budgets in the specification, section 11.1.
 
 The port budgets count from the block's mean clock arrival, which at the slow
 corner lies between the shortest and the longest insertion delay from the
-``clk`` pin, 504.1 ps and 608.7 ps (the specification, section 10.3). The
+``clk`` pin, 493.3 ps and 598.8 ps (the specification, section 10.3). The
 chip's registers that drive or capture the block's ``clk`` ports must
 therefore be clocked with a similar latency from the same clock source, so
 that their edge falls within 20 ps of the block's mean arrival at every

@@ -531,6 +531,17 @@ die, one 2.16 um step added on each side    149.040 x 82.080 um
 die area                                    12,233 um2
 =========================================== ===============================
 
+The first synthesis gave about 22,000 cells a partition and 12,700 at the
+top at ``ACTIVE_WARPS`` = 8, so the block's planned size is about 188,000
+synthesized cells, not the 330,000 of the first estimate. Nothing is added to
+reach the first estimate.
+
+Hold cells, the buffers of hold repair and the delay cells of the timing ECO,
+are held under 7% of the cell area of the whole block. In run outline-final
+they are 4.99% of the partition's cell area, 17.2% of the top's own and 6.15%
+of the flat design, where the top's share comes mostly from the load buffer's
+inputs, whose long clock path spreads their hold window under OCV.
+
 Widths snap to 0.432 um, the common pitch of the placement site and the M5
 tracks, and heights to 2.16 um, the common pitch of the rows and the M4
 tracks, so that the pins of both rows of partitions stand on the top's
@@ -632,7 +643,7 @@ M9 carry power only. The grids are given below.
 ========== ============ =====================================================
 Level      Supply pins  Straps (width and pitch)
 ========== ============ =====================================================
-partition  M6 straps    M1 and M2 rails; M5 0.120 um at 6.480 um; M6 0.288 um
+partition  M6 straps    M1 and M2 rails; M5 0.216 um at 6.480 um; M6 0.288 um
                         at 4.480 um; M5 0.120 um at 2.592 um across the
                         macros' M4 supply pins
 top        M9 straps    spine M5 0.120 um at 6.480 um and M6 0.288 um at
@@ -642,6 +653,9 @@ top        M9 straps    spine M5 0.120 um at 6.480 um and M6 0.288 um at
                         edge, from edge to edge
 ========== ============ =====================================================
 
+The partition's M5 straps are 0.216 um wide because M6 cannot cross the
+macros, so the cells between the macro pairs draw their current down the M5
+straps from the M6 straps above the macros. At 0.120 um they dropped 1.08%.
 The spine's M6 straps stand at twice the partition's pitch to leave its
 horizontal tracks to signals. The top's M7 straps drop onto the partitions'
 M6 straps through V6. The top's straps above M6 stand at twice the density of
@@ -698,16 +712,16 @@ gate's leaf net is long and its gated registers see the edge last. The
 partition's tree is therefore given 260 ps, and the 596 um die leaves 390 ps
 from the corner pin to a tap, about 64 um of trunk more than the first
 outline needed. The budgets and the figures of flat timing across both routed
-levels (run outline-a: extracted wires, SS, both modes) are given below.
+levels (run outline-final: extracted wires, SS, both modes) are given below.
 
 =========================================== ========= ===================
 Item at SS                                  Budget    Flat timing
 =========================================== ========= ===================
-corner pin to a partition tap               390 ps    362.9 to 364.5 ps
-partition pin to registers, min/max         260 ps    141.2/244.3 ps
-insertion from the corner pin, min/max      650 ps    504.1/608.7 ps
-skew, all registers and macro clock pins    120 ps    104.6 ps
-spread of the eight partition taps          20 ps     1.5 ps
+corner pin to a partition tap               390 ps    352.5 to 356.6 ps
+partition pin to registers, min/max         260 ps    140.7/242.3 ps
+insertion from the corner pin, min/max      650 ps    493.3/598.8 ps
+skew, all registers and macro clock pins    120 ps    105.5 ps
+spread of the eight partition taps          20 ps     4.1 ps
 =========================================== ========= ===================
 
 The balanced spine taps set the latest register, so the insertion delay is

@@ -121,6 +121,96 @@ the detailed router's violation count. Area is the die.
      - --
      - 0
      - 528.8 x 257.0
+   * - outline-grt1
+     - 6174dd1 (pins under macros)
+     - grf_slice
+     - global route
+     - 0
+     - 0
+     - +3.6 (SS)
+     - 630
+     - --
+     - 149.0 x 82.1
+   * - outline-grt2
+     - 6174dd1
+     - grf_slice
+     - global route
+     - 0
+     - 0
+     - +6.8 (SS)
+     - 266
+     - --
+     - 149.0 x 82.1
+   * - outline-a
+     - b7fca6a, RTL 7c1199d
+     - grf_slice
+     - routed, ECO
+     - +14.9
+     - 0
+     - +18.8 (SS), +9.6 (FF)
+     - 266
+     - 0
+     - 149.0 x 82.1
+   * - outline-a
+     - b7fca6a, RTL 7c1199d
+     - galjoen_rf
+     - routed, ECO
+     - +5.4
+     - 0
+     - +40.1 (SS), +11.7 (FF)
+     - 6
+     - 0
+     - 596.2 x 235.4
+   * - outline-grid1
+     - ca522d1 (M5 at 3.24 um)
+     - grf_slice
+     - routed, ECO, GDS
+     - +6.5
+     - 0
+     - +14.0 (SS), +8.3 (FF)
+     - 593
+     - 0
+     - 149.0 x 82.1
+   * - outline-hb4
+     - not committed
+     - grf_slice
+     - routed, ECO
+     - -1.2
+     - -2.1
+     - -39.1 (SS), -30.5 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - outline-skew
+     - not committed
+     - grf_slice
+     - routed, ECO
+     - +0.5
+     - 0
+     - +23.9 (SS), +0.8 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - outline-final
+     - 8ecd57d
+     - grf_slice
+     - routed, ECO, GDS
+     - +6.7
+     - 0
+     - +20.5 (SS), +8.6 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - outline-final
+     - 8ecd57d
+     - galjoen_rf
+     - routed, ECO, GDS
+     - +19.4
+     - 0
+     - +33.9 (SS), +12.0 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
 
 The commit of a row is the one whose files the run built. The ``w6-place``
 runs built the flow files before their first commit, and the ``w8-place``
@@ -140,6 +230,14 @@ The runs that decided something have a record of their own:
 * ``2026-12-24-eco.rst``: the routed timing ECO, the partition's drive level
   and port budgets, the top's lane strips and grid, and the first whole
   sign-off runs.
+* ``2026-12-24-reader-wait.rst``: the bounded reader wait and the tag unit's
+  change.
+* ``2026-12-24-exceptions.rst``: the endpoints under the top's timing
+  exceptions.
+* ``2026-12-24-mutants.rst``: the top's two mutant survivors, equivalent at
+  the ports.
+* ``2026-12-24-outline.rst``: the outline of about 2.5:1, its grid, hold
+  cells and slew, and the sign-off runs of both levels on it.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
---record`` in ``signoff.csv``. The RTL is frozen at the files of de453fc.
+--record`` in ``signoff.csv``. The RTL is frozen at the files of 3722b9b, whose change the reader-wait record gives.
