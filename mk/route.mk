@@ -138,12 +138,12 @@ $(BUILD)/$(1)/handoff/$(1).spef: $(BUILD)/$(1)/6_final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(BUILD)/$(1)/handoff/views.sdc: $($(1).sdc)
+$(BUILD)/$(1)/handoff_work/views.sdc: $($(1).sdc)
 	@mkdir -p $$(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
 
-$(BUILD)/$(1)/handoff/$(1).stamp: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/handoff/views.sdc FORCE
-	$$(call stamp,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/handoff/views.sdc \
+$(BUILD)/$(1)/handoff/$(1).stamp: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/handoff_work/views.sdc FORCE
+	$$(call stamp,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/handoff_work/views.sdc \
 	  flow/lib/views.tcl flow/$(1)/setup.tcl $(FLOW_LIB),$(FLOW_HOME))
 
 $(BUILD)/$(1)/handoff/$(1).lef: $(BUILD)/$(1)/handoff/$(1).stamp
@@ -156,10 +156,19 @@ endef
 MODES := func shift
 
 handoff_step = mkdir -p $(BUILD)/$(1)/logs && \
-  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS='$($(1).macros)' SDC_FILE=$(BUILD)/$(1)/handoff/views.sdc \
+  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS='$($(1).macros)' SDC_FILE=$(BUILD)/$(1)/handoff_work/views.sdc \
   VIEW_CORNER=$(2) VIEW_SPEF=$(BUILD)/$(1)/6_final.spef STAGE_IN=$(BUILD)/$(1)/6_final.odb STAGE_OUT=$(3) \
   $(call pnr_run,flow/lib/views.tcl,$(BUILD)/$(1)/logs/handoff_$(2).log)
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 views: $(addprefix handoff-,$(LEVELS))
+
+# =============================================================================
+# Pictures
+# =============================================================================
+# The README's pictures are the final layouts' overviews, copied from the
+# build by this rule.
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final_layout.png)
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/6_final_overview.png doc/images/$(level)_final.png;)

@@ -39,6 +39,6 @@ proc overview {} {
   gui::set_display_controls {Nets/Signal} visible false
   gui::set_display_controls {Nets/Clock} visible true
   select -type Net -name {clk|clock_.*|clknet_.*} -highlight 0
-  save_image -width 1600 $::env(STAGE_OUT)_overview.png
+  save_image -width 1000 $::env(STAGE_OUT)_overview.png
 }
 gui::show draw false
