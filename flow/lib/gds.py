@@ -57,9 +57,21 @@ for cell in layout.each_cell():
 # =============================================================================
 # Cells and blocks
 # =============================================================================
+# A block's via can bear the name of one at this level and differ from it,
+# since the name gives the cuts and not the enclosures, so this level's vias
+# of such a name take the level's name as a prefix and the blocks keep their
+# own.
+block_cells = set()
+for path in args.gds:
+    probe = db.Layout()
+    probe.read(path)
+    block_cells |= {cell.name for cell in probe.each_cell()}
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA_") and cell.name in block_cells:
+        cell.name = f"{args.top}_{cell.name}"
+
 # A cell that the layout already holds keeps its content, so the standard
-# cells inside a block and the kit's copies are not drawn twice, and a via
-# of a block that bears the name of one at this level is that same via.
+# cells inside a block and the kit's copies are not drawn twice.
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in args.gds:
