@@ -302,4 +302,38 @@ exceptions-mutant`` 14 to 16 s.
   leaves the 619 bypass paths of the functional mode untimed. The ``sdc``,
   ``constrained`` and ``exceptions`` checks should run on it before it is
   applied. Whether synthesis finds the cell names in the RTL was not checked.
-* ``exceptions`` is not yet among the checks of ``make targets``.
+* ``exceptions`` is not among the checks of ``make targets``. It runs in CI
+  and in ``make signoff`` as a step of its own.
+
+7. Final build
+==============
+
+``make exceptions`` ran again on the routed top of run ``outline-final``
+(596.160 x 235.440 um, RTL of 3722b9b) and passed. The counts below are its
+table. No path exception covers a clk-to-clk path in either mode, and the
+622 clk-to-clk pairs that ``test_mode`` at 1 removes in the shift mode all
+end at endpoints that the functional mode times at 850 ps.
+
+============================================ ===== ========= =============================================
+Exception                                    Mode  Endpoints Startpoints
+============================================ ===== ========= =============================================
+``set_case_analysis 0 scan_en``              func  3,301     port ``scan_en``
+``set_case_analysis 0 test_mode``            func  673       ports ``test_mode``, ``rst_n``, ``apb_rst_n``
+max delay and hold false path, ``rst_n``     func  633       port ``rst_n``
+max delay and hold false path, ``apb_rst_n`` func  4         port ``apb_rst_n``
+``apb_clk`` to ``clk`` pair                  func  36        registers of ``apb_clk``
+``clk`` to ``apb_clk`` pair                  func  35        registers of ``clk``
+``set_case_analysis 1 scan_en``              shift 3,301     port ``scan_en``
+``set_case_analysis 1 test_mode``            shift 673       port ``test_mode``, registers of both clocks
+max delay and hold false path, ``rst_n``     shift 630       port ``rst_n``
+max delay and hold false path, ``apb_rst_n`` shift 45        port ``apb_rst_n``
+``apb_clk`` to ``clk`` pair                  shift 36        registers of ``apb_clk``
+``clk`` to ``apb_clk`` pair                  shift 35        registers of ``clk``
+============================================ ===== ========= =============================================
+
+The clock-to-clock pairs cover exactly the 36 and 35 endpoints of the
+crossings that the sign-off configuration lists, so they were left as they
+are. The reset exceptions cover the bypass paths that synthesis merged into
+the registers' reset gates. Narrowing them would leave those paths without a
+bound, which the sign-off command's constraint check does not allow, so they
+were left as well.
