@@ -238,6 +238,8 @@ The runs that decided something have a record of their own:
   the ports.
 * ``2026-12-24-outline.rst``: the outline of about 2.5:1, its grid, hold
   cells and slew, and the sign-off runs of both levels on it.
+* ``2026-12-24-abstract.rst``: the top's timing on the partition's Liberty
+  views against flat timing on the same paths.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
 --record`` in ``signoff.csv``. The RTL is frozen at the files of 3722b9b, whose change the reader-wait record gives.

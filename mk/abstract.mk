@@ -1,0 +1,55 @@
+# =============================================================================
+# abstract.mk
+# The top on the partition's views against flat timing
+# =============================================================================
+
+.PHONY: abstract-vs-flat
+
+# The routed levels and the partition's Liberty views. The files are hashed,
+# not made, so that no layout or views step is started from here.
+ABSTRACT_TOP       := galjoen_rf
+ABSTRACT_PARTITION := grf_slice
+ABSTRACT_TOP_FINAL := $(BUILD)/$(ABSTRACT_TOP)/6_final
+ABSTRACT_FINAL     := $(BUILD)/$(ABSTRACT_PARTITION)/6_final
+ABSTRACT_CORNERS   := ss ff
+ABSTRACT_FORMS     := view flat
+ABSTRACT_SDC       := constraints/$(ABSTRACT_TOP).func.sdc
+ABSTRACT_DIR       := $(BUILD)/targets
+ABSTRACT_TABLES    := $(foreach corner,$(ABSTRACT_CORNERS),$(foreach form,$(ABSTRACT_FORMS), \
+                        $(ABSTRACT_DIR)/abstract_$(corner)_$(form).txt))
+
+abstract_view = $(BUILD)/$(ABSTRACT_PARTITION)/views/$(ABSTRACT_PARTITION)_$(1).lib
+
+# Seconds after which a session is ended, and fails
+ABSTRACT_LIMIT := 900
+
+# $(call abstract_session,corner,form)
+abstract_session = mkdir -p $(ABSTRACT_DIR)/logs && \
+  CORNER=$(1) FORM=$(2) SDC_FILE=$(ABSTRACT_SDC) TOP=$(ABSTRACT_TOP) PARTITION=$(ABSTRACT_PARTITION) \
+  MACROS='$($(ABSTRACT_PARTITION).macros)' PARTITION_VIEW=$(call abstract_view,$(1)) \
+  PARTITION_NETLIST=$(ABSTRACT_FINAL).v PARTITION_SPEF=$(ABSTRACT_FINAL).spef \
+  TOP_NETLIST=$(ABSTRACT_TOP_FINAL).v TOP_SPEF=$(ABSTRACT_TOP_FINAL).spef \
+  TABLE=$(ABSTRACT_DIR)/abstract_$(1)_$(2).txt REPORT=$(ABSTRACT_DIR)/abstract_$(1)_$(2).rpt \
+  timeout $(ABSTRACT_LIMIT) $(call timer_run,scripts/abstract_vs_flat.tcl,$(ABSTRACT_DIR)/logs/abstract_$(1)_$(2).log)
+
+# =============================================================================
+# Sessions and comparison
+# =============================================================================
+$(ABSTRACT_DIR)/abstract.stamp: FORCE
+	$(call stamp,$(addprefix $(ABSTRACT_TOP_FINAL),.v .spef) $(addprefix $(ABSTRACT_FINAL),.v .spef) \
+	  $(foreach corner,$(ABSTRACT_CORNERS),$(call abstract_view,$(corner))) $(ABSTRACT_SDC) \
+	  scripts/abstract_vs_flat.tcl flow/lib/asap7.tcl,$(FLOW_HOME))
+
+define abstract_rules
+$(ABSTRACT_DIR)/abstract_$(1)_$(2).txt: $(ABSTRACT_DIR)/abstract.stamp
+	$$(call abstract_session,$(1),$(2)) || { tail -n 3 $(ABSTRACT_DIR)/logs/abstract_$(1)_$(2).log; false; }
+endef
+
+$(foreach corner,$(ABSTRACT_CORNERS),$(foreach form,$(ABSTRACT_FORMS),$(eval $(call abstract_rules,$(corner),$(form)))))
+
+$(ABSTRACT_DIR)/abstract_compare.txt: $(ABSTRACT_TABLES)
+	FORM=compare TABLES='$^' TABLE=$@ $(call timer_run,scripts/abstract_vs_flat.tcl,$(ABSTRACT_DIR)/logs/abstract_compare.log) \
+	  || { tail -n 3 $(ABSTRACT_DIR)/logs/abstract_compare.log; false; }
+
+abstract-vs-flat: $(ABSTRACT_DIR)/abstract_compare.txt
+	@cat $<
