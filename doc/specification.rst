@@ -531,8 +531,8 @@ die, one 2.16 um step added on each side    149.040 x 82.080 um
 die area                                    12,233 um2
 =========================================== ===============================
 
-The first synthesis gave about 22,000 cells a partition and 12,700 at the
-top at ``ACTIVE_WARPS`` = 8, so the block's planned size is about 188,000
+Synthesis gives about 22,000 cells a partition and 13,200 at the top at
+``ACTIVE_WARPS`` = 8, so the block's planned size is about 189,000
 synthesized cells, not the 330,000 of the first estimate. Nothing is added to
 reach the first estimate.
 
@@ -803,6 +803,6 @@ setup.
 The static drop is held to 3% of the supply on each rail, counted from the
 top's M9 straps. A partition has 1% from its M6 supply straps to its cells,
 and the top has 2% from the M9 straps to the partitions' straps and the
-spine's cells. The sign-off runs of ``eco-final`` read 0.59% (VDD) and
-0.55% (VSS) in the partition and 1.53% on each rail at the top, 2.12% and
-2.08% in all, with the register file macros at 3.5 mW each.
+spine's cells. The sign-off runs of ``outline-final`` read 0.98% (VDD) and
+0.99% (VSS) in the partition and 1.75% (VDD) and 1.70% (VSS) at the top,
+2.73% and 2.69% in all, with the register file macros at 3.5 mW each.

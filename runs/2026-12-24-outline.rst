@@ -111,8 +111,125 @@ Partition         Drop VDD  Drop VSS  Hold      Flat hold
 The drop of 0.98% stands close to the partition's 1%, so a change to the
 partition's grid or placement needs a new drop run.
 
-5. Sign-off
+5. GDS merge
+============
+
+The top's first sign-off run on this build failed its cell check: the top's
+copy of the partition was not drawn as the partition's own GDS. A via of the
+partition (``VIA45_1_2_58_58``, the macro grid's M4 to M5 via) bears the name
+of a via at the top with other enclosures, and the merge had kept the top's.
+The merge now gives a level's via of such a name the level's name as a
+prefix, and the top's copy of the partition matches its GDS in all 114 cells.
+
+That exposed 3,564 markers of rule M4.W.3 at the top, all in the macro band
+of the partitions. The via's M4 rectangle (0.120 x 0.096 um) lies on a
+0.096 um supply pin of the register file macro. The macro has no layout, and
+the sign-off command draws its LEF pins in the partition's run, where the via
+merges with the pin and passes, but not at the top, where the macro sits
+inside the partition. ``make check-blackbox-drc`` shows that every marker
+lies on a supply pin of the macro, and fails on a marker moved off the pins.
+The item is listed in ``signoff/pending`` with a reason that starts with
+``tool:``.
+
+6. Sign-off
 ===========
 
-Section 6 gives the sign-off runs of both levels on the build of 8ecd57d
-with the RTL of 3722b9b.
+Both runs were made on the build of 8ecd57d with the GDS merge of ae556da
+and the RTL of 3722b9b, and recorded.
+
+=========== ================= ========================== ===============
+Level       Verdict           Slack, worst corner (ps)   Drop VDD / VSS
+=========== ================= ========================== ===============
+grf_slice   SIGNOFF PASS, 28  setup +21.5, hold +2.2     0.98% / 0.99%
+galjoen_rf  SIGNOFF OPEN, 28  setup +17.4, hold +11.0    1.75% / 1.70%
+=========== ================= ========================== ===============
+
+The top's one open item is the drc row above. The summed drop is 2.73% (VDD)
+and 2.69% (VSS) by ``make check-ir``. Flat timing (``make
+check-flat-timing``) reads setup +21.0 ps at SS and hold +33.9 ps at SS and
++12.1 ps at FF in both modes. A fresh clone of 35e7c8c passed CI (29 of 29
+steps, 29.5 minutes).
+
+The verdict lines and figures of the two runs are given below.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 23 s
+   PASS  grid         7 of 7 items passed, 32 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  macros       7 of 7 items passed, 39 s
+   PASS  structure    6 of 6 items passed, 40 s
+   PASS  design       14 of 14 items passed, 50 s
+   PASS  lvs          7 of 7 items passed, 137 s
+   PASS  crossings    2 of 2 items passed, 145 s
+   PASS  equiv        6 of 6 items passed, 201 s
+   PASS  parasitics   3 of 3 items passed, 221 s
+   PASS  electrical   13 of 13 items passed, 221 s
+   PASS  slack        36 of 36 items passed, 222 s
+   PASS  corners      11 of 11 items passed, 222 s
+   PASS  routing      6 of 6 items passed, 380 s
+   PASS  coverage     3 of 3 items passed, 408 s
+   PASS  bench        9 of 9 items passed, 453 s
+   PASS  rtl          6 of 6 items passed, 482 s
+   PASS  gatesim      12 of 12 items passed, 572 s
+   PASS  mutants      2 of 2 items passed, 591 s
+   PASS  exceptions   3 of 3 items passed, 593 s
+   PASS  constrained  19 of 19 items passed, 594 s
+   PASS  clocks       10 of 10 items passed, 594 s
+   PASS  sdc          20 of 20 items passed, 595 s
+   PASS  drc          3 of 3 items passed, 598 s
+   PASS  power        3 of 3 items passed, 756 s
+   PASS  ir           2 of 2 items passed, 810 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=12031 synth_cells=21932 die_area_um2=12233 core_area_um2=11253 cell_area_u
+   m2=5142.6 wire_length_um=3.3255e+05 power_mw=54.19 period_ns=0.85 setup_slack_ns=0.021467 hold_s
+   lack_ns=0.002179 timed_endpoints=28860 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS grf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  design       14 of 14 items passed, 64 s
+   PASS  equiv        6 of 6 items passed, 66 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 352 s
+   PASS  lvs          7 of 7 items passed, 621 s
+   PASS  bench        16 of 16 items passed, 650 s
+   PASS  coverage     3 of 3 items passed, 820 s
+   PASS  crossings    12 of 12 items passed, 849 s
+   PASS  parasitics   3 of 3 items passed, 872 s
+   PASS  rtl          6 of 6 items passed, 873 s
+   PASS  electrical   13 of 13 items passed, 873 s
+   PASS  slack        42 of 42 items passed, 874 s
+   PASS  corners      11 of 11 items passed, 874 s
+   PASS  grid         7 of 7 items passed, 1004 s
+   PASS  power        4 of 4 items passed, 1127 s
+   PASS  macros       7 of 7 items passed, 1151 s
+   PASS  gatesim      24 of 24 items passed, 1202 s
+   PASS  ir           2 of 2 items passed, 1497 s
+   PASS  clocks       16 of 16 items passed, 1958 s
+   PASS  exceptions   3 of 3 items passed, 1962 s
+   PASS  constrained  19 of 19 items passed, 1962 s
+   PASS  sdc          21 of 21 items passed, 1968 s
+   PASS  mutants      2 of 2 items passed, 2096 s
+   OPEN  drc          3 of 4 items passed, 2290 s
+   PASS  routing      6 of 6 items passed, 2341 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_conflict_free_issue_pct=100 bench_load_stream_cycles=52 synth_cells=13150 die_are
+   a_um2=1.4036e+05 core_area_um2=1.3972e+05 cell_area_um2=4327.8 wire_length_um=5.614e+05 power_mw
+   =448.9 period_ns=0.85 setup_slack_ns=0.017363 hold_slack_ns=0.010981 timed_endpoints=25840 excep
+   tions=20 excepted_endpoints=2908 max_delays_ns=10.85
+   SIGNOFF OPEN galjoen_rf (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
