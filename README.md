@@ -21,9 +21,9 @@ partition's final layout is drawn the same way in
 
 ## Status
 
-Both levels are **signed off** at the outline of about 2.5:1: the whole
-`signoff run` of the partition `grf_slice` ends in SIGNOFF PASS (28 checks)
-that of the top `galjoen_rf`, which reads the partition's run, ends in
+The block is built at the outline of about 2.5:1. The whole `signoff run`
+of the partition `grf_slice` ends in **SIGNOFF PASS** (28 checks), and that
+of the top `galjoen_rf`, which reads the partition's run, ends in
 **SIGNOFF OPEN**: 28 checks pass and the one open item is a row of
 `signoff/pending` whose reason starts with `tool:`. The top's run draws no
 pins for the register file macro, which has no layout and sits inside the
@@ -37,7 +37,7 @@ check pass.
 
 The figures below come from run `outline-final` of `runs/runs.rst`: the build
 of the layout files of commit 8ecd57d with the GDS merge of ae556da (RTL of
-3722b9b), with `ACTIVE_WARPS` = 8, signed off at commit 35e7c8c.
+3722b9b), with `ACTIVE_WARPS` = 8, run through sign-off at commit 35e7c8c.
 Sign-off figures are the `signoff` command's; flat timing, the cell mix, the
 clock figures, the summed drop, the floorplan figures and the exception
 record are the project's own checks (`make targets`, `make exceptions`,
@@ -138,17 +138,20 @@ The test command, which CI runs, is:
 It runs the benches, mutants and coverage of both levels through the
 sign-off command, builds both levels from RTL through detailed routing and the
 timing ECO, checks the routed slack against `signoff/pending`, proves the
-routed netlists equal to the RTL, runs flat timing and the cell-mix check with
-their bad-input runs, the early constraint check on each placed layout, the
-floorplan and scan targets, and the scan shift and four-state reset
-simulations.
+routed netlists equal to the RTL, runs flat timing, the cell-mix check and
+the exception record with their bad-input runs, the early constraint check on
+each placed layout, the floorplan and scan targets with the outline's aspect,
+the hand-off constraints check on a bad input, and the scan shift and
+four-state reset simulations.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
 partition and then on the top (recording the runs), and the project's own
-checks. `make views` writes the hand-off views of each level (GDS, LEF,
+checks, among them `make check-blackbox-drc`, which stands in for the top's
+open DRC item. `make views` writes the hand-off views of each level (GDS, LEF,
 Liberty a corner, netlist, SPEF, and an SDC a mode with every value resolved
 and no file sourced) under `build/LEVEL/handoff/`. `make exceptions` lists
 the endpoints under each of the top's timing exceptions, and `make pictures`
-copies the final overviews into `doc/images/`. Single
+copies the final overviews into `doc/images/`. `make abstract-vs-flat`
+compares the top's timing on the partition's views with flat timing. Single
 stages are `make place-LEVEL`, `make eco-LEVEL`, `make final-LEVEL`,
 `make gds-LEVEL` and `make model` (the Murphi models, outside CI).
