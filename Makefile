@@ -172,14 +172,19 @@ $(BUILD)/$(1)/views/$(1).sdc: $($(1).sdc)
 
 $(BUILD)/$(1)/views/$(1).stamp: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/views/$(1).sdc FORCE
 	$$(call stamp,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/views/$(1).sdc flow/lib/views.tcl \
-	  flow/$(1)/setup.tcl $(FLOW_LIB),$(FLOW_HOME))
+	  flow/lib/view_guard.py $(wildcard flow/$(1)/views.guard) flow/$(1)/setup.tcl $(FLOW_LIB),$(FLOW_HOME))
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).stamp
 	$$(call views_step,$(1),abstract,$(BUILD)/$(1)/views/$(1))
 
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views/$(1).stamp
-	$$(call views_step,$(1),$$*,$(BUILD)/$(1)/views/$(1)_$$*)
+	$$(call views_step,$(1),$$*,$(BUILD)/$(1)/views/$(1)_$$*_unguarded)
+	$$(call view_guard,$(1),$$*,$(BUILD)/$(1)/views/$(1)_$$*_unguarded.lib,$$@,$(BUILD)/$(1)/logs/views_$$*_guard.log)
 endef
+
+# The guard bands that keep a view from reading more slack than flat timing
+view_guard = $(if $(wildcard flow/$(1)/views.guard), \
+  python3 flow/lib/view_guard.py flow/$(1)/views.guard $(2) $(3) $(4) > $(5) || { cat $(5); false; }, cp $(3) $(4))
 
 views_step = mkdir -p $(BUILD)/$(1)/logs && \
   LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS='$($(1).macros)' SDC_FILE=$(BUILD)/$(1)/views/$(1).sdc \

@@ -3,7 +3,7 @@
 # The top on the partition's views against flat timing
 # =============================================================================
 
-.PHONY: abstract-vs-flat
+.PHONY: abstract-vs-flat abstract-vs-flat-mutant
 
 # The routed levels and the partition's Liberty views. The files are hashed,
 # not made, so that no layout or views step is started from here.
@@ -14,11 +14,13 @@ ABSTRACT_FINAL     := $(BUILD)/$(ABSTRACT_PARTITION)/6_final
 ABSTRACT_CORNERS   := ss ff
 ABSTRACT_FORMS     := view flat
 ABSTRACT_SDC       := constraints/$(ABSTRACT_TOP).func.sdc
-ABSTRACT_DIR       := $(BUILD)/targets
+ABSTRACT_DIR       ?= $(BUILD)/targets
 ABSTRACT_TABLES    := $(foreach corner,$(ABSTRACT_CORNERS),$(foreach form,$(ABSTRACT_FORMS), \
                         $(ABSTRACT_DIR)/abstract_$(corner)_$(form).txt))
 
-abstract_view = $(BUILD)/$(ABSTRACT_PARTITION)/views/$(ABSTRACT_PARTITION)_$(1).lib
+# The views as the top reads them, guard bands included
+ABSTRACT_VIEW_SUFFIX ?=
+abstract_view = $(BUILD)/$(ABSTRACT_PARTITION)/views/$(ABSTRACT_PARTITION)_$(1)$(ABSTRACT_VIEW_SUFFIX).lib
 
 # Seconds after which a session is ended, and fails
 ABSTRACT_LIMIT := 900
@@ -51,5 +53,14 @@ $(ABSTRACT_DIR)/abstract_compare.txt: $(ABSTRACT_TABLES)
 	FORM=compare TABLES='$^' TABLE=$@ $(call timer_run,scripts/abstract_vs_flat.tcl,$(ABSTRACT_DIR)/logs/abstract_compare.log) \
 	  || { tail -n 3 $(ABSTRACT_DIR)/logs/abstract_compare.log; false; }
 
+# A view that reads more slack than flat timing at any copy fails.
 abstract-vs-flat: $(ABSTRACT_DIR)/abstract_compare.txt
 	@cat $<
+	python3 scripts/check_abstract.py $< > $(ABSTRACT_DIR)/abstract_check.txt; \
+	  status=$$?; cat $(ABSTRACT_DIR)/abstract_check.txt; exit $$status
+
+# The views without their guard bands must fail it.
+abstract-vs-flat-mutant:
+	! $(MAKE) --no-print-directory abstract-vs-flat ABSTRACT_VIEW_SUFFIX=_unguarded \
+	  ABSTRACT_DIR=$(BUILD)/targets/mutants/abstract > /dev/null 2>&1
+	grep -q '^FAIL SS res_data hold' $(BUILD)/targets/mutants/abstract/abstract_check.txt

@@ -113,7 +113,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.gds.stamp
 # constraints leave out the driving cell, which write_timing_model would
 # otherwise count into every arc.
 define handoff_rules
-handoff-$(1): $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .v .spef .lef $(foreach corner,$(CORNERS),_$(corner).lib)) \
+handoff-$(1): $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .v .lef $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
               $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(1).$(mode).sdc)
 
 $(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/6_final.gds
@@ -134,7 +134,9 @@ $(BUILD)/$(1)/handoff/$(1).%.sdc: constraints/$(1).%.sdc $(BUILD)/$(1)/6_final.o
 	python3 scripts/check_handoff_sdc.py $$@.new
 	mv $$@.new $$@
 
-$(BUILD)/$(1)/handoff/$(1).spef: $(BUILD)/$(1)/6_final.spef
+# The kit's extraction rules hold one process corner, so one extraction
+# serves every corner.
+$(BUILD)/$(1)/handoff/$(1)_%.spef: $(BUILD)/$(1)/6_final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -144,13 +146,14 @@ $(BUILD)/$(1)/handoff_work/views.sdc: $($(1).sdc)
 
 $(BUILD)/$(1)/handoff/$(1).stamp: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/handoff_work/views.sdc FORCE
 	$$(call stamp,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/handoff_work/views.sdc \
-	  flow/lib/views.tcl flow/$(1)/setup.tcl $(FLOW_LIB),$(FLOW_HOME))
+	  flow/lib/views.tcl flow/lib/view_guard.py $(wildcard flow/$(1)/views.guard) flow/$(1)/setup.tcl $(FLOW_LIB),$(FLOW_HOME))
 
 $(BUILD)/$(1)/handoff/$(1).lef: $(BUILD)/$(1)/handoff/$(1).stamp
 	$$(call handoff_step,$(1),abstract,$(BUILD)/$(1)/handoff/$(1))
 
 $(BUILD)/$(1)/handoff/$(1)_%.lib: $(BUILD)/$(1)/handoff/$(1).stamp
-	$$(call handoff_step,$(1),$$*,$(BUILD)/$(1)/handoff/$(1)_$$*)
+	$$(call handoff_step,$(1),$$*,$(BUILD)/$(1)/handoff_work/$(1)_$$*_unguarded)
+	$$(call view_guard,$(1),$$*,$(BUILD)/$(1)/handoff_work/$(1)_$$*_unguarded.lib,$$@,$(BUILD)/$(1)/logs/handoff_$$*_guard.log)
 endef
 
 MODES := func shift

@@ -20,11 +20,13 @@ TOP_SIGNOFF       ?= $(BUILD)/signoff/$(TOP)
 # Flat timing
 # =============================================================================
 # One session a corner and mode. The final views are hashed, not made, so
-# that no layout step is started from here.
+# that no layout step is started from here. The reports go beside the top's
+# hand-off views.
+FLAT_DIR      := $(BUILD)/$(TOP)/handoff/flat_timing
 FLAT_CORNERS  := ss ff
 FLAT_MODES    := func shift
 FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)_$(mode)))
-FLAT_FIGURES  := $(foreach session,$(FLAT_SESSIONS),$(TARGETS_DIR)/flat_$(session).fig)
+FLAT_FIGURES  := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/flat_$(session).fig)
 
 flat_inputs = $(addprefix $(1),.v .spef) $(addprefix $(2),.v .spef)
 
@@ -35,14 +37,14 @@ flat_session = mkdir -p $(5)/logs && \
   TOP_NETLIST=$(4).v TOP_SPEF=$(4).spef FIGURES=$(5)/flat_$(1)_$(2).fig REPORT=$(5)/flat_$(1)_$(2).rpt \
   $(call timer_run,scripts/flat_timing.tcl,$(5)/logs/flat_$(1)_$(2).log)
 
-$(TARGETS_DIR)/flat.stamp: FORCE
+$(FLAT_DIR)/flat.stamp: FORCE
 	$(call stamp,$(call flat_inputs,$(PARTITION_FINAL),$(TOP_FINAL)) scripts/flat_timing.tcl flow/lib/asap7.tcl \
 	  $(foreach mode,$(FLAT_MODES),constraints/$(TOP).$(mode).sdc),$(FLOW_HOME))
 
 define flat_rules
-$(TARGETS_DIR)/flat_$(1)_$(2).fig: $(TARGETS_DIR)/flat.stamp
-	$$(call flat_session,$(1),$(2),$(PARTITION_FINAL),$(TOP_FINAL),$(TARGETS_DIR)) \
-	  || { tail -n 3 $(TARGETS_DIR)/logs/flat_$(1)_$(2).log; false; }
+$(FLAT_DIR)/flat_$(1)_$(2).fig: $(FLAT_DIR)/flat.stamp
+	$$(call flat_session,$(1),$(2),$(PARTITION_FINAL),$(TOP_FINAL),$(FLAT_DIR)) \
+	  || { tail -n 3 $(FLAT_DIR)/logs/flat_$(1)_$(2).log; false; }
 endef
 
 $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_rules,$(corner),$(mode)))))
@@ -50,8 +52,8 @@ $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat
 flat-timing: $(FLAT_FIGURES)
 
 check-flat-timing: $(FLAT_FIGURES)
-	python3 scripts/check_flat_timing.py $^ > $(TARGETS_DIR)/flat_timing.txt; \
-	  status=$$?; cat $(TARGETS_DIR)/flat_timing.txt; exit $$status
+	python3 scripts/check_flat_timing.py $^ > $(FLAT_DIR)/flat_timing.txt; \
+	  status=$$?; cat $(FLAT_DIR)/flat_timing.txt; exit $$status
 
 # =============================================================================
 # Cells and hold buffers

@@ -53,6 +53,8 @@ step "flat timing" make check-flat-timing BUILD="$BUILD" THREADS=4
 step "cells" make check-cells BUILD="$BUILD"
 step "timing exceptions" make exceptions BUILD="$BUILD" THREADS=4
 step "timing exceptions on a bad constraint" make exceptions-mutant BUILD="$BUILD" THREADS=4
+step "partition views against flat timing" make abstract-vs-flat BUILD="$BUILD" THREADS=4
+step "views without guard bands" make abstract-vs-flat-mutant BUILD="$BUILD" THREADS=4
 step "flat timing on a broken netlist" make check-flat-timing-mutant BUILD="$BUILD" THREADS=4
 step "flat timing against a tighter target" make check-flat-timing-tight BUILD="$BUILD" THREADS=4
 step "cells on a changed layout" make check-cells-mutant BUILD="$BUILD"
