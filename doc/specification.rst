@@ -806,3 +806,129 @@ and the top has 2% from the M9 straps to the partitions' straps and the
 spine's cells. The sign-off runs of ``outline-final`` read 0.98% (VDD) and
 0.99% (VSS) in the partition and 1.75% (VDD) and 1.70% (VSS) at the top,
 2.73% and 2.69% in all, with the register file macros at 3.5 mW each.
+
+12. Power and energy
+====================
+
+The block's operand power is taken from the sign-off command's power runs of
+run outline-final (sign-off command version 1.6d), and ``make energy`` splits
+it into four parts. Each level's power is that of its routed netlist with
+extracted parasitics at the typical corner (TT), in the functional mode, with
+the activity of its own sustained workload (``+test=workload``) at 850 ps. The
+activity is simulated without cell delays, so glitch power is not counted.
+The top counts each partition copy at the power of the partition's own run,
+not at the top's activity.
+
+12.1 Workloads and instruction counts
+-------------------------------------
+
+Every issued instruction loads each of its three source operands exactly once
+in every partition, including immediate and zero sources. The partition's
+instruction count is therefore its operand loads divided by three, because
+the partition testbench loads each source of a decision word independently.
+The top's count is the number of accepted instructions, which equals the
+issued counter (COUNT 0). Both runs are counted over their whole length,
+reset included, as the power is. The counts are given below.
+
+============== ============ ========= ========= ============ ==========================================
+Level          Testbench    Cycles    Window    Instructions Count taken from
+============== ============ ========= ========= ============ ==========================================
+``grf_slice``  partition    12,031    10,226 ns 10,790       32,370 operand loads printed by the
+                                                             workload run, divided by 3
+``galjoen_rf`` top          4,008     3,408 ns  2,008        accepted instructions printed by the
+                                                             workload run, equal to COUNT 0
+============== ============ ========= ========= ============ ==========================================
+
+The partition's workload issues 0.90 instructions a cycle and the top's 0.50,
+because the top's workload includes its warm-up and its mixed traffic with
+bank conflicts and load stalls.
+
+12.2 Power classes
+------------------
+
+Every instance of the power run belongs to exactly one of the classes below.
+
+=============== ========================================================================
+Class           Instances
+=============== ========================================================================
+SRAM macros     the eight ``fakeregfile_128x64`` instances ``u_mrf_b<b>_h<h>.u_macro``,
+                at their Liberty power plus 3.5 mW each (section 12.5)
+Cache flops     the 5,120 registers ``u_cache.g_lrf[j].entry_q`` and
+                ``u_cache.g_orf[j].entry_q`` of each partition, with their own internal
+                power, including the internal power at their clock pins
+Clock tree      every cell with an output that carries a clock, as the power run
+                groups them: in the partition 442 clock buffers and 60 ``ICGx8DC``
+                clock gates (40 of the cache entries, 16 of the macros, 4 of the operand
+                and result registers), at the top 126 clock buffers; the switching power
+                of the clock nets, flops' clock pin capacitance included, counts here
+Rest            all other registers, the operand multiplexers and all other logic
+=============== ========================================================================
+
+12.3 Average power
+------------------
+
+The average power of each level over its workload is given below, in mW.
+Figures marked E are estimates (section 12.5).
+
+=========================== =========== =========== =========== ======= =========
+Level                       SRAM macros Cache flops Clock tree  Rest    Total
+=========================== =========== =========== =========== ======= =========
+one ``grf_slice``           43.87 E     0.68        2.40        7.23    54.19 E
+eight ``grf_slice``         350.99 E    5.42        19.23       57.87   433.52 E
+``galjoen_rf`` own logic    0           0           2.35        13.02   15.37
+total                       350.99 E    5.42        21.58       70.90   448.90 E
+=========================== =========== =========== =========== ======= =========
+
+The total is the sign-off report's power of the top. It adds the partitions
+at their workload's issue rate to the top's own logic at the top's, so it is
+the power at neither rate. The energy per instruction in section 12.4 is the
+figure to scale by an issue rate.
+
+12.4 Energy per issued instruction
+----------------------------------
+
+The energy per issued instruction is each level's average power times its
+window, divided by its instruction count. The eight partitions serve every
+instruction together, so their energy is eight times one partition's, and the
+total is theirs plus the top's own logic. The figures are given below, in pJ.
+
+=========================== =========== =========== =========== ======= =========
+Level                       SRAM macros Cache flops Clock tree  Rest    Total
+=========================== =========== =========== =========== ======= =========
+one ``grf_slice``           41.58 E     0.64        2.28        6.86    51.36 E
+eight ``grf_slice``         332.65 E    5.14        18.22       54.85   410.86 E
+``galjoen_rf`` own logic    0           0           3.99        22.10   26.09
+total                       332.65 E    5.14        22.22       76.95   436.96 E
+=========================== =========== =========== =========== ======= =========
+
+The top's report also gives a workload energy of 1,529.8 nJ, which is its
+total power times the top's window. Divided by the top's 2,008 instructions
+it would give 761.9 pJ, but it counts the partitions at their own workload's
+power over the top's window, so it is not used.
+
+12.5 Estimates
+--------------
+
+The SRAM macros' figures, and every total that contains them, are estimates
+for two reasons. The macro's Liberty has a typical corner only, and the
+sign-off run states that the macro's power is only what that Liberty and the
+configuration give. The configuration also adds 3.5 mW to every macro, the
+figure that the requirements assume for static drop, on top of the Liberty
+power. The macro power of one partition splits as given below.
+
+=================================== ========== =========
+Item                                Power      Energy
+=================================== ========== =========
+Liberty, 8 macros of 1.98 mW        15.87 mW   15.04 pJ
+added, 8 macros of 3.5 mW           28.00 mW   26.54 pJ
+=================================== ========== =========
+
+Without the added 3.5 mW, one partition draws 26.19 mW (24.82 pJ an
+instruction) and the block 224.66 pJ an instruction.
+
+The two testbenches also have different operand mixes. The partition's
+workload serves 43% of its operands from the LRF and ORF and 1.14 operands an
+instruction from the MRF (12,269 MRF operands). The top's workload made 2.06
+bank reads an instruction (COUNT 4, 4,129 reads) and served 11% of its
+operands from the caches (COUNT 2 and 3, 688 hits), so the MRF share of the
+partition figures is likely understated for traffic like the top's.

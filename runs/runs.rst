@@ -240,6 +240,10 @@ The runs that decided something have a record of their own:
   cells and slew, and the sign-off runs of both levels on it.
 * ``2026-12-24-abstract.rst``: the top's timing on the partition's Liberty
   views against flat timing on the same paths.
+* ``2026-12-25-guard.rst``: guard bands on the partition's Liberty views, so
+  that the top on the views never reads more slack than flat timing.
+* ``2026-12-25-energy.rst``: the operand power and energy per issued
+  instruction from the sign-off power runs.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
 --record`` in ``signoff.csv``. The RTL is frozen at the files of 3722b9b, whose change the reader-wait record gives.

@@ -42,6 +42,10 @@ step "top DRC markers, one off the pins" make check-blackbox-drc-mutant BUILD="$
 # Targets that the command does not measure
 step "targets" make targets BUILD="$BUILD" THREADS=4
 step "timing exceptions" make exceptions BUILD="$BUILD" THREADS=4
+step "partition views against flat timing" make abstract-vs-flat BUILD="$BUILD" THREADS=4
+step "views without guard bands" make abstract-vs-flat-mutant BUILD="$BUILD" THREADS=4
+step "operand energy" make energy BUILD="$BUILD"
+step "operand energy on bad reports" make energy-mutant BUILD="$BUILD"
 step "clock grf_slice" make clock-report-grf_slice BUILD="$BUILD" THREADS=4
 step "clock galjoen_rf" make clock-report-galjoen_rf BUILD="$BUILD" THREADS=4
 step "floorplan grf_slice" make check-floorplan-grf_slice BUILD="$BUILD"
