@@ -21,7 +21,8 @@ budgets in the specification, section 11.1.
 
 The port budgets count from the block's mean clock arrival, which at the slow
 corner lies between the shortest and the longest insertion delay from the
-``clk`` pin, 493.3 ps and 598.8 ps (the specification, section 10.3). The
+``clk`` pin, 490.1 ps and 594.7 ps in flat timing of run ``release-1.0``
+(the specification, section 10.3). The
 chip's registers that drive or capture the block's ``clk`` ports must
 therefore be clocked with a similar latency from the same clock source, so
 that their edge falls within 20 ps of the block's mean arrival at every
@@ -71,12 +72,32 @@ bounded.
 ========
 
 The block's supply pins are its VDD and VSS straps on M9, which run from edge
-to edge at the width, pitch and offset of the specification, section 9.3.
-The chip's grid must continue these straps at the same pitch and
-offset. The block's static drop budget (the specification, section 11.3) counts
+to edge at the width, pitch and offset of the specification, section 9.3
+(1.600 um wide at 10.800 um, VDD and VSS 1.000 um apart, the first 5.400 um
+from the west edge), above straps of the same form on M8. The chip's grid
+must continue these straps at the same pitch and offset. The block's static drop budget (the specification, section 11.3) counts
 from its M9 straps, so the chip's drop down to them is outside it and must be budgeted
 separately. M8 and M9 carry the block's grid and no signal, and the kit has
 no higher routing layer, so no signal of the chip crosses the block.
+
+The static drop of run ``release-1.0`` is given below. It was computed with
+every M9 strap held at the supply (ideal sources along the straps), not at
+the chip's bumps, so the chip's own drop to the straps adds to it.
+
+========= ========= ========= =========
+Rail      Partition Top       Sum
+========= ========= ========= =========
+VDD       0.98%     1.75%     2.73%
+VSS       0.99%     1.70%     2.69%
+========= ========= ========= =========
+
+The register file macros are counted at 5.48 mW each, their Liberty power
+plus the 3.5 mW assumed for an SRAM macro (the specification, section
+12.5). The block's average power and energy per issued instruction are given in the
+specification, section 12. On run ``release-1.0`` the block drew 448.6 mW
+at TT on the sustained workload, 436.4 pJ per issued instruction, of
+which the SRAM macros took 332.6 pJ. These figures rest on the
+macro's typical-only Liberty and the assumed 3.5 mW, and are estimates.
 
 6. Scan and modes
 =================
@@ -98,6 +119,66 @@ Chains      Clock         Flops
 =========== ============= ====================================================
 
 The synchronizers and the asynchronously cleared ready flops are on no chain.
+On run ``release-1.0`` the scan shift simulation (``make scan-sim-LEVEL``)
+shifted a pattern through every chain of both routed netlists, and the
+four-state reset check (``make xcheck-LEVEL``) found no control output
+unknown after reset.
 ``test_mode`` bypasses the reset synchronizers, so the resets reach the flops
 directly, and it turns on every clock gate. The chip must hold both resets
 still while the chains shift.
+
+7. Hand-off views
+=================
+
+``make views`` writes every view below from the final database of each level,
+under ``build/LEVEL/handoff/``, and ``make check-flat-timing`` writes the flat
+timing reports beside the top's views. Each is built from the committed files
+alone. The figures in this section come from run ``release-1.0``
+(``runs/2026-12-25-release.rst``).
+
+================================ ============================== =========================================
+File                             Contents                       Use and limits
+================================ ============================== =========================================
+``LEVEL.gds``                    layout, merged with the kit's  the top holds the eight partitions and
+                                 cells                          the kit's cells. The register file
+                                                                macro's cell is empty, since the kit
+                                                                gives it no layout, and the chip's
+                                                                merge must supply it
+``LEVEL.lef``                    abstract                       pins, the supply straps as ``VDD`` and
+                                                                ``VSS`` pins (the partition's on M6,
+                                                                the top's up to M9), and an obstruction
+                                                                over the whole die on every routing
+                                                                layer up to the level's top signal
+                                                                layer, as the top's sign-off reads it
+``LEVEL_{ss,tt,ff}.lib``         timing view a corner           written in a session of its own each,
+                                                                from the routed database and its
+                                                                extracted wires, without a driving
+                                                                cell on the inputs. The partition's
+                                                                views carry the guard bands of the
+                                                                specification, section 11.2. Paths
+                                                                through the register file macro rest
+                                                                on its typical view, derated by 10%
+``LEVEL.v``                      routed netlist                 for equivalence and gate-level runs
+``LEVEL_{ss,tt,ff}.spef``        extracted wires                the kit's extraction rules hold one
+                                                                process corner, so the three files are
+                                                                one extraction
+``LEVEL.{func,shift}.sdc``       constraints a mode             every value resolved, no file sourced.
+                                                                The partition's are its port budgets,
+                                                                derived in the specification, section
+                                                                11.2
+``flat_timing/``                 flat timing of both levels     under the top's folder, the reports
+                                                                and figures at SS and FF in both
+                                                                modes, and ``flat_timing.txt``, the
+                                                                targets against them
+================================ ============================== =========================================
+
+The H-tree is built by ``flow/galjoen_rf/clock.tcl``, which finds the
+partitions, the spine rows and the corner pin by query. On a changed
+floorplan it is run again with ``make clock-galjoen_rf``, and the later
+stages follow with ``make final-galjoen_rf``. The script places the trunk
+from the corner pin along the west edge to the spine, the H-tree to the four
+column centres and a tap at each partition's pin, and then builds the
+spine's own trees and adds delay buffers ahead of each spine tap until its
+latest register meets the partitions' latest, which it reads from the
+partition's slow view. It stops if it does not find four columns of
+partitions.

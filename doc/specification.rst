@@ -537,8 +537,8 @@ synthesized cells, not the 330,000 of the first estimate. Nothing is added to
 reach the first estimate.
 
 Hold cells, the buffers of hold repair and the delay cells of the timing ECO,
-are held under 7% of the cell area of the whole block. In run outline-final
-they are 4.99% of the partition's cell area, 17.2% of the top's own and 6.15%
+are held under 7% of the cell area of the whole block. In run release-1.0
+they are 4.99% of the partition's cell area, 19.0% of the top's own and 6.24%
 of the flat design, where the top's share comes mostly from the load buffer's
 inputs, whose long clock path spreads their hold window under OCV.
 
@@ -712,16 +712,16 @@ gate's leaf net is long and its gated registers see the edge last. The
 partition's tree is therefore given 260 ps, and the 596 um die leaves 390 ps
 from the corner pin to a tap, about 64 um of trunk more than the first
 outline needed. The budgets and the figures of flat timing across both routed
-levels (run outline-final: extracted wires, SS, both modes) are given below.
+levels (run release-1.0: extracted wires, SS, both modes) are given below.
 
 =========================================== ========= ===================
 Item at SS                                  Budget    Flat timing
 =========================================== ========= ===================
-corner pin to a partition tap               390 ps    352.5 to 356.6 ps
+corner pin to a partition tap               390 ps    349.4 to 352.4 ps
 partition pin to registers, min/max         260 ps    140.7/242.3 ps
-insertion from the corner pin, min/max      650 ps    493.3/598.8 ps
-skew, all registers and macro clock pins    120 ps    105.5 ps
-spread of the eight partition taps          20 ps     4.1 ps
+insertion from the corner pin, min/max      650 ps    490.1/594.7 ps
+skew, all registers and macro clock pins    120 ps    104.5 ps
+spread of the eight partition taps          20 ps     3.1 ps
 =========================================== ========= ===================
 
 The balanced spine taps set the latest register, so the insertion delay is
@@ -797,21 +797,42 @@ the top's ``BUFx12f`` tap. The partition repairs hold with 8 ps to spare for
 the flat timing of the top, where a single end cannot have both that and its
 setup.
 
+The top on the partition's Liberty views counts its port budgets from the
+spine's registers alone, whose mean arrival lies after the block's. The views
+therefore carry guard bands, listed below in ps, so that the top on the views
+never reads more slack than flat timing. ``make abstract-vs-flat`` holds each
+build to them.
+
+============================ ======== ======== =================================
+Tables                       SS       FF       Cause
+============================ ======== ======== =================================
+every input, setup           +5       +3       clock wire lumped into the pin
+``opd_src0..2``, early arc   -5       -3       clock wire lumped into the pin
+``res_data``, hold           +45      +15      bound on the spine's offset
+``opd_src0..2``, late arc    +45      +15      bound on the spine's offset
+============================ ======== ======== =================================
+
+The spine's mean lay 18.2 ps after the block's at SS and 1.4 ps at FF on the
+build recorded with the bands. The bands take nothing from the budgets above,
+which flat timing meets.
+
 11.3 Static drop
 ----------------
 
 The static drop is held to 3% of the supply on each rail, counted from the
 top's M9 straps. A partition has 1% from its M6 supply straps to its cells,
 and the top has 2% from the M9 straps to the partitions' straps and the
-spine's cells. The sign-off runs of ``outline-final`` read 0.98% (VDD) and
+spine's cells. The sign-off runs of ``release-1.0`` read 0.98% (VDD) and
 0.99% (VSS) in the partition and 1.75% (VDD) and 1.70% (VSS) at the top,
-2.73% and 2.69% in all, with the register file macros at 3.5 mW each.
+2.73% and 2.69% in all. Each register file macro draws its Liberty power
+(1.98 mW on the workload) plus the 3.5 mW assumed for an SRAM macro
+(section 12.5), 5.48 mW in all.
 
 12. Power and energy
 ====================
 
 The block's operand power is taken from the sign-off command's power runs of
-run outline-final (sign-off command version 1.6d), and ``make energy`` splits
+run release-1.0 (sign-off command version 1.6d), and ``make energy`` splits
 it into four parts. Each level's power is that of its routed netlist with
 extracted parasitics at the typical corner (TT), in the functional mode, with
 the activity of its own sustained workload (``+test=workload``) at 850 ps. The
@@ -859,7 +880,7 @@ Cache flops     the 5,120 registers ``u_cache.g_lrf[j].entry_q`` and
 Clock tree      every cell with an output that carries a clock, as the power run
                 groups them: in the partition 442 clock buffers and 60 ``ICGx8DC``
                 clock gates (40 of the cache entries, 16 of the macros, 4 of the operand
-                and result registers), at the top 126 clock buffers; the switching power
+                and result registers), at the top 125 clock buffers; the switching power
                 of the clock nets, flops' clock pin capacitance included, counts here
 Rest            all other registers, the operand multiplexers and all other logic
 =============== ========================================================================
@@ -875,8 +896,8 @@ Level                       SRAM macros Cache flops Clock tree  Rest    Total
 =========================== =========== =========== =========== ======= =========
 one ``grf_slice``           43.87 E     0.68        2.40        7.23    54.19 E
 eight ``grf_slice``         350.99 E    5.42        19.23       57.87   433.52 E
-``galjoen_rf`` own logic    0           0           2.35        13.02   15.37
-total                       350.99 E    5.42        21.58       70.90   448.90 E
+``galjoen_rf`` own logic    0           0           2.32        12.74   15.06
+total                       350.99 E    5.42        21.55       70.62   448.59 E
 =========================== =========== =========== =========== ======= =========
 
 The total is the sign-off report's power of the top. It adds the partitions
@@ -897,13 +918,13 @@ Level                       SRAM macros Cache flops Clock tree  Rest    Total
 =========================== =========== =========== =========== ======= =========
 one ``grf_slice``           41.58 E     0.64        2.28        6.86    51.36 E
 eight ``grf_slice``         332.65 E    5.14        18.22       54.85   410.86 E
-``galjoen_rf`` own logic    0           0           3.99        22.10   26.09
-total                       332.65 E    5.14        22.22       76.95   436.96 E
+``galjoen_rf`` own logic    0           0           3.94        21.63   25.57
+total                       332.65 E    5.14        22.16       76.48   436.43 E
 =========================== =========== =========== =========== ======= =========
 
-The top's report also gives a workload energy of 1,529.8 nJ, which is its
+The top's report also gives a workload energy of 1,528.8 nJ, which is its
 total power times the top's window. Divided by the top's 2,008 instructions
-it would give 761.9 pJ, but it counts the partitions at their own workload's
+it would give 761.4 pJ, but it counts the partitions at their own workload's
 power over the top's window, so it is not used.
 
 12.5 Estimates
@@ -924,7 +945,7 @@ added, 8 macros of 3.5 mW           28.00 mW   26.54 pJ
 =================================== ========== =========
 
 Without the added 3.5 mW, one partition draws 26.19 mW (24.82 pJ an
-instruction) and the block 224.66 pJ an instruction.
+instruction) and the block 224.14 pJ an instruction.
 
 The two testbenches also have different operand mixes. The partition's
 workload serves 43% of its operands from the LRF and ORF and 1.14 operands an

@@ -211,13 +211,36 @@ the detailed router's violation count. Area is the die.
      - --
      - 0
      - 596.2 x 235.4
+   * - release-1.0
+     - f1e6052
+     - grf_slice
+     - routed, ECO, GDS, views
+     - +6.7
+     - 0
+     - +20.5 (SS), +8.6 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - release-1.0
+     - f1e6052
+     - galjoen_rf
+     - routed, ECO, GDS, views
+     - +9.9
+     - 0
+     - +32.3 (SS), +11.2 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
 
 The commit of a row is the one whose files the run built. The ``w6-place``
 runs built the flow files before their first commit, and the ``w8-place``
 runs built the top's RTL as it was later committed in 8851cd5. Run
 ``ci-check`` is ``make ci`` on a fresh clone, with its own build folder; a
 rebuild in the working folder at the same files gave the same figures to the
-last digit.
+last digit. Run ``release-1.0`` is ``make signoff`` on a fresh clone with an empty
+build folder; its top is built on the partition's views with their guard
+bands, and a rebuild of the top in the working folder on the same files had
+given the same figures.
 
 2. Records
 ==========
@@ -244,6 +267,9 @@ The runs that decided something have a record of their own:
   that the top on the views never reads more slack than flat timing.
 * ``2026-12-25-energy.rst``: the operand power and energy per issued
   instruction from the sign-off power runs.
+* ``2026-12-25-release.rst``: the release run of version 1.0: steps and
+  times, the verdicts of both levels with and without ``--release``, the own
+  checks, flat timing and the README's figures against the run.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
 --record`` in ``signoff.csv``. The RTL is frozen at the files of 3722b9b, whose change the reader-wait record gives.

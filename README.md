@@ -21,27 +21,32 @@ partition's final layout is drawn the same way in
 
 ## Status
 
-The block is built at the outline of about 2.5:1. The whole `signoff run`
-of the partition `grf_slice` ends in **SIGNOFF PASS** (28 checks), and that
-of the top `galjoen_rf`, which reads the partition's run, ends in
-**SIGNOFF OPEN**: 28 checks pass and the one open item is a row of
-`signoff/pending` whose reason starts with `tool:`. The top's run draws no
-pins for the register file macro, which has no layout and sits inside the
-partition, so the partition's M4 supply vias over the macro's pins stand
-alone there and break rule M4.W.3 (3,564 markers). The partition's own run,
-which draws the macro's pins, passes DRC, and `make check-blackbox-drc`
-stands in at the top: every marker lies on one of the macro's M4 supply pins.
-Both runs cover the `func` and `shift` modes at every corner and are recorded
-in `runs/signoff.csv`. Flat timing across both levels and every own target
-check pass.
+Release 1.0 is described in its own section below. The whole `signoff run`
+of the partition `grf_slice` ends in **SIGNOFF PASS**, also with
+`--release`. That of the top `galjoen_rf`, which reads the partition's run,
+ends in **SIGNOFF OPEN**: every check passes but drc, whose one open item is
+a row of `signoff/pending` with a reason that starts with `tool:`. With
+`--release`, which counts a pending row as a failure, the top ends in
+SIGNOFF FAIL on the same item. The top's run draws no pins for the register file macro, which
+has no layout and sits inside the partition, so the partition's M4 supply
+vias over the macro's pins stand alone there and break rule M4.W.3 (3,648
+markers in the 288 windows that the release run's deck checked). The
+partition's own run, which draws the macro's pins, passes DRC, and
+`make check-blackbox-drc` stands in at the top: every marker lies on one of
+the macro's M4 supply pins. The item was run again with sign-off command
+1.6d in the release run and is still open. Both levels' runs cover the
+`func` and `shift` modes at every corner and are recorded in
+`runs/signoff.csv`. Flat timing across both levels and every own target check
+pass.
 
-The figures below come from run `outline-final` of `runs/runs.rst`: the build
-of the layout files of commit 8ecd57d with the GDS merge of ae556da (RTL of
-3722b9b), with `ACTIVE_WARPS` = 8, run through sign-off at commit 35e7c8c.
-Sign-off figures are the `signoff` command's; flat timing, the cell mix, the
-clock figures, the summed drop, the floorplan figures and the exception
-record are the project's own checks (`make targets`, `make exceptions`,
-`make check-floorplan-LEVEL`).
+The figures below come from run `release-1.0` of `runs/runs.rst`: `make
+signoff` on a fresh clone of commit f1e6052 with an empty build folder
+(RTL of 3722b9b, `ACTIVE_WARPS` = 8), recorded in
+`runs/2026-12-25-release.rst`. Sign-off figures are the `signoff` command's;
+flat timing, the cell mix, the clock figures, the summed drop, the floorplan
+figures, the views against flat timing, the operand energy and the exception
+record are the project's own checks (`make targets`, `make abstract-vs-flat`,
+`make energy`, `make exceptions`, `make check-floorplan-LEVEL`).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
@@ -49,24 +54,26 @@ record are the project's own checks (`make targets`, `make exceptions`,
 | Die area, partition | 12,700 um2 | 12,233 um2 | sign-off, grf_slice |
 | Die area, top | 143,000 um2 | 140,360 um2 | sign-off, galjoen_rf |
 | Clock period, partition | 850 ps | setup +21.5 ps, hold +2.2 ps (worst corner) | sign-off, grf_slice |
-| Clock period, top | 850 ps | setup +17.4 ps, hold +11.0 ps (worst corner), partitions by their views | sign-off, galjoen_rf |
-| Flat timing, both levels | >= 0 ps | setup +21.0 ps at SS; hold +33.9 SS / +12.1 FF, both modes | `make check-flat-timing` |
-| Insertion delay from the corner pin | 650 ps | 598.8 ps at SS | flat timing |
-| Skew | 120 ps | 105.5 ps (flat, all registers and macro clock pins) | flat timing |
-| Partition taps within | 20 ps | 4.1 ps | flat timing |
-| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 356.6 ps, 242.3 ps at SS | flat timing |
-| Hold cells (repair buffers and ECO delay cells) | < 7% of cell area | 6.15% flat (4.99% partition, 17.2% top alone) | `make check-cells` |
-| SLVT share | 35% | 3.16% flat | `make check-cells` |
+| Clock period, top | 850 ps | setup +12.2 ps, hold +11.2 ps (worst corner), partitions by their views | sign-off, galjoen_rf |
+| Flat timing, both levels | >= 0 ps | setup +25.8 ps at SS; hold +32.3 SS / +11.9 FF, both modes | `make check-flat-timing` |
+| Insertion delay from the corner pin | 650 ps | 594.7 ps at SS | flat timing |
+| Skew | 120 ps | 104.5 ps (flat, all registers and macro clock pins) | flat timing |
+| Partition taps within | 20 ps | 3.1 ps | flat timing |
+| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 352.4 ps, 242.3 ps at SS | flat timing |
+| Hold cells (repair buffers and ECO delay cells) | < 7% of cell area | 6.24% flat (4.99% partition, 19.0% top alone) | `make check-cells` |
+| SLVT share | 35% | 2.51% flat | `make check-cells` |
 | Partition utilization | 63% | 62.8% placed | floorplan check |
 | Plain channels | 12 um | 0 um between partitions; 6.48 um lane strips at the die edges | floorplan check |
-| Static IR drop, per rail | 3% | 0.98% partition + 1.75% top = 2.73% (VDD), 2.69% (VSS) | sign-off ir, `make check-ir` |
+| Static IR drop, per rail | 3% | 0.98% partition + 1.75% top = 2.73% (VDD); 0.99% + 1.70% = 2.69% (VSS) | sign-off ir, `make check-ir` |
 | Router DRC | 0 | 0 at both levels | flow |
 | Layout DRC | no rule beyond a stock block's | partition clean; top open on M4.W.3 (tool row above) | sign-off drc, `make check-blackbox-drc` |
+| Partition views against flat timing (section 11.2) | no view slack above flat | every row pessimistic, by 1.1 ps at least (SS and FF, eight copies) | `make abstract-vs-flat` |
+| Operand energy (a line item, no limit) | -- | 436.4 pJ per issued instruction, 448.6 mW at TT, both estimates (macros' typical view and 3.5 mW) | `make energy` |
 | Reader wait in T | 18 T cycles | 14 worst in the load-stream run, 11 in the back-to-back case | bench `+test=load_rate,reader_wait`, `+test=cases` |
 | Timing exceptions on clk-to-clk paths | none | none; 4,024 endpoints under exceptions in `func`, each listed | `make exceptions` |
 | Issue rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Issue to operands | 7 cycles | 4 cycles | bench `+test=pipeline` |
-| Cells, eight partitions and the top | about 189,000 planned (twice that the limit) | 188,606 synthesized (21,932 a partition, 13,150 at the top), 269,459 placed and routed with buffers | sign-off, `make check-cells` |
+| Cells, eight partitions and the top | about 189,000 planned (twice that the limit) | 188,199 synthesized (21,932 a partition, 12,743 at the top), 267,267 placed and routed with buffers | sign-off, `make check-cells` |
 
 The block's planned size is about 189,000 synthesized cells, from the first
 synthesis at `ACTIVE_WARPS` = 8; nothing is added to reach the first estimate
@@ -76,8 +83,8 @@ target applies beyond Liberty's, which sign-off's electrical check judges.
 Open items and known weaknesses:
 
 - The top's DRC item M4.W.3 is open with a `tool:` reason, as above, so the
-  top's verdict is SIGNOFF OPEN and not PASS.
-
+  top's verdict is SIGNOFF OPEN and not PASS, and SIGNOFF FAIL with
+  `--release`.
 - The load path takes at least one load every two cycles (32 back-to-back
   loads in 52 cycles), not one a cycle: a captured load holds the partitions'
   load register until it wins its port. Reaching one a cycle needs a second
@@ -91,15 +98,57 @@ Open items and known weaknesses:
 - The pipeline Murphi model checks the bounded reader-wait rule; the message
   model still checks the first rule (`model/murphi/README.rst`).
 - The register-file macro has a typical Liberty view only, so paths through
-  it and its power and drop are estimates (the sign-off notes say so).
+  it and its power and drop are estimates (the sign-off notes say so). The
+  operand energy counts 3.5 mW a macro on top of its Liberty power: without
+  it the block takes 224.1 pJ an instruction.
+- The partition's and the top's sustained workloads have different operand
+  mixes (the specification, section 12.5), so the energy figure adds
+  partitions and spine measured on different traffic.
 - Static drop is computed with ideal supplies on the top's M9 straps, not at
-  bumps. The partition's drop, 0.98%, stands close to its 1% share.
-- Hold at the partition's inputs is thin at sign-off (+2.2 ps); the sign-off
-  command reads hold a few picoseconds worse than the flow on the same
-  database.
+  bumps. The partition's drop, 0.99% on VSS, stands close to its 1% share.
+- Hold at the partition's inputs is thin at sign-off (+2.2 ps at FF); the
+  sign-off command reads hold a few picoseconds worse than the flow on the
+  same database.
+- The top's flow reads setup +9.9 ps at SS, on a path from `ld_data` into
+  the load buffer through hold buffers, against +19.4 ps on run
+  `outline-final`, before the views' guard bands; sign-off reads +12.2 ps.
+- The views' guard bands for the budgets' reference register are a bound on
+  how far the spine's mean clock arrival lies from the block's (+18.2 ps at
+  SS, +1.4 ps at FF in the release run). A change to the spine's tree must
+  pass `make abstract-vs-flat` again, which fails where a band no longer
+  covers it.
+- The top's own Liberty views are handed over but not compared with flat
+  timing; only the partition's are.
 - The clock split between the top and the partition was derived again for
   the wider partition (260 ps in the partition in place of 230 ps); the
   insertion delay stays within 650 ps.
+
+## Release 1.0
+
+Version 1.0 is built from commit f1e6052: its RTL (frozen at 3722b9b),
+constraints, flow scripts and sign-off configurations. Later commits change
+only documents, records and pictures, none of which the layout build
+reads. The
+release run (`runs/2026-12-25-release.rst`) ran `make signoff` on a fresh
+clone of that commit with an empty build folder, which built both levels to
+GDS and the hand-off views (`make views`), ran `signoff run` on each level
+and the project's own checks, and then `signoff run --release` on each level.
+
+| Item | Result |
+|---|---|
+| `grf_slice` sign-off | SIGNOFF PASS (27 checks; lock not applicable in the clone); `--release`: SIGNOFF PASS, 29 checks |
+| `galjoen_rf` sign-off | SIGNOFF OPEN (27 checks pass; open: drc; lock not applicable in the clone); `--release`: SIGNOFF FAIL (29 checks pass; failed: drc, the pending tool row) |
+| Own checks of `make signoff` | 23 of 23 steps passed |
+| Hand-off views | built from the clean clone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode for each level, the partition's port budgets, flat timing reports |
+| `signoff/pending` | one row: `galjoen_rf:drc:rule/M4.W.3`, reason `tool:` (above) |
+| `tb/pending` | none: no testbench check is pending |
+
+Closed: every target of the table above, the partition's sign-off, the
+hand-off views and their notes (`doc/integration.rst`, section 7), the
+operand energy table (the specification, section 12). Open: the top's
+SIGNOFF PASS, held by the tool row alone, and the items listed under Status.
+The figures of this README come from that run; the comparison of each with
+the run is in its record.
 
 ## RTL freeze
 
@@ -139,7 +188,7 @@ It runs the benches, mutants and coverage of both levels through the
 sign-off command, builds both levels from RTL through detailed routing and the
 timing ECO, checks the routed slack against `signoff/pending`, proves the
 routed netlists equal to the RTL, runs flat timing, the cell-mix check and
-the exception record with their bad-input runs, the early constraint check on
+the exception record and the views against flat timing with their bad-input runs, the early constraint check on
 each placed layout, the floorplan and scan targets with the outline's aspect,
 the hand-off constraints check on a bad input, and the scan shift and
 four-state reset simulations.
@@ -152,6 +201,8 @@ Liberty a corner, netlist, SPEF, and an SDC a mode with every value resolved
 and no file sourced) under `build/LEVEL/handoff/`. `make exceptions` lists
 the endpoints under each of the top's timing exceptions, and `make pictures`
 copies the final overviews into `doc/images/`. `make abstract-vs-flat`
-compares the top's timing on the partition's views with flat timing. Single
+compares the top's timing on the partition's views with flat timing and
+fails where a view reads more slack than flat, and `make energy` splits the
+sign-off power runs into the operand energy table. Single
 stages are `make place-LEVEL`, `make eco-LEVEL`, `make final-LEVEL`,
 `make gds-LEVEL` and `make model` (the Murphi models, outside CI).
