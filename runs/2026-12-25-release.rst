@@ -457,6 +457,13 @@ each file's SHA-256. The three SPEF files of a level are one extraction.
    c8e8c6bf02eda2ef  galjoen_rf/handoff/galjoen_rf.func.sdc
    3c491be50ec6e5ea  galjoen_rf/handoff/galjoen_rf.shift.sdc
 
+``make ci`` on a fresh clone of the release record's commit (c16d878, 4
+threads, its own build folder) passed 31 of 31 steps in 25.9 minutes, and
+``make views`` on its build then wrote the same views: every file above was
+identical byte for byte but the two GDS files, which differ only in the date
+fields of their library and structure records (compared record by record).
+``make ci`` now writes the views as a step of its own.
+
 7. The README's figures against the run
 =======================================
 

@@ -38,6 +38,10 @@ step "signoff galjoen_rf lock,design,bench,mutants,coverage" \
 step "flow grf_slice" make final-grf_slice views-grf_slice BUILD="$BUILD" THREADS=4
 step "flow galjoen_rf" make final-galjoen_rf BUILD="$BUILD" THREADS=4
 
+# The hand-off views of both levels (GDS, LEF, Liberty a corner, netlist,
+# SPEF, SDC a mode) from the final databases
+step "hand-off views" make views BUILD="$BUILD" THREADS=4
+
 # Routed slack: a miss must stand in the pending list
 step "slack grf_slice" python3 scripts/check_slack.py grf_slice "$BUILD/grf_slice/reports/6_final.rpt" signoff/pending
 step "slack galjoen_rf" python3 scripts/check_slack.py galjoen_rf "$BUILD/galjoen_rf/reports/6_final.rpt" signoff/pending

@@ -184,14 +184,15 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the benches, mutants and coverage of both levels through the
-sign-off command, builds both levels from RTL through detailed routing and the
-timing ECO, checks the routed slack against `signoff/pending`, proves the
-routed netlists equal to the RTL, runs flat timing, the cell-mix check and
-the exception record and the views against flat timing with their bad-input runs, the early constraint check on
-each placed layout, the floorplan and scan targets with the outline's aspect,
-the hand-off constraints check on a bad input, and the scan shift and
-four-state reset simulations.
+It runs the benches, mutants and coverage of both levels through the sign-off
+command, builds both levels from RTL through detailed routing and the timing
+ECO and writes their hand-off views, checks the routed slack against
+`signoff/pending`, proves the routed netlists equal to the RTL, runs flat
+timing, the cell-mix check and the exception record and the views against flat
+timing with their bad-input runs, the early constraint check on each placed
+layout, the floorplan and scan targets with the outline's aspect, the hand-off
+constraints check on a bad input, and the scan shift and four-state reset
+simulations.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
 partition and then on the top (recording the runs), and the project's own
