@@ -51,4 +51,10 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# Vias onto the macro's pins with M4 plates that keep the kit's rule M4.W.3
+# without the macro's pins under them (see fit_via_plates)
+if {[fit_via_plates M4 V4] == 0} {
+  error "the macro grid has no M4 to M5 via to fit"
+}
+
 save_stage

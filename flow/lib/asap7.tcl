@@ -113,3 +113,62 @@ proc scan_twin {master} {
   }
   return ""
 }
+
+# =============================================================================
+# Supply via plates
+# =============================================================================
+# Rule M4.W.3 of the kit's deck forbids an M4 height that is an even multiple
+# of the layer's minimum width. The grid's M4 to M5 vias onto a macro's M4
+# supply pins take the pin's whole 0.096 um height as their M4 plate, which
+# keeps the rule only where it merges with the macro's own pin. A level that
+# holds this one as a block has no such pin to merge with, since the macro
+# has no layout. Each via with such a plate is replaced by one whose plate
+# spans the height of its cuts, as in the kit's own VIA45 and the core
+# grid's M4 vias, so that the level's own metal keeps the rule alone.
+proc fit_via_plates {routing cut} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $routing]
+  set step  [expr {2 * [$layer getWidth]}]
+  set fitted [dict create]
+  foreach via [$block getVias] {
+    set plates {}
+    set cuts {}
+    foreach box [$via getBoxes] {
+      switch -- [[$box getTechLayer] getName] \
+        $routing { lappend plates $box } \
+        $cut     { lappend cuts $box }
+    }
+    if {[llength $plates] != 1 || ![llength $cuts]} continue
+    set plate [lindex $plates 0]
+    if {[$plate dy] % $step != 0} continue
+    set low  [tcl::mathfunc::min {*}[lmap box $cuts {$box yMin}]]
+    set high [tcl::mathfunc::max {*}[lmap box $cuts {$box yMax}]]
+    set twin [odb::dbVia_create $block "[$via getName]_fit"]
+    foreach box [$via getBoxes] {
+      if {$box eq $plate} {
+        odb::dbBox_create $twin $layer [$box xMin] $low [$box xMax] $high
+      } else {
+        odb::dbBox_create $twin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    dict set fitted [$via getName] $twin
+  }
+  # The old vias stay in the database unused; the GDS merge drops them.
+  set places 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} continue
+        if {![dict exists $fitted [$via getName]]} continue
+        lassign [$box getViaXY] x y
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $wire [dict get $fitted [$via getName]] $x $y $type
+        incr places
+      }
+    }
+  }
+  puts "fit_via_plates: [dict size $fitted] vias with $routing plates of an even multiple of the width, replaced at $places places"
+  return $places
+}
