@@ -3,7 +3,7 @@
 # Floorplan checks and the integration run
 # =============================================================================
 
-.PHONY: ci signoff check-blackbox-drc check-blackbox-drc-mutant check-floorplan-mutant check-floorplan-aspect-mutant check-handoff-sdc-mutant $(addprefix check-floorplan-,$(LEVELS))
+.PHONY: ci signoff check-floorplan-mutant check-floorplan-aspect-mutant check-handoff-sdc-mutant $(addprefix check-floorplan-,$(LEVELS))
 
 # =============================================================================
 # Floorplan and scan targets
@@ -41,26 +41,6 @@ check-floorplan-aspect-mutant: $(BUILD)/galjoen_rf/3_3_place.def
 check-handoff-sdc-mutant:
 	! python3 scripts/check_handoff_sdc.py constraints/grf_slice.func.sdc > $(BUILD)/handoff_sdc_bad.txt
 	grep -q 'reads a file: source' $(BUILD)/handoff_sdc_bad.txt
-
-# The top's sign-off run draws no pins for the register file macro, which
-# has no layout and sits inside the partition, so the partition's M4 supply
-# vias over its pins stand alone there and break M4.W.3. Every such marker
-# must lie on one of the macro's M4 supply pins, which the partition's own
-# run draws and passes.
-BLACKBOX_RULE := M4.W.3
-blackbox_drc = python3 scripts/check_blackbox_drc.py $(BLACKBOX_RULE) $(1) $(BUILD)/galjoen_rf/6_final.def \
-  $(BUILD)/grf_slice/6_final.def $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
-
-check-blackbox-drc:
-	$(call blackbox_drc,$(BUILD)/signoff/galjoen_rf/drc/violations.txt)
-
-# A marker moved off the pins must fail it.
-check-blackbox-drc-mutant:
-	mkdir -p $(BUILD)/targets/mutants
-	{ cat $(BUILD)/signoff/galjoen_rf/drc/violations.txt; echo '$(BLACKBOX_RULE) 300.001 120.001 300.101 120.001'; } \
-	  > $(BUILD)/targets/mutants/blackbox_violations.txt
-	! $(call blackbox_drc,$(BUILD)/targets/mutants/blackbox_violations.txt) > $(BUILD)/targets/mutants/blackbox.txt
-	grep -q '^FAIL marker off the pins at 300.001 120.001' $(BUILD)/targets/mutants/blackbox.txt
 
 # =============================================================================
 # Integration

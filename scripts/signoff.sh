@@ -36,8 +36,6 @@ step "hand-off views" make views BUILD="$BUILD" THREADS="$THREADS"
 # partition's verdict from its default folder.
 step "signoff grf_slice" signoff run signoff/grf_slice.toml -j "$THREADS" $RECORD
 step "signoff galjoen_rf" signoff run signoff/galjoen_rf.toml -j "$THREADS" $RECORD
-step "top DRC markers on the macros' pins" make check-blackbox-drc BUILD="$BUILD"
-step "top DRC markers, one off the pins" make check-blackbox-drc-mutant BUILD="$BUILD"
 
 # Targets that the command does not measure
 step "targets" make targets BUILD="$BUILD" THREADS=4

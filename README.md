@@ -23,21 +23,20 @@ partition's final layout is drawn the same way in
 
 Release 1.0 is described in its own section below. The whole `signoff run`
 of the partition `grf_slice` ends in **SIGNOFF PASS**, also with
-`--release`. That of the top `galjoen_rf`, which reads the partition's run,
-ends in **SIGNOFF OPEN**: every check passes but drc, whose one open item is
-a row of `signoff/pending` with a reason that starts with `tool:`. With
-`--release`, which counts a pending row as a failure, the top ends in
-SIGNOFF FAIL on the same item. The top's run draws no pins for the register file macro, which
-has no layout and sits inside the partition, so the partition's M4 supply
-vias over the macro's pins stand alone there and break rule M4.W.3 (3,648
-markers in the 288 windows that the release run's deck checked). The
-partition's own run, which draws the macro's pins, passes DRC, and
-`make check-blackbox-drc` stands in at the top: every marker lies on one of
-the macro's M4 supply pins. The item was run again with sign-off command
-1.6d in the release run and is still open. Both levels' runs cover the
-`func` and `shift` modes at every corner and are recorded in
-`runs/signoff.csv`. Flat timing across both levels and every own target check
-pass.
+`--release`. The top `galjoen_rf`, which reads the partition's run, ended in
+SIGNOFF OPEN on run `release-1.0` of commit f1e6052: every check passed but
+drc, where the partition's M4 to M5 vias onto the register file macro's
+supply pins broke rule M4.W.3 (3,648 markers in 288 windows). Those vias took
+the pin's 0.096 um height as their M4 plate, an even multiple of the M4
+width, which keeps the rule only where it merges with the macro's own pin;
+the macro has no layout, and the top's run, unlike the partition's, does not
+draw its pins. Since commit bc34e89 the plates span their cuts' height
+(0.024 um), and on a layout rebuilt from that commit the top's drc passes and
+the partition's drc, lvs and routing pass. `signoff/pending` holds no row.
+The whole runs of both levels on that layout are recorded below once made.
+Both levels' runs cover the `func` and `shift` modes at every corner and are
+recorded in `runs/signoff.csv`. Flat timing across both levels and every own
+target check pass.
 
 The figures below come from run `release-1.0` of `runs/runs.rst`: `make
 signoff` on a fresh clone of commit f1e6052 with an empty build folder
@@ -66,7 +65,7 @@ record are the project's own checks (`make targets`, `make abstract-vs-flat`,
 | Plain channels | 12 um | 0 um between partitions; 6.48 um lane strips at the die edges | floorplan check |
 | Static IR drop, per rail | 3% | 0.98% partition + 1.75% top = 2.73% (VDD); 0.99% + 1.70% = 2.69% (VSS) | sign-off ir, `make check-ir` |
 | Router DRC | 0 | 0 at both levels | flow |
-| Layout DRC | no rule beyond a stock block's | partition clean; top open on M4.W.3 (tool row above) | sign-off drc, `make check-blackbox-drc` |
+| Layout DRC | no rule beyond a stock block's | partition clean; top open on M4.W.3 on run `release-1.0`, clean on the layout of bc34e89 (above) | sign-off drc |
 | Partition views against flat timing (section 11.2) | no view slack above flat | every row pessimistic, by 1.1 ps at least (SS and FF, eight copies) | `make abstract-vs-flat` |
 | Operand energy (a line item, no limit) | -- | 436.4 pJ per issued instruction, 448.6 mW at TT, both estimates (macros' typical view and 3.5 mW) | `make energy` |
 | Reader wait in T | 18 T cycles | 14 worst in the load-stream run, 11 in the back-to-back case | bench `+test=load_rate,reader_wait`, `+test=cases` |
@@ -82,9 +81,8 @@ target applies beyond Liberty's, which sign-off's electrical check judges.
 
 Open items and known weaknesses:
 
-- The top's DRC item M4.W.3 is open with a `tool:` reason, as above, so the
-  top's verdict is SIGNOFF OPEN and not PASS, and SIGNOFF FAIL with
-  `--release`.
+- The top's SIGNOFF PASS stands on the whole run of the layout of bc34e89,
+  which is not yet made.
 - The load path takes at least one load every two cycles (32 back-to-back
   loads in 52 cycles), not one a cycle: a captured load holds the partitions'
   load register until it wins its port. Reaching one a cycle needs a second
@@ -196,8 +194,7 @@ simulations.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
 partition and then on the top (recording the runs), and the project's own
-checks, among them `make check-blackbox-drc`, which stands in for the top's
-open DRC item. `make views` writes the hand-off views of each level (GDS, LEF,
+checks. `make views` writes the hand-off views of each level (GDS, LEF,
 Liberty a corner, netlist, SPEF, and an SDC a mode with every value resolved
 and no file sourced) under `build/LEVEL/handoff/`. `make exceptions` lists
 the endpoints under each of the top's timing exceptions, and `make pictures`
