@@ -129,7 +129,7 @@ $(BUILD)/%/3_2_grid.odb: $(BUILD)/%/3_2_grid.stamp
 $(BUILD)/%/3_2_grid.def: $(BUILD)/%/3_2_grid.odb ;
 
 $(BUILD)/%/3_3_place.stamp: $(BUILD)/%/3_2_grid.odb FORCE
-	$(call stamp,$< flow/$*/place.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+	$(call stamp,$< flow/$*/place.tcl flow/lib/scan_stitch.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
 
 $(BUILD)/%/3_3_place.odb: $(BUILD)/%/3_3_place.stamp
 	$(call layout_step,flow/$*/place.tcl,$(BUILD)/$*/3_2_grid.odb,$(BUILD)/$*/3_3_place)

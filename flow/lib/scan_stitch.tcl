@@ -109,6 +109,7 @@ proc serpentine {flops} {
 # =============================================================================
 # Stitching
 # =============================================================================
+set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set lines {}
 set order {}
 foreach {clock chains} $scan_chains {
@@ -170,6 +171,17 @@ foreach {clock chains} $scan_chains {
         odb::dbNet_destroy $tied
       }
     }
+    # The port is driven through a buffer of its own beside the last flop,
+    # so that the port's wire never loads the flop's functional net: where a
+    # chain ended on an operand output flop, the repair buffered that flop's
+    # output for the port's wire and slowed the operand output by 55 ps.
+    set last   [lindex $members end]
+    set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
     $scan_out connect $net
 
     lappend lines [format "%-7s %-8s %s %s" $chain [llength $members] \
