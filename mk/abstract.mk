@@ -56,7 +56,7 @@ $(ABSTRACT_DIR)/abstract_compare.txt: $(ABSTRACT_TABLES)
 # A view that reads more slack than flat timing at any copy fails.
 abstract-vs-flat: $(ABSTRACT_DIR)/abstract_compare.txt
 	@cat $<
-	python3 scripts/check_abstract.py $< > $(ABSTRACT_DIR)/abstract_check.txt; \
+	python3 scripts/check_abstract.py $< --pending signoff/pending > $(ABSTRACT_DIR)/abstract_check.txt; \
 	  status=$$?; cat $(ABSTRACT_DIR)/abstract_check.txt; exit $$status
 
 # The views without their guard bands must fail it.

@@ -24,7 +24,7 @@ block_figures = $(foreach block,$(filter $(HARDENED),$($(1).macros)), \
 # and fails on a missed target.
 define clock_rules
 clock-report-$(1): $(foreach corner,$(CORNERS),$(BUILD)/$(1)/clock/$(corner).fig)
-	python3 scripts/clock_check.py $(1) $$^
+	python3 scripts/clock_check.py $(1) --pending signoff/pending $$^
 
 $(BUILD)/$(1)/clock/%.fig: $(BUILD)/$(1)/4_clock.odb $($(1).clock_sdc) scripts/clock_figures.tcl \
   flow/lib/block_clock.tcl $(FLOW_LIB) $(call views_of,$(1)) $(call block_figures,$(1))

@@ -4,7 +4,7 @@
 # =============================================================================
 
 .PHONY: targets targets-mutants flat-timing check-flat-timing check-cells check-ir
-.PHONY: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-cells-mend-mutant check-ir-mutant check-ir-missing
+.PHONY: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-cells-mend-mutant check-pending-mutant check-ir-mutant check-ir-missing
 
 TARGETS_DIR := $(BUILD)/targets
 
@@ -66,7 +66,7 @@ cells_run = python3 scripts/check_cells.py --partition $(1) --top $(2) --lef $(C
 
 check-cells:
 	@mkdir -p $(TARGETS_DIR)
-	$(call cells_run,$(PARTITION_FINAL).def,$(TOP_FINAL).def) > $(TARGETS_DIR)/cells.txt; \
+	$(call cells_run,$(PARTITION_FINAL).def,$(TOP_FINAL).def) --pending signoff/pending > $(TARGETS_DIR)/cells.txt; \
 	  status=$$?; cat $(TARGETS_DIR)/cells.txt; exit $$status
 
 # =============================================================================
@@ -122,6 +122,14 @@ check-cells-mutant:
 	! $(call cells_run,$(MUTANT_DIR)/slvt.def,$(TOP_FINAL).def) > $(MUTANT_DIR)/cells.txt
 	grep -q 'MISSED slvt_share' $(MUTANT_DIR)/cells.txt
 
+# A pending row that names no miss must fail the check that owns it.
+check-pending-mutant:
+	mkdir -p $(MUTANT_DIR)
+	{ cat signoff/pending 2>/dev/null; echo 'targets:galjoen_rf:cells_slvt_share  a row with no miss behind it'; } \
+	  > $(MUTANT_DIR)/pending
+	! $(call cells_run,$(PARTITION_FINAL).def,$(TOP_FINAL).def) --pending $(MUTANT_DIR)/pending > $(MUTANT_DIR)/cells_pending.txt
+	grep -q 'FAIL row targets:galjoen_rf:cells_slvt_share of .* names no miss' $(MUTANT_DIR)/cells_pending.txt
+
 # The partition with its setup repair buffers named as the ECO's hold delay
 # cells
 check-cells-mend-mutant:
@@ -151,4 +159,4 @@ check-ir-missing:
 	  > $(MUTANT_DIR)/ir/missing.txt
 	grep -q 'top: no report at' $(MUTANT_DIR)/ir/missing.txt
 
-targets-mutants: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-cells-mend-mutant check-ir-mutant check-ir-missing
+targets-mutants: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-cells-mend-mutant check-pending-mutant check-ir-mutant check-ir-missing

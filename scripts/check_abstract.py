@@ -3,15 +3,19 @@
 # check_abstract.py
 # Partition views never above flat slack
 # =============================================================================
-"""Usage: check_abstract.py COMPARE.txt
+"""Usage: check_abstract.py COMPARE.txt [--pending LIST]
 
 Reads the comparison of make abstract-vs-flat and exits 1 when the view reads
-more slack than flat timing at any copy of any class, and 2 when the file
-cannot be read or lacks a corner's twelve rows.
+more slack than flat timing at any copy of any class, unless LIST holds the
+row targets:grf_slice:views_CORNER_CLASS_SIDE for it, or when LIST holds such
+a row for no miss; and 2 when the file cannot be read or lacks a corner's
+twelve rows.
 """
 
 import re
 import sys
+
+from pending_targets import settle
 
 CLASSES = ("dec", "ld_data", "ld_capture", "rst_n", "res_data", "opd_src")
 ROW = re.compile(r"^(\w+)\s+(setup|hold)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([-+]?[\d.]+)\s+"
@@ -19,7 +23,10 @@ ROW = re.compile(r"^(\w+)\s+(setup|hold)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([-+]?[\d.]
 
 
 def main(arguments):
-    if len(arguments) != 1:
+    pending = None
+    if len(arguments) == 3 and arguments[1] == "--pending":
+        pending = arguments[2]
+    elif len(arguments) != 1:
         print(__doc__)
         return 2
     try:
@@ -43,7 +50,7 @@ def main(arguments):
                 return 2
             rows[corner].append(match.groups())
 
-    status = 0
+    misses = {}
     for corner in ("SS", "FF"):
         found = rows.get(corner, [])
         if len(found) != 2 * len(CLASSES):
@@ -53,10 +60,11 @@ def main(arguments):
             worst = max(float(difference), float(most))
             if worst > 0:
                 print(f"FAIL {corner} {name} {side}: the view reads {worst:+.2f} ps over flat")
-                status = 1
+                misses[f"targets:grf_slice:views_{corner.lower()}_{name}_{side}"] = \
+                    f"the view reads {worst:+.2f} ps over flat"
             else:
                 print(f"ok   {corner} {name} {side}: at most {worst:+.2f} ps against flat")
-    return status
+    return settle(misses, "targets:grf_slice:views_", pending)
 
 
 if __name__ == "__main__":

@@ -24,6 +24,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+from pending_targets import settle
+
 SLVT_LIMIT = 35.0
 HOLD_LIMIT = 7.0
 
@@ -180,6 +182,7 @@ def main(argv):
     parser.add_argument("--partition", required=True, help="final DEF of the partition")
     parser.add_argument("--top", required=True, help="final DEF of the top")
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs of every cell and macro")
+    parser.add_argument("--pending", help="pending list whose targets:LEVEL:cells_* rows list a miss")
     args = parser.parse_args(argv[1:])
 
     try:
@@ -218,6 +221,7 @@ def main(argv):
             print(f"Hold instances in {label} that are no buffer: {dict(counts.odd_hold)}")
 
     misses = []
+    listable = {}
     if not copies:
         misses.append(f"the top holds no copy of {partition_name}")
     if not flat.total:
@@ -232,12 +236,16 @@ def main(argv):
     ]:
         print(f"{name:<14}{value:>8.2f}%{limit:>8.2f}%  {'met' if met else 'MISSED ' + name}")
         if not met:
-            misses.append(f"{name} {value:.2f}% against {limit:.2f}%")
+            listable[f"targets:{top_name}:cells_{name}"] = f"{name} {value:.2f}% against {limit:.2f}%"
     print()
-    for miss in misses:
+    for miss in misses + list(listable.values()):
         print(f"Miss: {miss}")
-    print(f"Cell targets: {'MISSED' if misses else 'met'}")
-    return 1 if misses else 0
+    status = settle(listable, f"targets:{top_name}:cells_", args.pending)
+    if misses:
+        status = 1
+    print(f"Cell targets: {'MISSED' if misses or listable else 'met'}"
+          + (", every miss listed as pending" if listable and not status else ""))
+    return status
 
 
 if __name__ == "__main__":

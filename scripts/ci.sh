@@ -63,6 +63,7 @@ step "flat timing on a broken netlist" make check-flat-timing-mutant BUILD="$BUI
 step "flat timing against a tighter target" make check-flat-timing-tight BUILD="$BUILD" THREADS=4
 step "cells on a changed layout" make check-cells-mutant BUILD="$BUILD"
 step "hold cells with the ECO's delay cells over the target" make check-cells-mend-mutant BUILD="$BUILD"
+step "cells with a pending row that names no miss" make check-pending-mutant BUILD="$BUILD"
 step "static drop on reports over the target" make check-ir-mutant BUILD="$BUILD"
 
 # Constraints and taps on the placed layouts

@@ -5,14 +5,19 @@
 # =============================================================================
 """Print the clock figures of one level at each corner and fail on a miss.
 
-Usage: clock_check.py LEVEL FIGURES...
+Usage: clock_check.py LEVEL [--pending LIST] FIGURES...
 
 Each figures file is named after its corner (ss.fig, tt.fig, ff.fig) and
-holds one figure a line, a name and a value in picoseconds or percent.
+holds one figure a line, a name and a value in picoseconds or percent. A
+missed target whose row targets:LEVEL:clock_FIGURE_CORNER stands in LIST is
+printed with the row's reason and does not fail the check; a row of LIST
+under targets:LEVEL:clock_ that names no miss fails it.
 """
 
 import sys
 from pathlib import Path
+
+from pending_targets import settle
 
 # Targets, the specification's. A limit that is a name is a figure of the
 # same corner; a corner of '*' means every corner read.
@@ -56,10 +61,18 @@ def main(argv):
         print(f"usage: {argv[0]} {'|'.join(TARGETS)} FIGURES...", file=sys.stderr)
         return 2
     level = argv[1]
+    files = argv[2:]
+    pending = None
+    if files[:1] == ["--pending"]:
+        if len(files) < 3:
+            print(f"usage: {argv[0]} LEVEL [--pending LIST] FIGURES...", file=sys.stderr)
+            return 2
+        pending, files = files[1], files[2:]
 
     corners = {}
     misses = []
-    for name in argv[2:]:
+    listable = {}
+    for name in files:
         path = Path(name)
         try:
             corners[path.stem] = read_figures(path)
@@ -94,13 +107,17 @@ def main(argv):
             met = value <= bound
             print(f"{figure:<20}{name.upper():>8}{value:>10.2f}{bound:>10.2f}  {'met' if met else 'MISSED'}")
             if not met:
-                misses.append(f"{figure} at {name.upper()}: {value:.2f} over {bound:.2f}")
+                listable[f"targets:{level}:clock_{figure}_{name}"] = f"{figure} at {name.upper()}: {value:.2f} over {bound:.2f}"
 
     print()
-    for miss in misses:
+    for miss in misses + list(listable.values()):
         print(f"Miss: {miss}")
-    print(f"Clock targets of {level}: {'MISSED' if misses else 'met'}")
-    return 1 if misses else 0
+    status = settle(listable, f"targets:{level}:clock_", pending)
+    if misses:
+        status = 1
+    print(f"Clock targets of {level}: {'MISSED' if misses or listable else 'met'}"
+          + (", every miss listed as pending" if listable and not status else ""))
+    return status
 
 
 if __name__ == "__main__":
