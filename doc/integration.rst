@@ -21,7 +21,7 @@ budgets in the specification, section 11.1.
 
 The port budgets count from the block's mean clock arrival, which at the slow
 corner lies between the shortest and the longest insertion delay from the
-``clk`` pin, 490.1 ps and 594.7 ps in flat timing of run ``release-1.0``
+``clk`` pin, 497.9 ps and 607.7 ps in flat timing of run ``release-1.0-2``
 (the specification, section 10.3). The
 chip's registers that drive or capture the block's ``clk`` ports must
 therefore be clocked with a similar latency from the same clock source, so
@@ -80,23 +80,23 @@ from its M9 straps, so the chip's drop down to them is outside it and must be bu
 separately. M8 and M9 carry the block's grid and no signal, and the kit has
 no higher routing layer, so no signal of the chip crosses the block.
 
-The static drop of run ``release-1.0`` is given below. It was computed with
+The static drop of run ``release-1.0-2`` is given below. It was computed with
 every M9 strap held at the supply (ideal sources along the straps), not at
 the chip's bumps, so the chip's own drop to the straps adds to it.
 
 ========= ========= ========= =========
 Rail      Partition Top       Sum
 ========= ========= ========= =========
-VDD       0.98%     1.75%     2.73%
-VSS       0.99%     1.70%     2.69%
+VDD       0.29%     1.75%     2.04%
+VSS       0.25%     1.70%     1.95%
 ========= ========= ========= =========
 
 The register file macros are counted at 5.48 mW each, their Liberty power
 plus the 3.5 mW assumed for an SRAM macro (the specification, section
 12.5). The block's average power and energy per issued instruction are given in the
-specification, section 12. On run ``release-1.0`` the block drew 448.6 mW
-at TT on the sustained workload, 436.4 pJ per issued instruction, of
-which the SRAM macros took 332.6 pJ. These figures rest on the
+specification, section 12. On run ``release-1.0-2`` the block drew 449.3 mW
+at TT on the sustained workload, 436.9 pJ per issued instruction, of
+which the SRAM macros took 332.7 pJ. These figures rest on the
 macro's typical-only Liberty and the assumed 3.5 mW, and are estimates.
 
 6. Scan and modes
@@ -119,7 +119,9 @@ Chains      Clock         Flops
 =========== ============= ====================================================
 
 The synchronizers and the asynchronously cleared ready flops are on no chain.
-On run ``release-1.0`` the scan shift simulation (``make scan-sim-LEVEL``)
+Each chain's ``scan_out`` port is driven by a buffer of its own beside the
+chain's last flop.
+On run ``release-1.0-2`` the scan shift simulation (``make scan-sim-LEVEL``)
 shifted a pattern through every chain of both routed netlists, and the
 four-state reset check (``make xcheck-LEVEL``) found no control output
 unknown after reset.
@@ -133,8 +135,8 @@ still while the chains shift.
 ``make views`` writes every view below from the final database of each level,
 under ``build/LEVEL/handoff/``, and ``make check-flat-timing`` writes the flat
 timing reports beside the top's views. Each is built from the committed files
-alone. The figures in this section come from run ``release-1.0``
-(``runs/2026-12-25-release.rst``).
+alone. The figures in this section come from run ``release-1.0-2``
+(``runs/2026-12-25-release-2.rst``).
 
 ================================ ============================== =========================================
 File                             Contents                       Use and limits
@@ -143,7 +145,14 @@ File                             Contents                       Use and limits
                                  cells                          the kit's cells. The register file
                                                                 macro's cell is empty, since the kit
                                                                 gives it no layout, and the chip's
-                                                                merge must supply it
+                                                                merge must supply it. The vias onto
+                                                                the macro's M4 supply pins have M4
+                                                                plates inside the pins (0.120 x
+                                                                0.024 um), which keep the kit's
+                                                                rules without the macro; the pins
+                                                                themselves are 0.096 um high, which
+                                                                the kit's rule M4.W.3 flags where a
+                                                                layout of the macro draws them
 ``LEVEL.lef``                    abstract                       pins, the supply straps as ``VDD`` and
                                                                 ``VSS`` pins (the partition's on M6,
                                                                 the top's up to M9), and an obstruction
@@ -155,9 +164,14 @@ File                             Contents                       Use and limits
                                                                 extracted wires, without a driving
                                                                 cell on the inputs. The partition's
                                                                 views carry the guard bands of the
-                                                                specification, section 11.2. Paths
-                                                                through the register file macro rest
-                                                                on its typical view, derated by 10%
+                                                                specification, section 11.2; at FF
+                                                                they read 4.6 ps more hold slack on
+                                                                the operand outputs than flat timing
+                                                                on run ``release-1.0-2``, so a hold
+                                                                check on them there needs that much
+                                                                more margin. Paths through the
+                                                                register file macro rest on its
+                                                                typical view, derated by 10%
 ``LEVEL.v``                      routed netlist                 for equivalence and gate-level runs
 ``LEVEL_{ss,tt,ff}.spef``        extracted wires                the kit's extraction rules hold one
                                                                 process corner, so the three files are

@@ -537,10 +537,11 @@ synthesized cells, not the 330,000 of the first estimate. Nothing is added to
 reach the first estimate.
 
 Hold cells, the buffers of hold repair and the delay cells of the timing ECO,
-are held under 7% of the cell area of the whole block. In run release-1.0
-they are 4.99% of the partition's cell area, 19.0% of the top's own and 6.24%
-of the flat design, where the top's share comes mostly from the load buffer's
-inputs, whose long clock path spreads their hold window under OCV.
+are held under 7% of the cell area of the whole block. In run release-1.0-2
+they are 5.77% of the partition's cell area, 21.8% of the top's own and 7.17%
+of the flat design, over the target (6.24% on run release-1.0), where the
+top's share comes mostly from the load buffer's inputs, whose long clock path
+spreads their hold window under OCV.
 
 Widths snap to 0.432 um, the common pitch of the placement site and the M5
 tracks, and heights to 2.16 um, the common pitch of the rows and the M4
@@ -643,7 +644,8 @@ M9 carry power only. The grids are given below.
 ========== ============ =====================================================
 Level      Supply pins  Straps (width and pitch)
 ========== ============ =====================================================
-partition  M6 straps    M1 and M2 rails; M5 0.216 um at 6.480 um; M6 0.288 um
+partition  M6 straps    M1 and M2 rails; M5 0.216 um at 6.480 um, and 8 more
+                        pairs over the rows between the macros; M6 0.288 um
                         at 4.480 um; M5 0.120 um at 2.592 um across the
                         macros' M4 supply pins
 top        M9 straps    spine M5 0.120 um at 6.480 um and M6 0.288 um at
@@ -653,9 +655,18 @@ top        M9 straps    spine M5 0.120 um at 6.480 um and M6 0.288 um at
                         edge, from edge to edge
 ========== ============ =====================================================
 
-The partition's M5 straps are 0.216 um wide because M6 cannot cross the
-macros, so the cells between the macro pairs draw their current down the M5
-straps from the M6 straps above the macros. At 0.120 um they dropped 1.08%.
+The partition's M5 straps are 0.216 um wide; at 0.120 um the cells between
+the macro pairs dropped 1.08%. The rows between two macros are 5.3 to 6.2 um
+long, and their rails reach the grid only where a core M5 strap crosses them,
+so the grid stage adds a pair of core straps over such rows wherever a point
+of a rail lies more than 2.5 um from a strap of its net (8 pairs), and fails
+if one is not drawn. Without them the far ends of rows fed from one end
+dropped 1.03% (a clock trunk buffer); with them the partition drops 0.29%
+on run release-1.0-2.
+The M4 to M5 vias onto the macros' M4 supply pins have M4 plates of their
+cuts' height (0.120 x 0.024 um), inside the pins: the 0.096 um height of the
+pins, which pdngen gave the plates, is an even multiple of the M4 width, which
+rule M4.W.3 forbids where no macro pin is drawn under the plate.
 The spine's M6 straps stand at twice the partition's pitch to leave its
 horizontal tracks to signals. The top's M7 straps drop onto the partitions'
 M6 straps through V6. The top's straps above M6 stand at twice the density of
@@ -712,16 +723,16 @@ gate's leaf net is long and its gated registers see the edge last. The
 partition's tree is therefore given 260 ps, and the 596 um die leaves 390 ps
 from the corner pin to a tap, about 64 um of trunk more than the first
 outline needed. The budgets and the figures of flat timing across both routed
-levels (run release-1.0: extracted wires, SS, both modes) are given below.
+levels (run release-1.0-2: extracted wires, SS, both modes) are given below.
 
 =========================================== ========= ===================
 Item at SS                                  Budget    Flat timing
 =========================================== ========= ===================
-corner pin to a partition tap               390 ps    349.4 to 352.4 ps
-partition pin to registers, min/max         260 ps    140.7/242.3 ps
-insertion from the corner pin, min/max      650 ps    490.1/594.7 ps
-skew, all registers and macro clock pins    120 ps    104.5 ps
-spread of the eight partition taps          20 ps     3.1 ps
+corner pin to a partition tap               390 ps    353.2 to 357.7 ps
+partition pin to registers, min/max         260 ps    144.7/250.0 ps
+insertion from the corner pin, min/max      650 ps    497.9/607.7 ps
+skew, all registers and macro clock pins    120 ps    109.7 ps
+spread of the eight partition taps          20 ps     4.5 ps
 =========================================== ========= ===================
 
 The balanced spine taps set the latest register, so the insertion delay is
@@ -813,8 +824,11 @@ every input, setup           +5       +3       clock wire lumped into the pin
 ============================ ======== ======== =================================
 
 The spine's mean lay 18.2 ps after the block's at SS and 1.4 ps at FF on the
-build recorded with the bands. The bands take nothing from the budgets above,
-which flat timing meets.
+build recorded with the bands, and 23.6 ps and 2.7 ps on run release-1.0-2.
+The bands take nothing from the budgets above, which flat timing meets. On
+run release-1.0-2 the FF band of the operands' early arc fell short: the
+views read 4.6 ps more hold slack than flat timing on the operand outputs at
+FF, which ``make abstract-vs-flat`` reports as a miss.
 
 11.3 Static drop
 ----------------
@@ -822,9 +836,9 @@ which flat timing meets.
 The static drop is held to 3% of the supply on each rail, counted from the
 top's M9 straps. A partition has 1% from its M6 supply straps to its cells,
 and the top has 2% from the M9 straps to the partitions' straps and the
-spine's cells. The sign-off runs of ``release-1.0`` read 0.98% (VDD) and
-0.99% (VSS) in the partition and 1.75% (VDD) and 1.70% (VSS) at the top,
-2.73% and 2.69% in all. Each register file macro draws its Liberty power
+spine's cells. The sign-off runs of ``release-1.0-2`` read 0.29% (VDD) and
+0.25% (VSS) in the partition and 1.75% (VDD) and 1.70% (VSS) at the top,
+2.04% and 1.95% in all. Each register file macro draws its Liberty power
 (1.98 mW on the workload) plus the 3.5 mW assumed for an SRAM macro
 (section 12.5), 5.48 mW in all.
 
@@ -832,7 +846,7 @@ spine's cells. The sign-off runs of ``release-1.0`` read 0.98% (VDD) and
 ====================
 
 The block's operand power is taken from the sign-off command's power runs of
-run release-1.0 (sign-off command version 1.6d), and ``make energy`` splits
+run release-1.0-2 (sign-off command version 1.6d), and ``make energy`` splits
 it into four parts. Each level's power is that of its routed netlist with
 extracted parasitics at the typical corner (TT), in the functional mode, with
 the activity of its own sustained workload (``+test=workload``) at 850 ps. The
@@ -894,10 +908,10 @@ Figures marked E are estimates (section 12.5).
 =========================== =========== =========== =========== ======= =========
 Level                       SRAM macros Cache flops Clock tree  Rest    Total
 =========================== =========== =========== =========== ======= =========
-one ``grf_slice``           43.87 E     0.68        2.40        7.23    54.19 E
-eight ``grf_slice``         350.99 E    5.42        19.23       57.87   433.52 E
-``galjoen_rf`` own logic    0           0           2.32        12.74   15.06
-total                       350.99 E    5.42        21.55       70.62   448.59 E
+one ``grf_slice``           43.88 E     0.68        2.42        7.34    54.31 E
+eight ``grf_slice``         351.01 E    5.43        19.38       58.69   434.51 E
+``galjoen_rf`` own logic    0           0           2.34        12.46   14.80
+total                       351.01 E    5.43        21.72       71.15   449.31 E
 =========================== =========== =========== =========== ======= =========
 
 The total is the sign-off report's power of the top. It adds the partitions
@@ -916,15 +930,15 @@ total is theirs plus the top's own logic. The figures are given below, in pJ.
 =========================== =========== =========== =========== ======= =========
 Level                       SRAM macros Cache flops Clock tree  Rest    Total
 =========================== =========== =========== =========== ======= =========
-one ``grf_slice``           41.58 E     0.64        2.28        6.86    51.36 E
-eight ``grf_slice``         332.65 E    5.14        18.22       54.85   410.86 E
-``galjoen_rf`` own logic    0           0           3.94        21.63   25.57
-total                       332.65 E    5.14        22.16       76.48   436.43 E
+one ``grf_slice``           41.58 E     0.64        2.30        6.95    51.48 E
+eight ``grf_slice``         332.66 E    5.14        18.37       55.62   411.80 E
+``galjoen_rf`` own logic    0           0           3.98        21.14   25.12
+total                       332.66 E    5.14        22.34       76.77   436.92 E
 =========================== =========== =========== =========== ======= =========
 
-The top's report also gives a workload energy of 1,528.8 nJ, which is its
+The top's report also gives a workload energy of 1,531.3 nJ, which is its
 total power times the top's window. Divided by the top's 2,008 instructions
-it would give 761.4 pJ, but it counts the partitions at their own workload's
+it would give 762.6 pJ, but it counts the partitions at their own workload's
 power over the top's window, so it is not used.
 
 12.5 Estimates
@@ -940,12 +954,12 @@ power. The macro power of one partition splits as given below.
 =================================== ========== =========
 Item                                Power      Energy
 =================================== ========== =========
-Liberty, 8 macros of 1.98 mW        15.87 mW   15.04 pJ
+Liberty, 8 macros of 1.98 mW        15.88 mW   15.05 pJ
 added, 8 macros of 3.5 mW           28.00 mW   26.54 pJ
 =================================== ========== =========
 
-Without the added 3.5 mW, one partition draws 26.19 mW (24.82 pJ an
-instruction) and the block 224.14 pJ an instruction.
+Without the added 3.5 mW, one partition draws 26.31 mW (24.94 pJ an
+instruction) and the block 224.63 pJ an instruction.
 
 The two testbenches also have different operand mixes. The partition's
 workload serves 43% of its operands from the LRF and ORF and 1.14 operands an

@@ -231,6 +231,56 @@ the detailed router's violation count. Area is the die.
      - --
      - 0
      - 596.2 x 235.4
+   * - plates
+     - bc34e89
+     - grf_slice
+     - routed, ECO, GDS
+     - +6.1
+     - 0
+     - +15.6 (SS), +8.1 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - plates
+     - bc34e89
+     - galjoen_rf
+     - routed, ECO, GDS
+     - +15.4
+     - 0
+     - +39.9 (SS), +8.4 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - rail-straps
+     - 7d7535f
+     - grf_slice
+     - routed, ECO, GDS
+     - +5.9
+     - 0
+     - +14.9 (SS), +7.9 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - release-1.0-2
+     - 4093e52
+     - grf_slice
+     - routed, ECO, GDS, views
+     - +0.3
+     - 0
+     - +14.6 (SS), +7.6 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - release-1.0-2
+     - 4093e52
+     - galjoen_rf
+     - routed, ECO, GDS, views
+     - +8.7
+     - 0
+     - +37.3 (SS), +12.2 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
 
 The commit of a row is the one whose files the run built. The ``w6-place``
 runs built the flow files before their first commit, and the ``w8-place``
@@ -240,7 +290,13 @@ rebuild in the working folder at the same files gave the same figures to the
 last digit. Run ``release-1.0`` is ``make signoff`` on a fresh clone with an empty
 build folder; its top is built on the partition's views with their guard
 bands, and a rebuild of the top in the working folder on the same files had
-given the same figures.
+given the same figures. Run ``plates`` was built in the working folder and
+again in a fresh clone of 03fbcc8, with the same layout files; its top was
+built on the partition of that run. Run ``release-1.0-2`` is ``make
+signoff`` on a fresh clone of 4093e52 with an empty build folder; a rebuild
+of both levels in the working folder on the same files (run
+``scan-buffers``) wrote the same final DEF of each level and the same
+partition view at SS (the files compared).
 
 2. Records
 ==========
@@ -267,9 +323,16 @@ The runs that decided something have a record of their own:
   that the top on the views never reads more slack than flat timing.
 * ``2026-12-25-energy.rst``: the operand power and energy per issued
   instruction from the sign-off power runs.
-* ``2026-12-25-release.rst``: the release run of version 1.0: steps and
-  times, the verdicts of both levels with and without ``--release``, the own
-  checks, flat timing and the README's figures against the run.
+* ``2026-12-25-release.rst``: the first release run of version 1.0, on
+  f1e6052: steps and times, the verdicts of both levels with and without
+  ``--release`` (the top open on rule M4.W.3), the own checks, flat timing and
+  the README's figures against the run.
+* ``2026-12-25-grid.rst``: the fitted plates of the vias onto the macros'
+  pins, which closed the top's M4.W.3 markers, the straps added over the rows
+  between the macros for the partition's drop, and the buffers of the scan
+  chains' output ports.
+* ``2026-12-25-release-2.rst``: the second release run of version 1.0, on
+  4093e52, from which the README's figures come.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
 --record`` in ``signoff.csv``. The RTL is frozen at the files of 3722b9b, whose change the reader-wait record gives.
