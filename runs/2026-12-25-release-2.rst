@@ -529,6 +529,12 @@ each file's SHA-256. The three SPEF files of a level are one extraction.
 
 The partition's and the top's LEF are the same as on run ``release-1.0``.
 
+``make ci`` on a fresh clone of 38122d8 (this record's first commit, with the
+listed misses of e5b0ff4; its flows at 4 threads, its own build folder, an
+empty home folder and a bare environment) passed 33 of 33 steps in 33.5
+minutes. Its final DEF of each level was identical, byte for byte, to this
+run's.
+
 6. The README's figures against the run
 =======================================
 
