@@ -97,8 +97,11 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 # =============================================================================
 # Floorplan
 # =============================================================================
+# Each layout stage reads the views of the hardened blocks in its level, so
+# its stamp hashes them: a guard band that leaves the synthesized netlist as
+# it was still redoes the layout.
 $(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
-	$(call stamp,$< flow/$*/floorplan.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+	$(call stamp,$< flow/$*/floorplan.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc) $(call views_of,$*),$(FLOW_HOME))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
 	$(call layout_step,flow/$*/floorplan.tcl,$(BUILD)/$*/1_synth.v,$(BUILD)/$*/2_floorplan)
@@ -111,7 +114,7 @@ $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.odb ;
 # Scan flop swap, power grid, then global and detailed placement, each with
 # its own database. A level whose floorplan lays the grid has no pdn.tcl.
 $(BUILD)/%/3_1_scan.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stamp,$< flow/lib/scan_swap.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+	$(call stamp,$< flow/lib/scan_swap.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc) $(call views_of,$*),$(FLOW_HOME))
 
 $(BUILD)/%/3_1_scan.odb: $(BUILD)/%/3_1_scan.stamp
 	$(call layout_step,flow/lib/scan_swap.tcl,$(BUILD)/$*/2_floorplan.odb,$(BUILD)/$*/3_1_scan)
@@ -119,7 +122,7 @@ $(BUILD)/%/3_1_scan.odb: $(BUILD)/%/3_1_scan.stamp
 $(BUILD)/%/3_1_scan.def: $(BUILD)/%/3_1_scan.odb ;
 
 $(BUILD)/%/3_2_grid.stamp: $(BUILD)/%/3_1_scan.odb FORCE
-	$(call stamp,$< $(wildcard flow/$*/pdn.tcl) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+	$(call stamp,$< $(wildcard flow/$*/pdn.tcl) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc) $(call views_of,$*),$(FLOW_HOME))
 
 $(BUILD)/%/3_2_grid.odb: $(BUILD)/%/3_2_grid.stamp
 	$(if $(wildcard flow/$*/pdn.tcl), \
@@ -129,7 +132,7 @@ $(BUILD)/%/3_2_grid.odb: $(BUILD)/%/3_2_grid.stamp
 $(BUILD)/%/3_2_grid.def: $(BUILD)/%/3_2_grid.odb ;
 
 $(BUILD)/%/3_3_place.stamp: $(BUILD)/%/3_2_grid.odb FORCE
-	$(call stamp,$< flow/$*/place.tcl flow/lib/scan_stitch.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+	$(call stamp,$< flow/$*/place.tcl flow/lib/scan_stitch.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc) $(call views_of,$*),$(FLOW_HOME))
 
 $(BUILD)/%/3_3_place.odb: $(BUILD)/%/3_3_place.stamp
 	$(call layout_step,flow/$*/place.tcl,$(BUILD)/$*/3_2_grid.odb,$(BUILD)/$*/3_3_place)
@@ -140,7 +143,7 @@ $(BUILD)/%/3_3_place.def: $(BUILD)/%/3_3_place.odb ;
 # Clock tree
 # =============================================================================
 $(BUILD)/%/4_clock.stamp: $(BUILD)/%/3_3_place.odb FORCE
-	$(call stamp,$< flow/$*/clock.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+	$(call stamp,$< flow/$*/clock.tcl flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc) $(call views_of,$*),$(FLOW_HOME))
 
 $(BUILD)/%/4_clock.odb: $(BUILD)/%/4_clock.stamp
 	$(call layout_step,flow/$*/clock.tcl,$(BUILD)/$*/3_3_place.odb,$(BUILD)/$*/4_clock)

@@ -19,7 +19,7 @@ $(addprefix gds-,$(LEVELS)):   gds-%:   $(BUILD)/%/6_final.gds
 # Global route
 # =============================================================================
 $(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_clock.odb FORCE
-	$(call stamp,$< flow/$*/global_route.tcl $(ROUTE_LIB) $(ROUTE_HOOK) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+	$(call stamp,$< flow/$*/global_route.tcl $(ROUTE_LIB) $(ROUTE_HOOK) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc) $(call views_of,$*),$(FLOW_HOME))
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
 	$(call layout_step,flow/$*/global_route.tcl,$(BUILD)/$*/4_clock.odb,$(BUILD)/$*/5_1_grt)
@@ -31,7 +31,7 @@ $(BUILD)/%/5_1_grt.def: $(BUILD)/%/5_1_grt.odb ;
 # =============================================================================
 # The step fails while the router or the antenna check leaves a violation.
 $(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
-	$(call stamp,$< flow/$*/route.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+	$(call stamp,$< flow/$*/route.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc) $(call views_of,$*),$(FLOW_HOME))
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
 	$(call layout_step,flow/$*/route.tcl,$(BUILD)/$*/5_1_grt.odb,$(BUILD)/$*/5_2_route)
@@ -44,7 +44,7 @@ $(BUILD)/%/5_2_route.def: $(BUILD)/%/5_2_route.odb ;
 # Setup and hold repair on the extracted wires, and the changed nets routed
 # again; the step fails on any router or antenna violation.
 $(BUILD)/%/5_3_eco.stamp: $(BUILD)/%/5_2_route.odb FORCE
-	$(call stamp,$< flow/lib/eco.tcl flow/$*/eco.tcl $(ROUTE_LIB) $(ROUTE_HOOK) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+	$(call stamp,$< flow/lib/eco.tcl flow/$*/eco.tcl $(ROUTE_LIB) $(ROUTE_HOOK) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc) $(call views_of,$*),$(FLOW_HOME))
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.stamp
 	$(call layout_step,flow/lib/eco.tcl,$(BUILD)/$*/5_2_route.odb,$(BUILD)/$*/5_3_eco)
@@ -55,7 +55,7 @@ $(BUILD)/%/5_3_eco.def: $(BUILD)/%/5_3_eco.odb ;
 # Fill
 # =============================================================================
 $(BUILD)/%/5_4_fill.stamp: $(BUILD)/%/5_3_eco.odb FORCE
-	$(call stamp,$< flow/lib/fill.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+	$(call stamp,$< flow/lib/fill.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc) $(call views_of,$*),$(FLOW_HOME))
 
 $(BUILD)/%/5_4_fill.odb: $(BUILD)/%/5_4_fill.stamp
 	$(call layout_step,flow/lib/fill.tcl,$(BUILD)/$*/5_3_eco.odb,$(BUILD)/$*/5_4_fill)
@@ -67,7 +67,7 @@ $(BUILD)/%/5_4_fill.def: $(BUILD)/%/5_4_fill.odb ;
 # =============================================================================
 # Database and DEF, netlist, constraints as timed, and the extracted wires
 $(BUILD)/%/6_final.stamp: $(BUILD)/%/5_4_fill.odb FORCE
-	$(call stamp,$< flow/lib/final.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc),$(FLOW_HOME))
+	$(call stamp,$< flow/lib/final.tcl $(ROUTE_LIB) flow/$*/setup.tcl $(FLOW_LIB) $($*.sdc) $(call views_of,$*),$(FLOW_HOME))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp
 	$(call layout_step,flow/lib/final.tcl,$(BUILD)/$*/5_4_fill.odb,$(BUILD)/$*/6_final)
