@@ -8,6 +8,9 @@
 # The top's tree reads the latency inside its blocks through this library.
 $(BUILD)/%/4_clock.stamp: private FLOW_LIB += flow/lib/block_clock.tcl
 
+# The partition's clock stage puts its scan chains in clock order.
+$(BUILD)/grf_slice/4_clock.stamp: private FLOW_LIB += flow/lib/scan_reorder.tcl
+
 # A hardened block's tree is timed from its pin as its views see it, without
 # the driving cell that its own constraints put there.
 grf_slice.clock_sdc  := $(BUILD)/grf_slice/views/grf_slice.sdc

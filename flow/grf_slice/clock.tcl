@@ -182,6 +182,14 @@ report_tns
 report_worst_slack -min
 
 # =============================================================================
+# Scan order
+# =============================================================================
+source flow/lib/scan_reorder.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# =============================================================================
 # Repair
 # =============================================================================
 # Hold at both corners at once, a few picoseconds over, for the flat timing
