@@ -307,6 +307,14 @@ foreach column $columns {
 }
 puts [format "Balance: partitions' latest register at %.1f ps" $target]
 
+# The spine's registers see the edge spine_lead ahead of the partitions'
+# latest, which keeps the port-path registers within the window about the
+# block's mean clock arrival: balanced to the latest itself, they stood up
+# to 46 ps from it at SS (run release-1.0-2), against 42.5 ps.
+set spine_lead 7.0
+set target [expr {$target - $spine_lead}]
+puts [format "Balance: spine registers at %.1f ps" $target]
+
 # Delay buffers go ahead of a spine tap until its latest register sees the
 # edge with the partitions' latest.
 dict for {index tap} $spine_taps {
