@@ -23,12 +23,16 @@ model:
 # Wrong rules that every check must catch
 # ------------------------------------------------------------------------------
 model-mutants:
-	$(MODEL_CHECK) messages_buffer_pending messages "source read before a load that it must see" BUG_NO_BUFFER_PENDING=true
-	$(MODEL_CHECK) messages_win_invalidate messages "ownership of LRF copies" BUG_NO_WIN_INVALIDATE=true
+	$(MODEL_CHECK) messages_buffer_pending messages "source read before a load that it must see\|load held back by more than one decision word" BUG_NO_BUFFER_PENDING=true
+	$(MODEL_CHECK) messages_win_invalidate messages "ownership of [LO]RF copies" BUG_NO_WIN_INVALIDATE=true
 	$(MODEL_CHECK) messages_orf_invalidate messages "ownership of ORF copies" BUG_NO_ORF_INVALIDATE=true
 	$(MODEL_CHECK) messages_fill_invalidate messages "ownership of ORF copies" BUG_NO_FILL_INVALIDATE=true
 	$(MODEL_CHECK) messages_early_capture messages "load write without its data in the load register" BUG_EARLY_CAPTURE=true
 	$(MODEL_CHECK) messages_no_capture messages "deadlock" BUG_NO_CAPTURE=true
+	$(MODEL_CHECK) messages_win_while_read messages "row read and written by a load at one edge" BUG_WIN_WHILE_READ=true
+	$(MODEL_CHECK) messages_win_spares_fill messages "ownership of ORF copies" BUG_WIN_SPARES_FILL=true
+	$(MODEL_CHECK) messages_record_at_issue messages "load held back by more than one decision word" BUG_RECORD_AT_ISSUE=true
+	$(MODEL_CHECK) messages_first_rule messages 'cover "a word reads the register of a pending load" not hit' BUG_WAIT_ALL_PENDING=true
 	$(MODEL_CHECK) pipeline_buffer_pending pipeline "source read before a load that it must see" BUG_NO_BUFFER_PENDING=true PAIRED=true
 	$(MODEL_CHECK) pipeline_win_invalidate pipeline "ownership of [LO]RF copies" BUG_NO_WIN_INVALIDATE=true
 	$(MODEL_CHECK) pipeline_late_bypass pipeline "operand is a version that the visibility rules exclude" BUG_NO_LATE_BYPASS=true

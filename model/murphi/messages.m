@@ -3,13 +3,24 @@
 -- Message model of tags, arrays and main file
 -- =============================================================================
 
--- The spine's tags act on one event at a time: a decision word, a result, a
--- load accepted, a load captured, a load winning its port. Each event sends
--- its work to the partition as messages on one ordered channel. The macro
--- stage takes them in order, writes and reads the main file, and passes them
--- on an ordered channel to the array stage, which writes the LRF, fills the
--- ORF and reads the operands. Both stages may lag the tags by any amount that
--- the channels hold, so only the order of the messages is relied on.
+-- The spine's tags act on one event at a time: a T cycle of the instruction
+-- at the head of the skid buffer (its decision word, and a load's port win in
+-- the same cycle), a result, a load accepted, a load captured, a load winning
+-- its port. Each event sends its work to the partition as messages on one
+-- ordered channel. The macro stage takes them in order, writes and reads the
+-- main file, and passes them on an ordered channel to the array stage, which
+-- writes the LRF, fills the ORF and reads the operands. Both stages may lag
+-- the tags by any amount that the channels hold, so only the order of the
+-- messages is relied on.
+--
+-- Loads follow the specification's section 5.2. An instruction records the
+-- loads pending in its first T cycle, and a source waits only for a recorded
+-- load to its register, up to and including the T cycle of its win. A load
+-- does not win in a T cycle whose decision word serves a source of its
+-- register, so the reader's word goes first on the channel. A word and a
+-- win of one T cycle reach the macro at one edge, so they travel as one
+-- message. The model has no cycles, so the starvation count and the reader's
+-- wait bound are checked in the pipeline model alone.
 --
 -- Warp 0 has registers 0 and 1 in bank 0, warp 1 has register 0 in bank 1,
 -- and the two warps share one slot with one ORF way. A run has at most
@@ -40,6 +51,10 @@ const
   BUG_NO_FILL_INVALIDATE     : false;
   BUG_EARLY_CAPTURE          : false;
   BUG_NO_CAPTURE             : false;
+  BUG_WIN_WHILE_READ         : false;
+  BUG_WIN_SPARES_FILL        : false;
+  BUG_RECORD_AT_ISSUE        : false;
+  BUG_WAIT_ALL_PENDING       : false;
 
 type
   warp_t  : 0..1;
@@ -72,7 +87,8 @@ type
   kind_t : enum { MSG_WORD, MSG_RESULT, MSG_LOAD };
 
   -- One message to the partition. A result carries its new value and, when
-  -- the warp holds a slot, the LRF entry to write.
+  -- the warp holds a slot, the LRF entry to write. A load carries its value,
+  -- and so does a decision word whose T cycle a load won.
   msg_t : record
     kind : kind_t;
     w    : warp_t;
@@ -87,12 +103,16 @@ type
     r      : array [src_t] of reg_t;
     served : array [src_t] of boolean;
     see    : 0..2;
+    older  : 0..2;
   end;
 
+  -- held: a decision word has served a source of the register while the
+  -- load was pending
   load_t : record
     w        : warp_t;
     r        : reg_t;
     captured : boolean;
+    held     : boolean;
   end;
 
 var
@@ -253,33 +273,29 @@ begin
   return found;
 end;
 
-procedure invalidate_copies(w : warp_t; r : reg_t; orf_too : boolean);
-var s : slot_t;
+-- The loads that the spine tracks as pending, a prefix of the load buffer.
+-- With the wrong rule a load still in the load buffer is not tracked.
+function npending() : 0..2;
+var n : 0..2;
 begin
-  if has_slot(w) then
-    s := slot_of(w);
-    if !isundefined(lrf_tag[s]) then
-      if lrf_tag[s] = r then
-        undefine lrf_tag[s];
-      endif;
-    endif;
-    if orf_too then
-      for y : way_t do
-        if !isundefined(orf_tag[s][y]) then
-          if orf_tag[s][y] = r then
-            undefine orf_tag[s][y];
-          endif;
-        endif;
-      end;
-    endif;
-  endif;
-end;
-
-function pending(w : warp_t; r : reg_t) : boolean;
-begin
+  n := 0;
   for q : queue_t do
     if !isundefined(ldq[q].w) then
-      if ldq[q].w = w & ldq[q].r = r & (ldq[q].captured | !BUG_NO_BUFFER_PENDING) then
+      if ldq[q].captured | !BUG_NO_BUFFER_PENDING then
+        n := n + 1;
+      endif;
+    endif;
+  end;
+  return n;
+end;
+
+-- A source waits for a load recorded in its instruction's first T cycle that
+-- has not won its port
+function waits_for(older : 0..2; w : warp_t; r : reg_t) : boolean;
+begin
+  for q : queue_t do
+    if q < older & !isundefined(ldq[q].w) then
+      if ldq[q].w = w & ldq[q].r = r then
         return true;
       endif;
     endif;
@@ -351,6 +367,28 @@ begin
   return false;
 end;
 
+-- Every LRF and ORF copy of the register, an entry whose fill is in flight
+-- included
+procedure invalidate_copies(w : warp_t; r : reg_t);
+var s : slot_t;
+begin
+  if has_slot(w) then
+    s := slot_of(w);
+    if !isundefined(lrf_tag[s]) then
+      if lrf_tag[s] = r then
+        undefine lrf_tag[s];
+      endif;
+    endif;
+    for y : way_t do
+      if !isundefined(orf_tag[s][y]) then
+        if orf_tag[s][y] = r & !(BUG_WIN_SPARES_FILL & fill_in_flight(s, y)) then
+          undefine orf_tag[s][y];
+        endif;
+      endif;
+    end;
+  endif;
+end;
+
 function msg_reads(m : msg_t; sel : sel_t; s : slot_t; y : way_t) : boolean;
 begin
   if isundefined(m.kind) then
@@ -399,16 +437,94 @@ begin
   end;
 end;
 
--- A word can serve a source that waits for no load: the first main-file read
--- of a word always finds its bank free
-function can_serve(ins : instr_t) : boolean;
+-- The loads that an instruction's sources wait for. The first rule waited
+-- for every pending load.
+function recorded(ins : instr_t) : 0..2;
 begin
+  if BUG_WAIT_ALL_PENDING then
+    return npending();
+  endif;
+  return ins.older;
+end;
+
+-- A T cycle can take place if it is the instruction's first, which records
+-- the pending loads, or if its word serves a source: the first main-file read
+-- of a word always finds its bank free
+function t_cycle(ins : instr_t) : boolean;
+begin
+  if isundefined(ins.older) then
+    return true;
+  endif;
   for i : src_t do
-    if !ins.served[i] & !pending(ins.w, ins.r[i]) then
+    if !ins.served[i] & !waits_for(recorded(ins), ins.w, ins.r[i]) then
       return true;
     endif;
   end;
   return false;
+end;
+
+function word_names(m : msg_t; w : warp_t; r : reg_t) : boolean;
+begin
+  if m.w != w then
+    return false;
+  endif;
+  for i : src_t do
+    if !isundefined(m.src[i].sel) then
+      if m.src[i].r = r then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- The oldest load wins its port. Every copy of its register ages and is
+-- invalidated. Its write goes in the message of the T cycle's decision word
+-- if there is one, since both reach the macro at one edge.
+procedure load_win(merge : boolean);
+var
+  d : datum_t;
+  m : msg_t;
+begin
+  d.w := ldq[0].w;
+  d.r := ldq[0].r;
+  d.age := 0;
+  age_all(d.w, d.r, true);
+  if !BUG_NO_WIN_INVALIDATE then
+    invalidate_copies(d.w, d.r);
+  endif;
+  if merge then
+    dch[dcount() - 1].d := d;
+  else
+    undefine m;
+    m.kind := MSG_LOAD;
+    m.w := d.w;
+    m.d := d;
+    send(m);
+  endif;
+  ldq[0] := ldq[1];
+  undefine ldq[1];
+  for q : queue_t do
+    if !isundefined(skid[q].w) then
+      if skid[q].see > 0 then
+        skid[q].see := skid[q].see - 1;
+      endif;
+      if !isundefined(skid[q].older) then
+        if skid[q].older > 0 then
+          skid[q].older := skid[q].older - 1;
+        endif;
+      endif;
+    endif;
+  end;
+end;
+
+-- A load write at the macro
+procedure land_load(d : datum_t);
+begin
+  assert holds(ld_reg, d.w, d.r) "load write without its data in the load register";
+  assert d.age < mrf[d.w][d.r] "load write out of port order";
+  mrf[d.w][d.r] := d.age;
+  undefine ld_reg;
 end;
 
 procedure check_operand(s : source_t; w : warp_t; v : datum_t);
@@ -446,6 +562,12 @@ begin
     skid[q].served[i] := false;
   end;
   skid[q].see := ldcount();
+  -- The wrong rule records the pending loads at issue
+  if BUG_RECORD_AT_ISSUE then
+    skid[q].older := npending();
+  else
+    undefine skid[q].older;
+  endif;
   issued := issued + 1;
 end;
 end;
@@ -494,7 +616,7 @@ begin
 end;
 end;
 
--- A load is pending from its acceptance
+-- A load is pending from its acceptance. Its copies stay valid until its win.
 ruleset lc : 1..WRITES do
 rule "load accepted"
   ldcount() < 2 & loads < N_LOAD
@@ -505,11 +627,8 @@ begin
   ldq[q].w := (lc - 1) / 2;
   ldq[q].r := (lc - 1) % 2;
   ldq[q].captured := false;
+  ldq[q].held := false;
   loads := loads + 1;
-  if !BUG_NO_BUFFER_PENDING then
-    invalidate_copies(ldq[q].w, ldq[q].r, true);
-  endif;
-  tidy();
 end;
 end;
 
@@ -529,43 +648,27 @@ begin
     ld_reg.w := ldq[0].w;
     ld_reg.r := ldq[0].r;
     ld_reg.age := 0;
-    if BUG_NO_BUFFER_PENDING then
-      invalidate_copies(ldq[0].w, ldq[0].r, true);
-    endif;
   endif;
 end;
 
+-- A win in a T cycle of its own: one without a decision word, or one whose
+-- word is taken as an event before or after the win
 rule "load wins its port"
   !isundefined(ldq[0].w) & ldq[0].captured & dcount() < DCAP
 ==>
-var m : msg_t;
 begin
-  age_all(ldq[0].w, ldq[0].r, true);
-  if !BUG_NO_WIN_INVALIDATE then
-    invalidate_copies(ldq[0].w, ldq[0].r, true);
-  endif;
-  undefine m;
-  m.kind := MSG_LOAD;
-  m.w := ldq[0].w;
-  m.d.w := ldq[0].w;
-  m.d.r := ldq[0].r;
-  m.d.age := 0;
-  send(m);
-  ldq[0] := ldq[1];
-  undefine ldq[1];
-  for q : queue_t do
-    if !isundefined(skid[q].w) then
-      if skid[q].see > 0 then
-        skid[q].see := skid[q].see - 1;
-      endif;
-    endif;
-  end;
+  load_win(false);
   tidy();
 end;
 
--- One decision word for the instruction at the head of the skid buffer
+-- One T cycle of the instruction at the head of the skid buffer: its decision
+-- word, and with lw the oldest load competing for its port in the same cycle.
+-- The word goes first: the load does not win if the word serves a source of
+-- its register.
+ruleset lw : boolean do
 rule "decision word"
-  !isundefined(skid[0].w) & dcount() < DCAP & can_serve(skid[0])
+  !isundefined(skid[0].w) & dcount() < DCAP & t_cycle(skid[0])
+  & (lw -> !isundefined(ldq[0].w) & ldq[0].captured)
 ==>
 var
   m         : msg_t;
@@ -578,9 +681,14 @@ var
   want_fill : boolean;
   victim    : way_t;
   done      : boolean;
+  any       : boolean;
 begin
   alias ins : skid[0] do
     w := ins.w;
+    -- The loads pending in the instruction's first T cycle are recorded
+    if isundefined(ins.older) then
+      ins.older := npending();
+    endif;
     if has_slot(w) then
       sl := slot_of(w);
     else
@@ -608,8 +716,8 @@ begin
       if !ins.served[i] then
         alias s : m.src[i] do
           r := ins.r[i];
-          if pending(w, r) then
-            -- waits for the load
+          if waits_for(recorded(ins), w, r) then
+            -- waits for the recorded load
           elsif !isundefined(lrf_tag[sl]) & lrf_tag[sl] = r then
             s.sel := SEL_LRF;
           else
@@ -680,18 +788,51 @@ begin
     endif;
 
     done := true;
+    any := false;
     for i : src_t do
       if !ins.served[i] then
         done := false;
       endif;
+      if !isundefined(m.src[i].sel) then
+        any := true;
+      endif;
     end;
   end;
-  send(m);
+
+  -- The rule in force must let these happen; the covers fail a run that
+  -- never reaches them
+  cover !any "a first T cycle in which every source waits for a load";
+
+  -- Only the instruction in T when a load became pending can read its
+  -- register before the win, and it serves all sources of one register in
+  -- one word, so a reader holds a load back once at most
+  for q : queue_t do
+    if !isundefined(ldq[q].w) then
+      if word_names(m, ldq[q].w, ldq[q].r) then
+        cover true "a word reads the register of a pending load";
+        assert !ldq[q].held "load held back by more than one decision word";
+        ldq[q].held := true;
+      endif;
+    endif;
+  end;
+
+  if any then
+    send(m);
+  endif;
+  if lw then
+    if BUG_WIN_WHILE_READ | !word_names(m, ldq[0].w, ldq[0].r) then
+      cover any "a load wins in the T cycle of a decision word";
+      load_win(any);
+    else
+      cover true "a reader holds a load back";
+    endif;
+  endif;
   if done then
     skid[0] := skid[1];
     undefine skid[1];
   endif;
   tidy();
+end;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -716,20 +857,25 @@ begin
     assert m.d.age < mrf[m.d.w][m.d.r] "result write out of port order";
     mrf[m.d.w][m.d.r] := m.d.age;
   case MSG_LOAD:
-    assert holds(ld_reg, m.d.w, m.d.r) "load write without its data in the load register";
-    assert m.d.age < mrf[m.d.w][m.d.r] "load write out of port order";
-    mrf[m.d.w][m.d.r] := m.d.age;
-    undefine ld_reg;
+    land_load(m.d);
   case MSG_WORD:
+    -- A load write in the word's message lands at the edge of its reads
     for i : src_t do
       if !isundefined(m.src[i].sel) then
         if m.src[i].sel = SEL_MRF then
+          if !isundefined(m.d.w) then
+            assert !(m.d.w = m.w & m.d.r = m.src[i].r) "row read and written by a load at one edge";
+          endif;
           m.src[i].data.w := m.w;
           m.src[i].data.r := m.src[i].r;
           m.src[i].data.age := mrf[m.w][m.src[i].r];
         endif;
       endif;
     end;
+    if !isundefined(m.d.w) then
+      land_load(m.d);
+      undefine m.d;
+    endif;
   endswitch;
 
   -- A load write needs nothing from the array stage

@@ -64,7 +64,7 @@ if [ "$expect" = pass ]; then
     echo "$name: pass, $summary"
     exit 0
   fi
-  echo "$name: FAIL (exit $status), $(grep -E 'failed|deadlock' "$build/$name.log" | head -1 | sed 's/^[[:space:]]*//')"
+  echo "$name: FAIL (exit $status), $(grep -E 'failed|deadlock|not hit' "$build/$name.log" | head -1 | sed 's/^[[:space:]]*//')"
   exit 1
 fi
 
