@@ -21,7 +21,7 @@ budgets in the specification, section 11.1.
 
 The port budgets count from the block's mean clock arrival, which at the slow
 corner lies between the shortest and the longest insertion delay from the
-``clk`` pin, 497.9 ps and 607.7 ps in flat timing of run ``release-1.0-2``
+``clk`` pin, 499.8 ps and 602.4 ps in flat timing of run ``release-1.0-3``
 (the specification, section 10.3). The
 chip's registers that drive or capture the block's ``clk`` ports must
 therefore be clocked with a similar latency from the same clock source, so
@@ -80,23 +80,23 @@ from its M9 straps, so the chip's drop down to them is outside it and must be bu
 separately. M8 and M9 carry the block's grid and no signal, and the kit has
 no higher routing layer, so no signal of the chip crosses the block.
 
-The static drop of run ``release-1.0-2`` is given below. It was computed with
+The static drop of run ``release-1.0-3`` is given below. It was computed with
 every M9 strap held at the supply (ideal sources along the straps), not at
 the chip's bumps, so the chip's own drop to the straps adds to it.
 
 ========= ========= ========= =========
 Rail      Partition Top       Sum
 ========= ========= ========= =========
-VDD       0.29%     1.75%     2.04%
-VSS       0.25%     1.70%     1.95%
+VDD       0.34%     1.75%     2.09%
+VSS       0.33%     1.70%     2.02%
 ========= ========= ========= =========
 
 The register file macros are counted at 5.48 mW each, their Liberty power
 plus the 3.5 mW assumed for an SRAM macro (the specification, section
 12.5). The block's average power and energy per issued instruction are given in the
-specification, section 12. On run ``release-1.0-2`` the block drew 449.3 mW
-at TT on the sustained workload, 436.9 pJ per issued instruction, of
-which the SRAM macros took 332.7 pJ. These figures rest on the
+specification, section 12. On run ``release-1.0-3`` the block drew 449.0 mW
+at TT on the sustained workload, 437.1 pJ per issued instruction, of
+which the SRAM macros took 332.6 pJ. These figures rest on the
 macro's typical-only Liberty and the assumed 3.5 mW, and are estimates.
 
 6. Scan and modes
@@ -120,8 +120,12 @@ Chains      Clock         Flops
 
 The synchronizers and the asynchronously cleared ready flops are on no chain.
 Each chain's ``scan_out`` port is driven by a buffer of its own beside the
-chain's last flop.
-On run ``release-1.0-2`` the scan shift simulation (``make scan-sim-LEVEL``)
+chain's last flop. The partition's chains are ordered again once its clock
+tree is built, so their order follows the clock arrival as much as the
+location (the specification, section 8.3). The order of every flop is
+written by the layout flow to ``build/LEVEL/reports/scan_order.txt`` and the
+chain lengths to ``scan_chains.txt`` beside it.
+On run ``release-1.0-3`` the scan shift simulation (``make scan-sim-LEVEL``)
 shifted a pattern through every chain of both routed netlists, and the
 four-state reset check (``make xcheck-LEVEL``) found no control output
 unknown after reset.
@@ -135,8 +139,8 @@ still while the chains shift.
 ``make views`` writes every view below from the final database of each level,
 under ``build/LEVEL/handoff/``, and ``make check-flat-timing`` writes the flat
 timing reports beside the top's views. Each is built from the committed files
-alone. The figures in this section come from run ``release-1.0-2``
-(``runs/2026-12-25-release-2.rst``).
+alone. The figures in this section come from run ``release-1.0-3``
+(``runs/2026-12-25-release-3.rst``).
 
 ================================ ============================== =========================================
 File                             Contents                       Use and limits
@@ -164,12 +168,11 @@ File                             Contents                       Use and limits
                                                                 extracted wires, without a driving
                                                                 cell on the inputs. The partition's
                                                                 views carry the guard bands of the
-                                                                specification, section 11.2; at FF
-                                                                they read 4.6 ps more hold slack on
-                                                                the operand outputs than flat timing
-                                                                on run ``release-1.0-2``, so a hold
-                                                                check on them there needs that much
-                                                                more margin. Paths through the
+                                                                specification, section 11.2, with
+                                                                which they read at least 0.9 ps
+                                                                less slack than flat timing on the
+                                                                partition's port paths on run
+                                                                ``release-1.0-3``. Paths through the
                                                                 register file macro rest on its
                                                                 typical view, derated by 10%
 ``LEVEL.v``                      routed netlist                 for equivalence and gate-level runs
@@ -193,6 +196,6 @@ stages follow with ``make final-galjoen_rf``. The script places the trunk
 from the corner pin along the west edge to the spine, the H-tree to the four
 column centres and a tap at each partition's pin, and then builds the
 spine's own trees and adds delay buffers ahead of each spine tap until its
-latest register meets the partitions' latest, which it reads from the
-partition's slow view. It stops if it does not find four columns of
+latest register sees the edge 7 ps ahead of the partitions' latest, which it
+reads from the partition's slow view. It stops if it does not find four columns of
 partitions.

@@ -394,11 +394,12 @@ counters.
 The rules of sections 3 to 5.1 are checked in two Murphi models of the
 protocol, one of its messages and one of the pipeline cycle by cycle, at the
 smallest size at which requests collide. Their coverage, their limits and
-their results are described with the models in ``model/murphi``. The pipeline
-model checks the record of pending loads, the reader's hold and the reader-wait
-bound of the specification, section 5.2, at its own size. Its last run found
-no violation of ownership, data or write order, no deadlock and no wait beyond
-the bound.
+their results are described with the models in ``model/murphi``. Both check
+the record of pending loads and the reader's hold of the specification,
+section 5.2: the message model in every order of events, with a load held
+back by one decision word at most, and the pipeline model cycle by cycle with
+the reader-wait bound, at its own size. Their last runs found no violation of
+ownership, data or write order, no deadlock and no wait beyond the bound.
 
 6. Partition interface
 ======================

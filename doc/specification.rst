@@ -502,6 +502,13 @@ The top has 36 chains: chains 0 to 2 hold the spine's ``clk`` flops, chain 3
 its ``apb_clk`` flops, and chain 4p+c+4 is chain c of partition p, passed
 through the top.
 
+Chains are stitched by location at placement. Once the partition's clock
+tree stands, each of its chains is ordered again, with the same flops and
+ports, so that a shift step seldom captures more than 1.5 ps after it
+launches at FF, and runs from the flop nearest its input port to the one
+nearest its output port. Such steps otherwise need hold buffers, which took
+most of the partition's hold cells before the reorder.
+
 9. Floorplan
 ============
 
@@ -537,11 +544,13 @@ synthesized cells, not the 330,000 of the first estimate. Nothing is added to
 reach the first estimate.
 
 Hold cells, the buffers of hold repair and the delay cells of the timing ECO,
-are held under 7% of the cell area of the whole block. In run release-1.0-2
-they are 5.77% of the partition's cell area, 21.8% of the top's own and 7.17%
-of the flat design, over the target (6.24% on run release-1.0), where the
-top's share comes mostly from the load buffer's inputs, whose long clock path
-spreads their hold window under OCV.
+are held under 7% of the cell area of the whole block. In run release-1.0-3
+they are 2.67% of the partition's cell area, 22.9% of the top's own and 4.55%
+of the flat design. The top's share comes mostly from the load buffer's
+inputs, whose long clock path spreads their hold window under OCV, and from
+the operand outputs. On run release-1.0-2 they took 7.17%, over the target,
+because most of the partition's hold buffers drove scan inputs, which the
+chain order of section 8.3 spares.
 
 Widths snap to 0.432 um, the common pitch of the placement site and the M5
 tracks, and heights to 2.16 um, the common pitch of the rows and the M4
@@ -661,8 +670,8 @@ long, and their rails reach the grid only where a core M5 strap crosses them,
 so the grid stage adds a pair of core straps over such rows wherever a point
 of a rail lies more than 2.5 um from a strap of its net (8 pairs), and fails
 if one is not drawn. Without them the far ends of rows fed from one end
-dropped 1.03% (a clock trunk buffer); with them the partition drops 0.29%
-on run release-1.0-2.
+dropped 1.03% (a clock trunk buffer); with them the partition drops 0.34%
+on run release-1.0-3.
 The M4 to M5 vias onto the macros' M4 supply pins have M4 plates of their
 cuts' height (0.120 x 0.024 um), inside the pins: the 0.096 um height of the
 pins, which pdngen gave the plates, is an even multiple of the M4 width, which
@@ -695,8 +704,10 @@ The tree is symmetric, so the taps agree closely.
 
 Each column centre also feeds a spine tap, behind which a conventional tree
 reaches the spine's registers of that column. Delay buffers stand ahead of
-each spine tap until its latest register sees the edge with the partitions'
-latest register. ``apb_clk`` has a conventional tree of its own.
+each spine tap until its latest register sees the edge 7 ps ahead of the
+partitions' latest register, which holds the port-path registers within 5% of
+the period of the block's mean arrival. ``apb_clk`` has a conventional tree
+of its own.
 
 10.2 Partition
 --------------
@@ -723,16 +734,16 @@ gate's leaf net is long and its gated registers see the edge last. The
 partition's tree is therefore given 260 ps, and the 596 um die leaves 390 ps
 from the corner pin to a tap, about 64 um of trunk more than the first
 outline needed. The budgets and the figures of flat timing across both routed
-levels (run release-1.0-2: extracted wires, SS, both modes) are given below.
+levels (run release-1.0-3: extracted wires, SS, both modes) are given below.
 
 =========================================== ========= ===================
 Item at SS                                  Budget    Flat timing
 =========================================== ========= ===================
-corner pin to a partition tap               390 ps    353.2 to 357.7 ps
-partition pin to registers, min/max         260 ps    144.7/250.0 ps
-insertion from the corner pin, min/max      650 ps    497.9/607.7 ps
-skew, all registers and macro clock pins    120 ps    109.7 ps
-spread of the eight partition taps          20 ps     4.5 ps
+corner pin to a partition tap               390 ps    354.6 to 356.0 ps
+partition pin to registers, min/max         260 ps    145.2/246.6 ps
+insertion from the corner pin, min/max      650 ps    499.8/602.4 ps
+skew, all registers and macro clock pins    120 ps    102.6 ps
+spread of the eight partition taps          20 ps     1.4 ps
 =========================================== ========= ===================
 
 The balanced spine taps set the latest register, so the insertion delay is
@@ -809,26 +820,31 @@ the flat timing of the top, where a single end cannot have both that and its
 setup.
 
 The top on the partition's Liberty views counts its port budgets from the
-spine's registers alone, whose mean arrival lies after the block's. The views
-therefore carry guard bands, listed below in ps, so that the top on the views
-never reads more slack than flat timing. ``make abstract-vs-flat`` holds each
-build to them.
+spine's registers alone, whose mean arrival differs from the block's. The
+views therefore carry guard bands, listed below in ps, so that the top on the
+views never reads more slack than flat timing, and bands on the same table
+add. ``make abstract-vs-flat`` holds each build to them.
 
-============================ ======== ======== =================================
-Tables                       SS       FF       Cause
-============================ ======== ======== =================================
-every input, setup           +5       +3       clock wire lumped into the pin
-``opd_src0..2``, early arc   -5       -3       clock wire lumped into the pin
-``res_data``, hold           +45      +15      bound on the spine's offset
-``opd_src0..2``, late arc    +45      +15      bound on the spine's offset
-============================ ======== ======== =================================
+================================ ======== ======== ===============================
+Tables                           SS       FF       Cause
+================================ ======== ======== ===============================
+every input, setup               +5       +3       clock wire lumped into the pin
+``opd_src0..2``, early arc       -5       -3       clock wire lumped into the pin
+``res_data``, hold               +45      +15      spine's mean after the block's
+``opd_src0..2``, late arc        +45      +15      spine's mean after the block's
+``res_data``, setup              --       +15      spine's mean before the block's
+``opd_src0..2``, early arc       --       -15      spine's mean before the block's
+================================ ======== ======== ===============================
 
 The spine's mean lay 18.2 ps after the block's at SS and 1.4 ps at FF on the
-build recorded with the bands, and 23.6 ps and 2.7 ps on run release-1.0-2.
-The bands take nothing from the budgets above, which flat timing meets. On
-run release-1.0-2 the FF band of the operands' early arc fell short: the
-views read 4.6 ps more hold slack than flat timing on the operand outputs at
-FF, which ``make abstract-vs-flat`` reports as a miss.
+build first recorded with the bands, and 23.6 ps and 2.7 ps on run
+release-1.0-2. With the spine's registers balanced 7 ps ahead of the
+partitions' latest (section 10.1) it lies 12.5 ps after the block's at SS and
+3.9 ps before it at FF on run release-1.0-3, which the FF bands on the
+result input's setup and the operands' early arc cover. There the views read
+at least 0.9 ps less slack than flat timing on every row, the operands' hold
+at FF being the closest. The bands take nothing from the budgets above,
+which flat timing meets.
 
 11.3 Static drop
 ----------------
@@ -836,9 +852,9 @@ FF, which ``make abstract-vs-flat`` reports as a miss.
 The static drop is held to 3% of the supply on each rail, counted from the
 top's M9 straps. A partition has 1% from its M6 supply straps to its cells,
 and the top has 2% from the M9 straps to the partitions' straps and the
-spine's cells. The sign-off runs of ``release-1.0-2`` read 0.29% (VDD) and
-0.25% (VSS) in the partition and 1.75% (VDD) and 1.70% (VSS) at the top,
-2.04% and 1.95% in all. Each register file macro draws its Liberty power
+spine's cells. The sign-off runs of ``release-1.0-3`` read 0.34% (VDD) and
+0.33% (VSS) in the partition and 1.75% (VDD) and 1.70% (VSS) at the top,
+2.09% and 2.02% in all. Each register file macro draws its Liberty power
 (1.98 mW on the workload) plus the 3.5 mW assumed for an SRAM macro
 (section 12.5), 5.48 mW in all.
 
@@ -846,7 +862,7 @@ spine's cells. The sign-off runs of ``release-1.0-2`` read 0.29% (VDD) and
 ====================
 
 The block's operand power is taken from the sign-off command's power runs of
-run release-1.0-2 (sign-off command version 1.6d), and ``make energy`` splits
+run release-1.0-3 (sign-off command version 1.6d), and ``make energy`` splits
 it into four parts. Each level's power is that of its routed netlist with
 extracted parasitics at the typical corner (TT), in the functional mode, with
 the activity of its own sustained workload (``+test=workload``) at 850 ps. The
@@ -908,10 +924,10 @@ Figures marked E are estimates (section 12.5).
 =========================== =========== =========== =========== ======= =========
 Level                       SRAM macros Cache flops Clock tree  Rest    Total
 =========================== =========== =========== =========== ======= =========
-one ``grf_slice``           43.88 E     0.68        2.42        7.34    54.31 E
-eight ``grf_slice``         351.01 E    5.43        19.38       58.69   434.51 E
-``galjoen_rf`` own logic    0           0           2.34        12.46   14.80
-total                       351.01 E    5.43        21.72       71.15   449.31 E
+one ``grf_slice``           43.87 E     0.68        2.40        7.24    54.19 E
+eight ``grf_slice``         350.99 E    5.46        19.23       57.88   433.55 E
+``galjoen_rf`` own logic    0           0           2.34        13.10   15.44
+total                       350.99 E    5.46        21.57       70.98   448.99 E
 =========================== =========== =========== =========== ======= =========
 
 The total is the sign-off report's power of the top. It adds the partitions
@@ -930,15 +946,15 @@ total is theirs plus the top's own logic. The figures are given below, in pJ.
 =========================== =========== =========== =========== ======= =========
 Level                       SRAM macros Cache flops Clock tree  Rest    Total
 =========================== =========== =========== =========== ======= =========
-one ``grf_slice``           41.58 E     0.64        2.30        6.95    51.48 E
-eight ``grf_slice``         332.66 E    5.14        18.37       55.62   411.80 E
-``galjoen_rf`` own logic    0           0           3.98        21.14   25.12
-total                       332.66 E    5.14        22.34       76.77   436.92 E
+one ``grf_slice``           41.58 E     0.65        2.28        6.86    51.36 E
+eight ``grf_slice``         332.64 E    5.17        18.22       54.85   410.89 E
+``galjoen_rf`` own logic    0           0           3.97        22.23   26.20
+total                       332.64 E    5.17        22.19       77.09   437.09 E
 =========================== =========== =========== =========== ======= =========
 
-The top's report also gives a workload energy of 1,531.3 nJ, which is its
+The top's report also gives a workload energy of 1,530.2 nJ, which is its
 total power times the top's window. Divided by the top's 2,008 instructions
-it would give 762.6 pJ, but it counts the partitions at their own workload's
+it would give 762.0 pJ, but it counts the partitions at their own workload's
 power over the top's window, so it is not used.
 
 12.5 Estimates
@@ -954,12 +970,12 @@ power. The macro power of one partition splits as given below.
 =================================== ========== =========
 Item                                Power      Energy
 =================================== ========== =========
-Liberty, 8 macros of 1.98 mW        15.88 mW   15.05 pJ
+Liberty, 8 macros of 1.98 mW        15.87 mW   15.04 pJ
 added, 8 macros of 3.5 mW           28.00 mW   26.54 pJ
 =================================== ========== =========
 
-Without the added 3.5 mW, one partition draws 26.31 mW (24.94 pJ an
-instruction) and the block 224.63 pJ an instruction.
+Without the added 3.5 mW, one partition draws 26.19 mW (24.82 pJ an
+instruction) and the block 224.80 pJ an instruction.
 
 The two testbenches also have different operand mixes. The partition's
 workload serves 43% of its operands from the LRF and ORF and 1.14 operands an

@@ -281,6 +281,46 @@ the detailed router's violation count. Area is the die.
      - --
      - 0
      - 596.2 x 235.4
+   * - scan-order
+     - f5b076d
+     - grf_slice
+     - routed, ECO, GDS, views
+     - +9.5
+     - 0
+     - +14.0 (SS), +8.3 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - scan-order
+     - f5b076d
+     - galjoen_rf
+     - routed, ECO, GDS, views
+     - +28.2
+     - 0
+     - +42.7 (SS), +10.6 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - release-1.0-3
+     - f5b076d
+     - grf_slice
+     - routed, ECO, GDS, views
+     - +9.5
+     - 0
+     - +14.0 (SS), +8.3 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - release-1.0-3
+     - f5b076d
+     - galjoen_rf
+     - routed, ECO, GDS, views
+     - +28.2
+     - 0
+     - +42.7 (SS), +10.6 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
 
 The commit of a row is the one whose files the run built. The ``w6-place``
 runs built the flow files before their first commit, and the ``w8-place``
@@ -296,7 +336,11 @@ built on the partition of that run. Run ``release-1.0-2`` is ``make
 signoff`` on a fresh clone of 4093e52 with an empty build folder; a rebuild
 of both levels in the working folder on the same files (run
 ``scan-buffers``) wrote the same final DEF of each level and the same
-partition view at SS (the files compared).
+partition view at SS (the files compared). Run ``scan-order`` built both
+levels in the working folder on the layout files of f5b076d, and run
+``release-1.0-3`` is ``make signoff`` on a fresh clone of f5b076d with an
+empty build folder; the two wrote the same final DEF of each level and the
+same partition views at SS and FF.
 
 2. Records
 ==========
@@ -332,7 +376,12 @@ The runs that decided something have a record of their own:
   between the macros for the partition's drop, and the buffers of the scan
   chains' output ports.
 * ``2026-12-25-release-2.rst``: the second release run of version 1.0, on
-  4093e52, from which the README's figures come.
+  4093e52, which missed three of the own targets.
+* ``2026-12-25-order.rst``: the partition's scan chains put in clock order
+  after the tree, the spine balanced ahead of the partitions' latest
+  register, and the views' FF bands, which met the three targets.
+* ``2026-12-25-release-3.rst``: the third release run of version 1.0, on
+  f5b076d, from which the README's figures come.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
 --record`` in ``signoff.csv``. The RTL is frozen at the files of 3722b9b, whose change the reader-wait record gives.

@@ -23,38 +23,30 @@ partition's final layout is drawn the same way in
 
 The whole `signoff run` of both levels ends in **SIGNOFF PASS**, also with
 `--release`: the partition `grf_slice` and the top `galjoen_rf`, which reads
-the partition's run. Neither `signoff/pending` nor `tb/pending` holds a row
-for a check of the `signoff` command. Both
+the partition's run. `signoff/pending` and `tb/pending` are empty. Both
 levels' runs cover the `func` and `shift` modes at every corner and are
-recorded in `runs/signoff.csv`. Release 1.0 is described in its own section
-below.
+recorded in `runs/signoff.csv`. Every target of the specification in the
+table below is met, those that the `signoff` command measures and those that
+the project's own checks measure. Release 1.0 is described in its own
+section below.
 
-Three of the specification's targets that the `signoff` command does not
-measure are missed on that release run, and are open (see the list below);
-each stands as a row of the project's own in `signoff/pending`, keyed
-`targets:LEVEL:ITEM`, which the own checks print as a listed miss:
-the hold cells take 7.17% of the flat cell area against 7%; one register on
-a port path of the top stands 46.0 ps from the mean clock arrival at SS,
-against 42.5 ps, in the clock figures of the top's clock tree stage; and at
-FF the partition's views read 4.6 ps more hold slack than flat timing on the
-operand outputs. Flat timing across both levels meets setup and hold in both
-modes at both corners.
+The previous release run (`release-1.0-2`) had missed three of the own
+targets: the hold cells took 7.17% of the flat cell area, a port-path
+register of the top stood 46.0 ps from the block's mean clock arrival at SS,
+and the partition's views read 4.6 ps more hold slack than flat timing on
+the operand outputs at FF. Most of the hold cells drove scan inputs, because
+the chains were stitched by location before the clock tree. The partition's
+chains are now ordered again once its tree stands, so that few shift steps
+capture on a later edge than they launch on, which took its hold cells from
+3,654 to 1,678. The spine's registers are balanced 7 ps ahead of the
+partitions' latest register, and the partition's FF views carry a guard band
+for the spine's mean arrival lying before the block's
+(`runs/2026-12-25-order.rst`).
 
-The top had been open on rule M4.W.3 on the first release run: the
-partition's M4 to M5 vias onto the register file macro's supply pins took the
-pins' 0.096 um height as their M4 plates, which keep the rule only merged
-with the macro's pins, and the top's run does not draw those. The plates now
-span their cuts' height (0.024 um), and the top's drc passes
-(`runs/2026-12-25-grid.rst`). The rebuilt partition then dropped 1.03%
-against its 1% share at the far ends of rows between the macros that only
-one end's straps fed, so the grid stage adds strap pairs over those rows;
-that changed the scan order, and a chain that ended on an operand output flop
-slowed that output, so each chain's output port now has a buffer of its own.
-
-The figures below come from run `release-1.0-2` of `runs/runs.rst`: `make
-signoff` on a fresh clone of commit 4093e52 with an empty build folder
+The figures below come from run `release-1.0-3` of `runs/runs.rst`: `make
+signoff` on a fresh clone of commit f5b076d with an empty build folder
 (RTL of 3722b9b, `ACTIVE_WARPS` = 8), recorded in
-`runs/2026-12-25-release-2.rst`. Sign-off figures are the `signoff`
+`runs/2026-12-25-release-3.rst`. Sign-off figures are the `signoff`
 command's; flat timing, the cell mix, the clock figures, the summed drop, the
 floorplan figures, the views against flat timing, the operand energy and the
 exception record are the project's own checks (`make targets`, `make
@@ -66,28 +58,28 @@ clock-report-LEVEL`, `make check-floorplan-LEVEL`).
 | Outline, top die aspect | 2.4 to 2.6 | 2.53 (596.160 x 235.440 um) | floorplan check |
 | Die area, partition | 12,700 um2 | 12,233 um2 | sign-off, grf_slice |
 | Die area, top | 143,000 um2 | 140,360 um2 | sign-off, galjoen_rf |
-| Clock period, partition | 850 ps | setup +5.0 ps, hold +6.1 ps (worst corner) | sign-off, grf_slice |
-| Clock period, top | 850 ps | setup +10.6 ps, hold +9.9 ps (worst corner), partitions by their views | sign-off, galjoen_rf |
-| Flat timing, both levels | >= 0 ps | setup +20.0 ps at SS; hold +26.3 SS / +8.2 FF, both modes | `make check-flat-timing` |
-| Insertion delay from the corner pin | 650 ps | 607.7 ps at SS | flat timing |
-| Skew | 120 ps | 109.7 ps (flat, all registers and macro clock pins) | flat timing |
-| Partition taps within | 20 ps | 4.5 ps | flat timing |
-| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 357.7 ps, 250.0 ps at SS | flat timing |
-| Port-path registers from the mean clock arrival | 5% of the period, 42.5 ps | **missed**: 46.0 ps at SS at the top's clock tree stage (29.7 TT, 19.7 FF); partition 37.7 ps | `make clock-report-LEVEL` |
-| Hold cells (repair buffers and ECO delay cells) | < 7% of cell area | **missed**: 7.17% flat (5.77% partition, 21.8% top alone) | `make check-cells` |
-| SLVT share | 35% | 1.98% flat | `make check-cells` |
+| Clock period, partition | 850 ps | setup +15.2 ps, hold +6.2 ps (worst corner) | sign-off, grf_slice |
+| Clock period, top | 850 ps | setup +26.5 ps, hold +8.9 ps (worst corner), partitions by their views | sign-off, galjoen_rf |
+| Flat timing, both levels | >= 0 ps | setup +37.7 ps at SS; hold +32.6 SS / +11.6 FF, both modes | `make check-flat-timing` |
+| Insertion delay from the corner pin | 650 ps | 602.4 ps at SS | flat timing |
+| Skew | 120 ps | 102.6 ps (flat, all registers and macro clock pins) | flat timing |
+| Partition taps within | 20 ps | 1.4 ps | flat timing |
+| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 356.0 ps, 246.6 ps at SS | flat timing |
+| Port-path registers from the mean clock arrival | 5% of the period, 42.5 ps | 36.2 ps at SS at the top's clock tree stage (23.5 TT, 15.0 FF); partition 28.3 ps | `make clock-report-LEVEL` |
+| Hold cells (repair buffers and ECO delay cells) | < 7% of cell area | 4.55% flat (2.67% partition, 22.9% top alone) | `make check-cells` |
+| SLVT share | 35% | 2.71% flat | `make check-cells` |
 | Partition utilization | 63% | 62.8% placed | floorplan check |
 | Plain channels | 12 um | 0 um between partitions; 6.48 um lane strips at the die edges | floorplan check |
-| Static IR drop, per rail | 3% | 0.29% partition + 1.75% top = 2.04% (VDD); 0.25% + 1.70% = 1.95% (VSS) | sign-off ir, `make check-ir` |
+| Static IR drop, per rail | 3% | 0.34% partition + 1.75% top = 2.09% (VDD); 0.33% + 1.70% = 2.02% (VSS) | sign-off ir, `make check-ir` |
 | Router DRC | 0 | 0 at both levels | flow |
 | Layout DRC | no rule beyond a stock block's | none at either level (288 of 1,440 windows at the top) | sign-off drc |
-| Partition views against flat timing (section 11.2) | no view slack above flat | **missed** on one row: FF operand-output hold, view +4.6 ps over flat; every other row pessimistic, by 0.8 ps at least | `make abstract-vs-flat` |
-| Operand energy (a line item, no limit) | -- | 436.9 pJ per issued instruction, 449.3 mW at TT, both estimates (macros' typical view and 3.5 mW) | `make energy` |
+| Partition views against flat timing (section 11.2) | no view slack above flat | every row pessimistic, by 0.8 ps at least (0.9 ps on the FF operand-output hold) | `make abstract-vs-flat` |
+| Operand energy (a line item, no limit) | -- | 437.1 pJ per issued instruction, 449.0 mW at TT, both estimates (macros' typical view and 3.5 mW) | `make energy` |
 | Reader wait in T | 18 T cycles | 14 worst in the load-stream run, 11 in the back-to-back case | bench `+test=load_rate,reader_wait`, `+test=cases` |
 | Timing exceptions on clk-to-clk paths | none | none; 4,024 endpoints under exceptions in `func`, each listed | `make exceptions` |
 | Issue rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Issue to operands | 7 cycles | 4 cycles | bench `+test=pipeline` |
-| Cells, eight partitions and the top | about 189,000 planned (twice that the limit) | 188,021 synthesized (21,932 a partition, 12,565 at the top), 271,064 placed and routed with buffers | sign-off, `make check-cells` |
+| Cells, eight partitions and the top | about 189,000 planned (twice that the limit) | 188,597 synthesized (21,932 a partition, 13,141 at the top), 256,485 placed and routed with buffers | sign-off, `make check-cells` |
 
 The block's planned size is about 189,000 synthesized cells, from the first
 synthesis at `ACTIVE_WARPS` = 8; nothing is added to reach the first estimate
@@ -96,26 +88,13 @@ target applies beyond Liberty's, which sign-off's electrical check judges.
 
 Open items and known weaknesses:
 
-- Hold cells take 7.17% of the flat cell area against the 7% target (5.77%
-  of the partition's, 21.8% of the top's own). On the first release run they
-  took 6.24%. The straps added over the rows between the macros changed the
-  partition's clock tree (its latest register from 226 ps to 231 ps at SS),
-  which took more hold buffers in the partition and, through the top's
-  balance to the partitions' latest register, at the top.
-- The top's port-path registers stand up to 46.0 ps from the block's mean
-  clock arrival at SS (the clock tree stage's figures), against 42.5 ps: the
-  spine's taps are balanced to the partitions' latest register, which moved
-  later with the partition's tree. The top's flow, sign-off and flat timing
-  meet the port budgets.
-- At FF the partition's views read 4.6 ps more hold slack than flat timing
-  on the operand outputs (the guard band there is 3 ps), so the top on the
-  views is optimistic on those paths by that much; flat timing meets them
-  with +8.2 ps or more.
-- Two trials to win these back were not taken (`runs/2026-12-25-grid.rst`,
-  section 6): straps cut at the top of the rows between the macros moved the
-  partition's latest register to 240 ps and the top's skew at its clock tree
-  stage to 121.7 ps, over 120 ps; fewer straps with a wider FF guard band on
-  the operand outputs took the hold cells to 7.79%.
+- The partition's views are 0.9 ps pessimistic against flat timing on the
+  operand outputs' hold at FF, the closest of any row. The views' guard bands
+  for the budgets' reference register are a bound on how far the spine's mean
+  clock arrival lies from the block's (12.5 ps after it at SS and 3.9 ps
+  before it at FF in this run). A change to the spine's tree or the
+  partition's must pass `make abstract-vs-flat` again, which fails where a
+  band no longer covers it.
 - The load path takes at least one load every two cycles (32 back-to-back
   loads in 52 cycles), not one a cycle: a captured load holds the partitions'
   load register until it wins its port. Reaching one a cycle needs a second
@@ -126,24 +105,21 @@ Open items and known weaknesses:
   which a property check proved stays a strict order from zero and one
   starts, so it only relabels ways; and the counter snapshot taken one edge
   earlier, which the specification (section 7) leaves free.
-- The pipeline Murphi model checks the bounded reader-wait rule; the message
-  model still checks the first rule (`model/murphi/README.rst`).
+- The message Murphi model checks the load rule's record and single hold in
+  every order of events but has no cycles, so the starvation and reader-wait
+  bounds are checked in the pipeline model alone, at two loads and two
+  sources (`model/murphi/README.rst`).
 - The register-file macro has a typical Liberty view only, so paths through
   it and its power and drop are estimates (the sign-off notes say so). The
   operand energy counts 3.5 mW a macro on top of its Liberty power: without
-  it the block takes 224.6 pJ an instruction.
+  it the block takes 224.8 pJ an instruction.
 - The partition's and the top's sustained workloads have different operand
   mixes (the specification, section 12.5), so the energy figure adds
   partitions and spine measured on different traffic.
 - Static drop is computed with ideal supplies on the top's M9 straps, not at
   bumps.
-- Setup at the partition's inputs is thin: sign-off reads +5.0 ps at SS on
-  `dec_rd_row[27]` through two hold buffers, and the partition's flow +0.3 ps
-  on the same path.
-- The views' guard bands for the budgets' reference register are a bound on
-  how far the spine's mean clock arrival lies from the block's (+23.6 ps at
-  SS in this run). A change to the spine's tree must pass `make
-  abstract-vs-flat` again, which fails where a band no longer covers it.
+- The top's own scan chains are stitched by location only; 217 of its hold
+  cells drive scan inputs.
 - The top's own Liberty views are handed over but not compared with flat
   timing; only the partition's are.
 - The clock split between the top and the partition was derived again for
@@ -152,32 +128,35 @@ Open items and known weaknesses:
 
 ## Release 1.0
 
-Version 1.0 is built from commit 4093e52: its RTL (frozen at 3722b9b),
+Version 1.0 is built from commit f5b076d: its RTL (frozen at 3722b9b),
 constraints, flow scripts and sign-off configurations. Later commits change
-documents, records and pictures, and let the project's own target checks take
-listed misses (e5b0ff4); the layout build reads none of them.
-The release run (`runs/2026-12-25-release-2.rst`) ran `make signoff` on a
+the message Murphi model, the CI entry point's package step, documents,
+records and pictures; the layout build and the sign-off runs read none of
+them.
+The release run (`runs/2026-12-25-release-3.rst`) ran `make signoff` on a
 fresh clone of that commit with an empty build folder, which built both
 levels to GDS and the hand-off views (`make views`), ran `signoff run` on
 each level and the project's own checks, and then `signoff run --release` on
-each level. A first release run on f1e6052 (`runs/2026-12-25-release.rst`)
-had left the top open on rule M4.W.3.
+each level. Two earlier release runs are recorded: on f1e6052
+(`runs/2026-12-25-release.rst`), which left the top open on rule M4.W.3, and
+on 4093e52 (`runs/2026-12-25-release-2.rst`), which missed three own
+targets.
 
 | Item | Result |
 |---|---|
 | `grf_slice` sign-off | SIGNOFF PASS, 28 checks; `--release`: SIGNOFF PASS, 29 checks |
 | `galjoen_rf` sign-off | SIGNOFF PASS, 29 checks; `--release`: SIGNOFF PASS, 30 checks |
-| Own checks of `make signoff` | 18 of 21 steps passed; failed: targets (hold cells 7.17%), partition views against flat timing (FF operand-output hold), clock galjoen_rf (port-path register offset at SS). Run again on the clone's build with the three misses listed (e5b0ff4), the three checks pass and print each as a listed miss |
+| Own checks of `make signoff` | 21 of 21 steps passed |
 | Hand-off views | built from the clean clone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode for each level, the partition's port budgets, flat timing reports |
-| `signoff/pending` | three rows of the project's own, the missed targets (`targets:galjoen_rf:cells_hold_share`, `targets:galjoen_rf:clock_port_offset_ss`, `targets:grf_slice:views_ff_opd_src_hold`); none for a check of the `signoff` command |
+| `signoff/pending` | empty |
 | `tb/pending` | none: no testbench check is pending |
 
 Closed: the sign-off of both levels with and without `--release`, every
-target of the table above but the three marked missed, the hand-off views and
-their notes (`doc/integration.rst`, section 7), the operand energy table (the
-specification, section 12). Open: the three missed targets and the items
-listed under Status. The figures of this README come from that run; the
-comparison of each with the run is in its record.
+target of the table above, the hand-off views and their notes
+(`doc/integration.rst`, section 7), the operand energy table (the
+specification, section 12). Open: the items listed under Status. The figures
+of this README come from that run; the comparison of each with the run is in
+its record.
 
 ## RTL freeze
 
@@ -205,7 +184,8 @@ test. Coverage runs in CI.
 ## Building and testing
 
 The flow needs the ASAP7 platform of the OpenROAD flow scripts (`FLOW_HOME`),
-the tools listed in `tools/README.rst`, and the sign-off command `signoff`,
+the tools listed in `tools/README.rst`, Python 3 with NumPy (the partition's
+scan chain order), and the sign-off command `signoff`,
 which is required: it judges the benches, coverage, mutants, constraints,
 timing and layouts of each level.
 
