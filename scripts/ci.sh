@@ -59,6 +59,8 @@ step "timing exceptions" make exceptions BUILD="$BUILD" THREADS=4
 step "timing exceptions on a bad constraint" make exceptions-mutant BUILD="$BUILD" THREADS=4
 step "partition views against flat timing" make abstract-vs-flat BUILD="$BUILD" THREADS=4
 step "views without guard bands" make abstract-vs-flat-mutant BUILD="$BUILD" THREADS=4
+step "top views against flat timing" make top-view-vs-flat BUILD="$BUILD" THREADS=4
+step "top views with a shifted setup table" make top-view-vs-flat-mutant BUILD="$BUILD" THREADS=4
 step "flat timing on a broken netlist" make check-flat-timing-mutant BUILD="$BUILD" THREADS=4
 step "flat timing against a tighter target" make check-flat-timing-tight BUILD="$BUILD" THREADS=4
 step "cells on a changed layout" make check-cells-mutant BUILD="$BUILD"

@@ -42,6 +42,7 @@ step "targets" make targets BUILD="$BUILD" THREADS=4
 step "timing exceptions" make exceptions BUILD="$BUILD" THREADS=4
 step "partition views against flat timing" make abstract-vs-flat BUILD="$BUILD" THREADS=4
 step "views without guard bands" make abstract-vs-flat-mutant BUILD="$BUILD" THREADS=4
+step "top views against flat timing" make top-view-vs-flat BUILD="$BUILD" THREADS=4
 step "operand energy" make energy BUILD="$BUILD"
 step "operand energy on bad reports" make energy-mutant BUILD="$BUILD"
 step "clock grf_slice" make clock-report-grf_slice BUILD="$BUILD" THREADS=4
