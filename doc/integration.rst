@@ -169,12 +169,15 @@ File                             Contents                       Use and limits
                                                                 cell on the inputs. The partition's
                                                                 views carry the guard bands of the
                                                                 specification, section 11.2, with
-                                                                which they read at least 0.9 ps
+                                                                which they read at least 0.8 ps
                                                                 less slack than flat timing on the
                                                                 partition's port paths on run
-                                                                ``release-1.0-3``. Paths through the
-                                                                register file macro rest on its
-                                                                typical view, derated by 10%
+                                                                ``release-1.0-3``. The top's views
+                                                                carry the guard bands of its own
+                                                                check against flat timing, below.
+                                                                Paths through the register file
+                                                                macro rest on its typical view,
+                                                                derated by 10%
 ``LEVEL.v``                      routed netlist                 for equivalence and gate-level runs
 ``LEVEL_{ss,tt,ff}.spef``        extracted wires                the kit's extraction rules hold one
                                                                 process corner, so the three files are
@@ -188,6 +191,28 @@ File                             Contents                       Use and limits
                                                                 modes, and ``flat_timing.txt``, the
                                                                 targets against them
 ================================ ============================== =========================================
+
+``make top-view-vs-flat`` times a harness of registers around the top at SS
+and FF, once on the top's views and once on both routed netlists with their
+extracted wires, and fails where a view reads more slack than flat timing
+(``runs/2026-12-25-top-view.rst``). Flat timing adds delay for APB address
+bits that switch together at one gate of the decode, which a view cannot
+hold, and each view lumps its pins' wires and the clock wire into pin loads.
+The top's views therefore carry the guard bands listed below in ps, with
+which every port class reads less slack than flat timing at SS and FF. The
+TT view takes the SS bands. The APB bands ask the chip to hold the APB
+inputs 31 ps (SS) longer after ``apb_clk`` than the unguarded view did.
+
+=============================== ======== ======== ===============================
+Tables                          SS, TT   FF       Cause
+=============================== ======== ======== ===============================
+``apb_p*`` inputs, setup        +31      +14      inputs switching together
+``apb_p*`` inputs, hold         +31      +17      inputs switching together
+every input, hold               +1       +1       input wire lumped into the pin
+every input, setup              +3       +2       clock wire lumped into the pin
+every output, early arc         -4       -2       clock wire lumped into the
+                                                  pin, output arcs
+=============================== ======== ======== ===============================
 
 The H-tree is built by ``flow/galjoen_rf/clock.tcl``, which finds the
 partitions, the spine rows and the corner pin by query. On a changed

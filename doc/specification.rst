@@ -842,8 +842,8 @@ release-1.0-2. With the spine's registers balanced 7 ps ahead of the
 partitions' latest (section 10.1) it lies 12.5 ps after the block's at SS and
 3.9 ps before it at FF on run release-1.0-3, which the FF bands on the
 result input's setup and the operands' early arc cover. There the views read
-at least 0.9 ps less slack than flat timing on every row, the operands' hold
-at FF being the closest. The bands take nothing from the budgets above,
+at least 0.8 ps less slack than flat timing on every row, and 0.9 ps on the
+operands' hold at FF. The bands take nothing from the budgets above,
 which flat timing meets.
 
 11.3 Static drop

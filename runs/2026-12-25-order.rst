@@ -134,9 +134,9 @@ in its level.
 5. Open
 =======
 
-The views are 0.9 ps pessimistic on the operands' hold at FF, the least of
-any row, so a change to the spine's tree or the partition's can turn the row
-optimistic; ``make abstract-vs-flat`` fails where it does. The top's own
+The views are 0.9 ps pessimistic on the operands' hold at FF, near the
+least of any row (0.8 ps on the inputs' setup at SS), so a change to the
+spine's tree or the partition's can turn the row optimistic; ``make abstract-vs-flat`` fails where it does. The top's own
 chains are not reordered (217 of its hold cells drive scan inputs). The
 window of 1.5 ps and the detour of 50 um were set from the table above, and
 no other values were tried apart from the first, grouped version. The

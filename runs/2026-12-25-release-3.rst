@@ -539,7 +539,19 @@ each file's SHA-256. The three SPEF files of a level are one extraction.
    945b57bea5922f5c  galjoen_rf/handoff/galjoen_rf.shift.sdc
 
 The partition's and the top's LEF and the partition's SDC are the same as on
-run ``release-1.0-2``. The top's SDC differ, since they resolve the mean
+run ``release-1.0-2``.
+
+After the run, commit 58af503 gave the top's Liberty views guard bands
+(``runs/2026-12-25-top-view.rst``). ``make views`` on a working build whose
+final DEF, netlist and partition views are this run's byte for byte wrote the
+top's views again; their unbanded copies equal the views above, and the
+banded ones begin as below.
+
+.. code-block:: text
+
+   1e505944e6314bde  galjoen_rf/handoff/galjoen_rf_ss.lib
+   eaadf5f8713af83a  galjoen_rf/handoff/galjoen_rf_tt.lib
+   565a38f389e26900  galjoen_rf/handoff/galjoen_rf_ff.lib The top's SDC differ, since they resolve the mean
 clock arrival of the spine's registers, which moved with the balance.
 
 ``make ci`` on a fresh clone of f5b076d (its own build folder, an empty home
@@ -589,6 +601,7 @@ The figures of the specification's sections 9.1, 9.3, 10.3, 11.2, 11.3 and
 =======
 
 Both levels end in SIGNOFF PASS, with and without ``--release``, and every
-own target is met, so ``signoff/pending`` is empty. The closest figure is the
-views' operand hold at FF, 0.9 ps pessimistic against flat timing. The other
+own target is met, so ``signoff/pending`` is empty. The closest figures are
+the views' input setup at SS and operand hold at FF, 0.8 and 0.9 ps
+pessimistic against flat timing. The other
 open items and weaknesses are those of the README's status section.

@@ -382,6 +382,8 @@ The runs that decided something have a record of their own:
   register, and the views' FF bands, which met the three targets.
 * ``2026-12-25-release-3.rst``: the third release run of version 1.0, on
   f5b076d, from which the README's figures come.
+* ``2026-12-25-top-view.rst``: the top's own Liberty views against flat
+  timing in a harness of registers, and the guard bands that they then took.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
 --record`` in ``signoff.csv``. The RTL is frozen at the files of 3722b9b, whose change the reader-wait record gives.

@@ -74,6 +74,7 @@ clock-report-LEVEL`, `make check-floorplan-LEVEL`).
 | Router DRC | 0 | 0 at both levels | flow |
 | Layout DRC | no rule beyond a stock block's | none at either level (288 of 1,440 windows at the top) | sign-off drc |
 | Partition views against flat timing (section 11.2) | no view slack above flat | every row pessimistic, by 0.8 ps at least (0.9 ps on the FF operand-output hold) | `make abstract-vs-flat` |
+| Top's views against flat timing (integration notes, section 7) | no view slack above flat | every port class pessimistic at SS and FF, by 0.19 ps at least, with the top's guard bands | `make top-view-vs-flat` |
 | Operand energy (a line item, no limit) | -- | 437.1 pJ per issued instruction, 449.0 mW at TT, both estimates (macros' typical view and 3.5 mW) | `make energy` |
 | Reader wait in T | 18 T cycles | 14 worst in the load-stream run, 11 in the back-to-back case | bench `+test=load_rate,reader_wait`, `+test=cases` |
 | Timing exceptions on clk-to-clk paths | none | none; 4,024 endpoints under exceptions in `func`, each listed | `make exceptions` |
@@ -89,7 +90,8 @@ target applies beyond Liberty's, which sign-off's electrical check judges.
 Open items and known weaknesses:
 
 - The partition's views are 0.9 ps pessimistic against flat timing on the
-  operand outputs' hold at FF, the closest of any row. The views' guard bands
+  operand outputs' hold at FF, the row that the new FF band covers, and
+  0.8 ps on the inputs' setup at SS, the least of any row. The views' guard bands
   for the budgets' reference register are a bound on how far the spine's mean
   clock arrival lies from the block's (12.5 ps after it at SS and 3.9 ps
   before it at FF in this run). A change to the spine's tree or the
@@ -120,8 +122,12 @@ Open items and known weaknesses:
   bumps.
 - The top's own scan chains are stitched by location only; 217 of its hold
   cells drive scan inputs.
-- The top's own Liberty views are handed over but not compared with flat
-  timing; only the partition's are.
+- The top's own Liberty views carry guard bands from `make
+  top-view-vs-flat` (`runs/2026-12-25-top-view.rst`). The largest is 31 ps
+  on the APB inputs at SS, where flat timing adds delay for address bits that
+  switch together at one gate of the decode, which a view cannot hold, so
+  the chip must hold its APB inputs that much longer. Only SS and FF in the
+  functional mode were compared; the TT views carry the SS bands.
 - The clock split between the top and the partition was derived again for
   the wider partition (260 ps in the partition in place of 230 ps); the
   insertion delay stays within 650 ps.
@@ -129,10 +135,12 @@ Open items and known weaknesses:
 ## Release 1.0
 
 Version 1.0 is built from commit f5b076d: its RTL (frozen at 3722b9b),
-constraints, flow scripts and sign-off configurations. Later commits change
-the message Murphi model, the CI entry point's package step, documents,
-records and pictures; the layout build and the sign-off runs read none of
-them.
+constraints, flow scripts and sign-off configurations. Later commits add
+guard bands to the top's Liberty views and their check against flat timing
+(58af503), which change only the top's hand-off Liberty views, and
+change the message Murphi model, the CI entry point's package step,
+documents, records and pictures; the layout build and the sign-off runs read
+none of them.
 The release run (`runs/2026-12-25-release-3.rst`) ran `make signoff` on a
 fresh clone of that commit with an empty build folder, which built both
 levels to GDS and the hand-off views (`make views`), ran `signoff run` on
@@ -147,7 +155,7 @@ targets.
 | `grf_slice` sign-off | SIGNOFF PASS, 28 checks; `--release`: SIGNOFF PASS, 29 checks |
 | `galjoen_rf` sign-off | SIGNOFF PASS, 29 checks; `--release`: SIGNOFF PASS, 30 checks |
 | Own checks of `make signoff` | 21 of 21 steps passed |
-| Hand-off views | built from the clean clone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode for each level, the partition's port budgets, flat timing reports |
+| Hand-off views | built from the clean clone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode for each level, the partition's port budgets, flat timing reports; the top's Liberty views written again with their guard bands (58af503) from the same final database |
 | `signoff/pending` | empty |
 | `tb/pending` | none: no testbench check is pending |
 
@@ -214,7 +222,9 @@ and no file sourced) under `build/LEVEL/handoff/`. `make exceptions` lists
 the endpoints under each of the top's timing exceptions, and `make pictures`
 copies the final overviews into `doc/images/`. `make abstract-vs-flat`
 compares the top's timing on the partition's views with flat timing and
-fails where a view reads more slack than flat, and `make energy` splits the
+fails where a view reads more slack than flat. `make top-view-vs-flat` does
+the same for the top's own hand-off views, in a harness of registers around
+the top at SS and FF, and `make energy` splits the
 sign-off power runs into the operand energy table. Single
 stages are `make place-LEVEL`, `make eco-LEVEL`, `make final-LEVEL`,
 `make gds-LEVEL` and `make model` (the Murphi models, outside CI).
