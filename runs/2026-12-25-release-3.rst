@@ -539,7 +539,8 @@ each file's SHA-256. The three SPEF files of a level are one extraction.
    945b57bea5922f5c  galjoen_rf/handoff/galjoen_rf.shift.sdc
 
 The partition's and the top's LEF and the partition's SDC are the same as on
-run ``release-1.0-2``.
+run ``release-1.0-2``. The top's SDC differ, since they resolve the mean
+clock arrival of the spine's registers, which moved with the balance.
 
 After the run, commit 58af503 gave the top's Liberty views guard bands
 (``runs/2026-12-25-top-view.rst``). ``make views`` on a working build whose
@@ -551,8 +552,7 @@ banded ones begin as below.
 
    1e505944e6314bde  galjoen_rf/handoff/galjoen_rf_ss.lib
    eaadf5f8713af83a  galjoen_rf/handoff/galjoen_rf_tt.lib
-   565a38f389e26900  galjoen_rf/handoff/galjoen_rf_ff.lib The top's SDC differ, since they resolve the mean
-clock arrival of the spine's registers, which moved with the balance.
+   565a38f389e26900  galjoen_rf/handoff/galjoen_rf_ff.lib
 
 ``make ci`` on a fresh clone of f5b076d (its own build folder, an empty home
 folder and a bare environment) passed 33 of 33 steps in 33.2 minutes, beside
