@@ -557,7 +557,9 @@ banded ones begin as below.
 ``make ci`` on a fresh clone of f5b076d (its own build folder, an empty home
 folder and a bare environment) passed 33 of 33 steps in 33.2 minutes, beside
 the top's ``--release`` run. Its final DEF of each level was identical, byte
-for byte, to this run's.
+for byte, to this run's. ``make ci`` on a fresh clone of 9a7ab82, which adds
+the top's view bands and their check, passed 35 of 35 steps in 33.7 minutes
+in the same way, again with this run's final DEFs.
 
 6. The README's figures against the run
 =======================================
