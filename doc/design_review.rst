@@ -313,3 +313,67 @@ on the bank in every allowed cycle. Its four findings are listed below.
      - Rewritten in sections 2, 4 and 5.2, and in the interface document,
        sections 2.2, 3.1, 3.3, 3.4, 4.2, 4.3, 5.1, 5.2 and 7.4.
      - this record
+
+6. Review of the operand power changes
+======================================
+
+The operand power release gates the clocks of registers in the cycles in
+which they would load a value that no output can observe, and keeps a macro's
+write clock off for a load that leaves both of its lanes out. Before the RTL
+changed, reviewers who had no part in the changes got the specification, the
+interface document and the planned changes, and worked these cases through
+them: a gated register read in the cycle after its enable falls, scan shift
+through the gated registers, a core reset in mid-traffic with the gates
+closed, a load winning its port while a macro's write clock stays off, and
+every port whose value could change. They ran the four-state reset checks,
+both benches one test at a time and a lockstep bench of the old and new load
+buffers (200,000 cycles, ten resets in mid-traffic, no mismatch). Their
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 28
+     - The immediate register's gate took its enable from the immediate
+       select, which is decoded from a select register without a reset, so
+       after a reset the enable is unknown and the partition's reset check
+       fails.
+     - serious
+     - The enable is the immediate select of a loaded source only: the
+       source load bits are reset, and a loaded operand is the only path by
+       which the immediate reaches a pin.
+     - ``make xcheck-grf_slice``
+   * - 29
+     - The LRF entries' write data was to be ANDed with the entry's write,
+       on the claim that an entry captures only while written. With
+       ``test_mode`` every gate is open, so the entries would capture 0 where
+       the specification (section 8.3) and the partition bench expect the
+       last result.
+     - serious
+     - The change was dropped. A variant that passes the write data in test
+       mode measured no power gain on the partition's workload (53.68 mW
+       against 53.62 mW), and its cells moved the outline.
+     - partition bench ``+test=retention``
+   * - 30
+     - Comments and documents still gave the load register's enable as a
+       data select with a fan-out of 132, a write clock per bank, and no
+       clock gates at the top.
+     - minor
+     - The specification (sections 2, 10.1, 10.2, 11.2 and 12) and the
+       comments were brought up to date.
+     - this record
+   * - 31
+     - The free entries of the load buffer now keep stale data, and the
+       partitions' ``ld_data`` pins show it in cycles without
+       ``ld_capture``.
+     - none
+     - The partition captures ``ld_data`` only at the edge after
+       ``ld_capture`` (section 6.2), and a capture needs a valid head, which
+       a push always loads. No top-level port changes in any cycle.
+     - lockstep bench of the review; top bench, all runs

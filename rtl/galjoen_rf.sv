@@ -199,6 +199,7 @@ module galjoen_rf (
     .rst_n        (spine_rst_n),
     .rst_async_n  (rst_n),
     .ready_en     (ready_en),
+    .test_mode    (test_mode),
     .ld_valid     (ld_valid),
     .ld_warp      (ld_warp),
     .ld_reg       (ld_reg),
@@ -316,6 +317,7 @@ module galjoen_rf (
   grf_counters u_counters (
     .clk           (clk),
     .rst_n         (spine_rst_n),
+    .test_mode     (test_mode),
     .ev_issued     (ev_issued),
     .ev_conflict   (ev_conflict),
     .ev_lrf_hits   (ev_lrf_hits),

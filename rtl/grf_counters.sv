@@ -8,6 +8,7 @@ module grf_counters
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        ev_issued,
   input  logic        ev_conflict,
@@ -121,14 +122,48 @@ module grf_counters
     increment[CNT_REASSIGN] = {2'b00, reassign_q};
   end
 
+  // A counter's low half is clocked only in a cycle that adds to it, and its
+  // high half only when the low half carries, or at a reset.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_count
-    always_ff @(posedge clk) begin
+    logic        low_clk;
+    logic        high_clk;
+    logic [16:0] low_sum;
+    logic [15:0] low_q;
+    logic [15:0] high_q;
+
+    assign low_sum = {1'b0, low_q} + {14'd0, increment[i]};
+
+    grf_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (!rst_n || increment[i] != '0),
+      .test_enable (test_mode),
+      .gated_clk   (low_clk)
+    );
+
+    grf_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (!rst_n || low_sum[16]),
+      .test_enable (test_mode),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
       if (!rst_n) begin
-        count[i] <= '0;
+        low_q <= '0;
       end else begin
-        count[i] <= count[i] + {29'd0, increment[i]};
+        low_q <= low_sum[15:0];
       end
     end
+
+    always_ff @(posedge high_clk) begin
+      if (!rst_n) begin
+        high_q <= '0;
+      end else begin
+        high_q <= high_q + {15'd0, low_sum[16]};
+      end
+    end
+
+    assign count[i] = {high_q, low_q};
   end
 
   // ---------------------------------------------------------------------------

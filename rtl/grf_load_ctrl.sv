@@ -8,6 +8,7 @@ module grf_load_ctrl (
   input  logic          rst_n,
   input  logic          rst_async_n,
   input  logic          ready_en,
+  input  logic          test_mode,
 
   input  logic          ld_valid,
   input  logic [3:0]    ld_warp,
@@ -67,9 +68,6 @@ module grf_load_ctrl (
   assign push = ld_valid & ld_ready;
   assign pop  = ld_capture;
 
-  // A free entry takes ld_data in every cycle and the handshake sets only its
-  // valid bit. This keeps ld_valid, which arrives late, off the enables of the
-  // 1,065 data flops of an entry.
   assign head_from_tail  = pop & tail_valid;
   assign head_from_input = pop ? !tail_valid : !head_valid;
   assign tail_from_input = pop ? tail_valid : (head_valid & !tail_valid);
@@ -94,19 +92,89 @@ module grf_load_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_from_tail) begin
-      head <= tail;
-    end else if (head_from_input) begin
-      head <= incoming;
+  // ---------------------------------------------------------------------------
+  // Entry storage
+  // ---------------------------------------------------------------------------
+  // An entry is clocked only when a load is pushed into it or moves from the
+  // tail to the head, and a free entry keeps stale contents, which no output
+  // reads. The gates are split by lane so that each drives a leaf's worth of
+  // flops; ld_valid reaches them beside the east-edge pins.
+  logic        head_load;
+  logic        tail_load;
+  load_entry_t head_next;
+
+  assign head_load = head_from_tail | (head_from_input & push);
+  assign tail_load = tail_from_input & push;
+  assign head_next = head_from_tail ? tail : incoming;
+
+  for (genvar lane = 0; lane < 32; lane++) begin : head_lane
+    logic        lane_clk;
+    logic [32:0] lane_q;
+
+    grf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (test_mode),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_q <= {head_next.mask[lane], head_next.data[32*lane +: 32]};
     end
+
+    assign head.data[32*lane +: 32] = lane_q[31:0];
+    assign head.mask[lane]          = lane_q[32];
   end
 
-  always_ff @(posedge clk) begin
-    if (tail_from_input) begin
-      tail <= incoming;
+  for (genvar lane = 0; lane < 32; lane++) begin : tail_lane
+    logic        lane_clk;
+    logic [32:0] lane_q;
+
+    grf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tail_load),
+      .test_enable (test_mode),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_q <= {incoming.mask[lane], incoming.data[32*lane +: 32]};
     end
+
+    assign tail.data[32*lane +: 32] = lane_q[31:0];
+    assign tail.mask[lane]          = lane_q[32];
   end
+
+  // Warp and register
+  logic       head_index_clk;
+  logic       tail_index_clk;
+  logic [8:0] head_index_q;
+  logic [8:0] tail_index_q;
+
+  grf_clock_gate u_head_index_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_mode),
+    .gated_clk   (head_index_clk)
+  );
+
+  grf_clock_gate u_tail_index_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (test_mode),
+    .gated_clk   (tail_index_clk)
+  );
+
+  always_ff @(posedge head_index_clk) begin
+    head_index_q <= {head_next.warp, head_next.reg_index};
+  end
+
+  always_ff @(posedge tail_index_clk) begin
+    tail_index_q <= {incoming.warp, incoming.reg_index};
+  end
+
+  assign {head.warp, head.reg_index} = head_index_q;
+  assign {tail.warp, tail.reg_index} = tail_index_q;
 
   // Load bus from the head
   assign ld_part_data = head.data;

@@ -164,13 +164,28 @@ module grf_slice
     end
   end
 
-  // Selects and immediate
+  // Selects
   always_ff @(posedge clk) begin
     lrf_pick_q  <= lrf_pick_d;
     orf_pick_q  <= orf_pick_d;
     bank_pick_q <= bank_pick_d;
     imm_pick_q  <= imm_pick_d;
-    imm_q       <= dec_imm_q;
+  end
+
+  // The immediate reaches the pins only through a loaded operand that
+  // selects it, so it is clocked only then. The load bits are reset and the
+  // selects are not, which keeps the gate's enable known after reset.
+  logic imm_clk;
+
+  grf_clock_gate u_imm_gate (
+    .clk         (clk),
+    .enable      (|(imm_pick_d & dec_src_load_q)),
+    .test_enable (test_mode),
+    .gated_clk   (imm_clk)
+  );
+
+  always_ff @(posedge imm_clk) begin
+    imm_q <= dec_imm_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -202,15 +217,20 @@ module grf_slice
   // ---------------------------------------------------------------------------
   logic [SLICE_BITS-1:0]  load_data_q;
   logic [SLICE_LANES-1:0] load_mask_q;
+  logic                   load_clk;
 
-  // ld_capture arrives late from the east end of the spine and acts at the
-  // next edge, so it selects the flops' data rather than gating their clock:
-  // a clock gate's enable setup and its early clock leave it no time.
-  always_ff @(posedge clk) begin
-    if (ld_capture) begin
-      load_data_q <= ld_data;
-      load_mask_q <= ld_mask;
-    end
+  // ld_capture arrives late from the east end of the spine, but it drives
+  // one gate's enable in place of 132 data selects.
+  grf_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (ld_capture),
+    .test_enable (test_mode),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_data_q <= ld_data;
+    load_mask_q <= ld_mask;
   end
 
   // ---------------------------------------------------------------------------
@@ -219,7 +239,7 @@ module grf_slice
   logic [SLICE_BITS-1:0]                 load_bit_mask;
   logic [BANKS-1:0]                      res_bank_hit;
   logic [BANKS-1:0]                      ld_bank_hit;
-  logic [BANKS-1:0]                      bank_write;
+  logic [BANKS-1:0][1:0]                 half_write;
   logic [BANKS-1:0][6:0]                 bank_write_row;
   logic [BANKS-1:0][SLICE_BITS-1:0]      bank_write_data;
   logic [BANKS-1:0][SLICE_BITS-1:0]      bank_write_mask;
@@ -238,10 +258,19 @@ module grf_slice
     for (int b = 0; b < BANKS; b++) begin
       res_bank_hit[b]    = dec_res_wr_q & (dec_res_bank_q == 2'(b));
       ld_bank_hit[b]     = dec_ld_wr_q & (dec_ld_bank_q == 2'(b));
-      bank_write[b]      = res_bank_hit[b] | ld_bank_hit[b];
       bank_write_row[b]  = res_bank_hit[b] ? dec_res_row_q : dec_ld_row_q;
       bank_write_data[b] = res_bank_hit[b] ? last_result_q : load_data_q;
       bank_write_mask[b] = res_bank_hit[b] ? '1 : load_bit_mask;
+    end
+  end
+
+  // A load that leaves both lanes of a macro out of its mask writes nothing
+  // there, so that macro's write clock stays off.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int h = 0; h < 2; h++) begin
+        half_write[b][h] = res_bank_hit[b] | (ld_bank_hit[b] & (|load_mask_q[2*h +: 2]));
+      end
     end
   end
 
@@ -251,7 +280,7 @@ module grf_slice
     .read_enable  (dec_rd_en_q[0]),
     .read_row     (dec_rd_row_q[6:0]),
     .read_data    (bank_data[0][63:0]),
-    .write_enable (bank_write[0]),
+    .write_enable (half_write[0][0]),
     .write_row    (bank_write_row[0]),
     .write_data   (bank_write_data[0][63:0]),
     .write_mask   (bank_write_mask[0][63:0]),
@@ -263,7 +292,7 @@ module grf_slice
     .read_enable  (dec_rd_en_q[0]),
     .read_row     (dec_rd_row_q[6:0]),
     .read_data    (bank_data[0][127:64]),
-    .write_enable (bank_write[0]),
+    .write_enable (half_write[0][1]),
     .write_row    (bank_write_row[0]),
     .write_data   (bank_write_data[0][127:64]),
     .write_mask   (bank_write_mask[0][127:64]),
@@ -276,7 +305,7 @@ module grf_slice
     .read_enable  (dec_rd_en_q[1]),
     .read_row     (dec_rd_row_q[13:7]),
     .read_data    (bank_data[1][63:0]),
-    .write_enable (bank_write[1]),
+    .write_enable (half_write[1][0]),
     .write_row    (bank_write_row[1]),
     .write_data   (bank_write_data[1][63:0]),
     .write_mask   (bank_write_mask[1][63:0]),
@@ -288,7 +317,7 @@ module grf_slice
     .read_enable  (dec_rd_en_q[1]),
     .read_row     (dec_rd_row_q[13:7]),
     .read_data    (bank_data[1][127:64]),
-    .write_enable (bank_write[1]),
+    .write_enable (half_write[1][1]),
     .write_row    (bank_write_row[1]),
     .write_data   (bank_write_data[1][127:64]),
     .write_mask   (bank_write_mask[1][127:64]),
@@ -301,7 +330,7 @@ module grf_slice
     .read_enable  (dec_rd_en_q[2]),
     .read_row     (dec_rd_row_q[20:14]),
     .read_data    (bank_data[2][63:0]),
-    .write_enable (bank_write[2]),
+    .write_enable (half_write[2][0]),
     .write_row    (bank_write_row[2]),
     .write_data   (bank_write_data[2][63:0]),
     .write_mask   (bank_write_mask[2][63:0]),
@@ -313,7 +342,7 @@ module grf_slice
     .read_enable  (dec_rd_en_q[2]),
     .read_row     (dec_rd_row_q[20:14]),
     .read_data    (bank_data[2][127:64]),
-    .write_enable (bank_write[2]),
+    .write_enable (half_write[2][1]),
     .write_row    (bank_write_row[2]),
     .write_data   (bank_write_data[2][127:64]),
     .write_mask   (bank_write_mask[2][127:64]),
@@ -326,7 +355,7 @@ module grf_slice
     .read_enable  (dec_rd_en_q[3]),
     .read_row     (dec_rd_row_q[27:21]),
     .read_data    (bank_data[3][63:0]),
-    .write_enable (bank_write[3]),
+    .write_enable (half_write[3][0]),
     .write_row    (bank_write_row[3]),
     .write_data   (bank_write_data[3][63:0]),
     .write_mask   (bank_write_mask[3][63:0]),
@@ -338,7 +367,7 @@ module grf_slice
     .read_enable  (dec_rd_en_q[3]),
     .read_row     (dec_rd_row_q[27:21]),
     .read_data    (bank_data[3][127:64]),
-    .write_enable (bank_write[3]),
+    .write_enable (half_write[3][1]),
     .write_row    (bank_write_row[3]),
     .write_data   (bank_write_data[3][127:64]),
     .write_mask   (bank_write_mask[3][127:64]),
