@@ -19,9 +19,10 @@ set block [ord::get_db_block]
 # group has at most the fanout and fits within the span.
 #                   cell                         fanout                   span (um)
 set leaf_cell       BUFx12f_ASAP7_75t_L;  set leaf_fanout       16;  set leaf_span   60
+set free_leaf_cell  BUFx6f_ASAP7_75t_L
 set gate_cell       ICGx8DC_ASAP7_75t_L
 set drive_cell      BUFx6f_ASAP7_75t_L;   set drive_fanout       8;  set drive_span  40
-set trunk_cell      BUFx16f_ASAP7_75t_L;  set trunk_fanout       8;  set trunk_span  40
+set trunk_cell      BUFx12f_ASAP7_75t_L;  set trunk_fanout       8;  set trunk_span  40
 set root_cell       BUFx24_ASAP7_75t_L;   set root_fanout        9;  set root_span  150
 
 # =============================================================================
@@ -131,8 +132,10 @@ foreach gate $gates {
 }
 
 # Registers on the pin get a buffer level in place of the gates, so that they
-# sit as deep in the tree as the gated ones.
-set leaves [buffer_level $clock_net $ungated $leaf_cell $leaf_fanout $leaf_span clock_leaf]
+# sit as deep in the tree as the gated ones. Their leaves switch in every
+# cycle, so they take the smaller leaf cell: with the strong one they led the
+# gated registers by about 35 ps at SS and drew half the tree's power.
+set leaves [buffer_level $clock_net $ungated $free_leaf_cell $leaf_fanout $leaf_span clock_leaf]
 set drives [buffer_level $clock_net $leaves $drive_cell $drive_fanout $drive_span clock_drive]
 
 # =============================================================================
