@@ -21,6 +21,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set trunk_cell     BUFx16f_ASAP7_75t_L
 set tap_cell       BUFx12f_ASAP7_75t_L
 set delay_cell     BUFx4f_ASAP7_75t_L
+set gate_cell      ICGx8DC_ASAP7_75t_L
 set spine_buffers  {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Longest unbuffered run of the trunk, in microns
@@ -165,16 +166,26 @@ puts [format "Columns: %s um, root at %.3f um" [join [lmap x $column_x {format %
 # Sinks
 # =============================================================================
 set clock_net [$clock_port getNet]
+# The spine's clock gates (a lane of a load buffer entry, or an event
+# counter) drive their registers with no buffer below them, so they take the
+# strongest gate, and a tap of their own that is balanced like the
+# registers' taps.
 set spine_registers {}
+set spine_gates     {}
 foreach iterm [$clock_net getITerms] {
-  if {![[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[string match ICG* [$master getName]]} {
+    [$iterm getInst] swapMaster [$db findMaster $gate_cell]
+    lappend spine_gates $iterm
+  } elseif {![$master isBlock]} {
     lappend spine_registers $iterm
   }
 }
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
-puts [format "Sinks: %d partitions, %d spine registers" [llength $columns] [llength $spine_registers]]
+puts [format "Sinks: %d partitions, %d spine registers, %d spine clock gates" \
+  [llength $columns] [llength $spine_registers] [llength $spine_gates]]
 
 # =============================================================================
 # Trunk
@@ -221,9 +232,9 @@ foreach half $half_buffers side {west east} pair {{0 1} {2 3}} {
   drive $half clock_half_${side}_out [lmap index $pair {[lindex $column_buffers $index] findITerm A}]
 }
 
-# Spine registers by nearest column
-set tap_loads {}
-foreach iterm $spine_registers {
+# Spine registers and clock gates by nearest column
+proc nearest_column {iterm} {
+  global column_x
   set box     [[$iterm getInst] getBBox]
   set x       [expr {([$box xMin] + [$box xMax]) / 2}]
   set nearest 0
@@ -232,7 +243,16 @@ foreach iterm $spine_registers {
       set nearest $index
     }
   }
-  dict lappend tap_loads $nearest $iterm
+  return $nearest
+}
+
+set tap_loads  {}
+set gate_loads {}
+foreach iterm $spine_registers {
+  dict lappend tap_loads [nearest_column $iterm] $iterm
+}
+foreach iterm $spine_gates {
+  dict lappend gate_loads [nearest_column $iterm] $iterm
 }
 
 # Each column centre feeds a tap at each partition's pin, and one beside it
@@ -252,16 +272,26 @@ foreach {north south} $columns buffer $column_buffers index {0 1 2 3} {
     lappend loads [$spine_tap findITerm A]
     dict set spine_taps $index $spine_tap
   }
+  if {[dict exists $gate_loads $index]} {
+    set gate_tap [place_buffer clock_tap_${index}_gates $tap_cell [expr {$x - 2 * $dbu}] $spine_y]
+    drive $gate_tap clock_tap_${index}_gates_out [dict get $gate_loads $index]
+    lappend loads [$gate_tap findITerm A]
+    dict set spine_taps ${index}_gates $gate_tap
+  }
   drive $buffer clock_column_${index}_out $loads
 }
 dict for {index loads} $tap_loads {
   puts [format "Spine tap %d: %d registers" $index [llength $loads]]
 }
+dict for {index loads} $gate_loads {
+  puts [format "Spine tap %d: %d clock gates" $index [llength $loads]]
+}
 
 # Double width and spacing from the corner to the taps
 create_ndr -name clock_double -width *2 -spacing *2
 foreach net [$block getNets] {
-  if {[string match clock_* [$net getName]] && ![string match clock_tap_*_spine_out [$net getName]]} {
+  if {[string match clock_* [$net getName]] && ![string match clock_tap_*_spine_out [$net getName]]
+      && ![string match clock_tap_*_gates_out [$net getName]]} {
     assign_ndr -ndr clock_double -net [$net getName]
   }
 }
@@ -275,7 +305,7 @@ detailed_placement
 # The tree builder works on the spine taps and the APB clock alone, so the
 # H-tree above stays as placed.
 set apb_net [[$block findBTerm apb_clk] getNet]
-set tap_nets [lmap index [dict keys $spine_taps] {format clock_tap_%d_spine_out $index}]
+set tap_nets [lmap tap [dict values $spine_taps] {[[$tap findITerm Y] getNet] getName}]
 clock_tree_synthesis -clk_nets [concat $tap_nets [$apb_net getName]] \
   -buf_list $spine_buffers -root_buf [lindex $spine_buffers end]
 
@@ -321,7 +351,8 @@ dict for {index tap} $spine_taps {
   set input  [$tap findITerm A]
   set feed   [$input getNet]
   set added  0
-  set latest [latest_behind clock_tap_${index}_spine_out]
+  set output [[[$tap findITerm Y] getNet] getName]
+  set latest [latest_behind $output]
   set step   0.0
   while {$target - $latest > $step / 2} {
     set before $latest
@@ -330,10 +361,10 @@ dict for {index tap} $spine_taps {
     [$delay findITerm A] connect $feed
     set feed   [drive $delay clock_delay_${index}_${added}_out [list $input]]
     estimate_parasitics -placement
-    set latest [latest_behind clock_tap_${index}_spine_out]
+    set latest [latest_behind $output]
     set step   [expr {$latest - $before}]
   }
-  puts [format "Balance: spine tap %d latest at %.1f ps after %d delay buffers" $index $latest $added]
+  puts [format "Balance: spine tap %s latest at %.1f ps after %d delay buffers" $index $latest $added]
 }
 
 detailed_placement

@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
   if {![$master isSequential] || [$master isBlock]} {
     continue
   }
-  if {[regexp {^u_load\.(head|tail|ld_ready|ld_capture|held|arrival|ev_ld_stall)} [$inst getName]]} {
+  if {[regexp {^u_load\.(u_)?(head|tail|ld_ready|ld_capture|held|arrival|ev_ld_stall)} [$inst getName]]} {
     lappend east_registers $inst
   } else {
     lappend west_registers $inst
