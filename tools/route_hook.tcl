@@ -8,3 +8,9 @@
 # nets over the partitions (RSZ-9972) and overflowed the global route. The
 # setting is kept in the database for the later stages.
 set_signoff_parts -noise_cures 0
+
+# Hold repair keeps no slack in hand at ends that meet their aim, where the
+# ECO asks for it. Without -hold_missed_only, the top's routed ECO padded
+# ends that met hold, and put 3,715 buffers on operand outputs that already
+# had 15 to 43 ps of hold slack at FF.
+set hold_repair_options {-hold_missed_only}
