@@ -13,6 +13,8 @@ source flow/lib/route.tcl
 set ::clock_tree_built 1
 open_stage {SS TT FF}
 
+# Options of the tool's own for hold repair, which the hook may give
+set hold_repair_options {}
 if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
 }
@@ -135,9 +137,34 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-repair_timing -hold  -hold_margin  $eco_hold_margin
-repair_timing -hold
-repair_timing -setup -skip_buffer_removal
+
+# A level that names the ports whose registers need the hold margin gets it
+# there alone, as hold uncertainty on their clock pins during the repair. Its
+# other ends are repaired to its floor and no repair keeps more in hand. The
+# hold cells behind those ports take setup slack, so setup is repaired to its
+# margin again.
+set hold_options {}
+set setup_margin 0
+if {[info exists eco_hold_ports]} {
+  set margin_pins {}
+  foreach end [get_fanout -from [get_ports $eco_hold_ports] -endpoints_only] {
+    foreach pin [get_pins -of_objects [get_cells -of_objects $end] -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        lappend margin_pins $pin
+      }
+    }
+  }
+  set margin_pins  [lsort -unique $margin_pins]
+  set hold_options [concat -hold_margin $eco_hold_floor $hold_repair_options]
+  set setup_margin $eco_setup_margin
+  set_clock_uncertainty -hold $eco_hold_uncertainty $margin_pins
+  repair_timing -hold {*}$hold_options
+  unset_clock_uncertainty -hold $margin_pins
+} else {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+repair_timing -hold {*}$hold_options
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 mend_hold 1
 route_changes 1
 
@@ -159,8 +186,8 @@ if {[sta::worst_slack_cmd min] < 0 || [sta::worst_slack_cmd max] < 0 || $slew_ro
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold
-  repair_timing -setup -skip_buffer_removal
+  repair_timing -hold {*}$hold_options
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   mend_hold 2
   route_changes 2
   read_extracted $::env(STAGE_OUT)_round2.spef
