@@ -46,7 +46,10 @@ one read port, one write port, a bit write mask). Bank b of partition p is
 ``u_mrf_b<b>_h0`` (lanes 4p and 4p+1) and ``u_mrf_b<b>_h1`` (lanes 4p+2 and
 4p+3). Lane 4p+2h+i of a macro row is bits 32i+31 to 32i. Each macro sits in a
 ``grf_sram_128x64`` wrapper. Its read clock is gated by the bank's read enable
-and its write clock by the bank's write enable, through ``grf_clock_gate``.
+and its write clock by its own write enable, through ``grf_clock_gate``. A
+macro's write enable is the bank's result write, or the bank's load write
+when the load's mask holds at least one of the macro's two lanes, so a load
+that leaves both lanes out does not clock that macro.
 
 A macro reads its row at the rising edge of its read clock and drives the data
 until its next read. An MRF source takes the data of its bank's last read, and
@@ -703,11 +706,15 @@ BUFx16f buffers, the taps BUFx12f, all on double-width, double-spaced wires.
 The tree is symmetric, so the taps agree closely.
 
 Each column centre also feeds a spine tap, behind which a conventional tree
-reaches the spine's registers of that column. Delay buffers stand ahead of
-each spine tap until its latest register sees the edge 7 ps ahead of the
-partitions' latest register, which holds the port-path registers within 5% of
-the period of the block's mean arrival. ``apb_clk`` has a conventional tree
-of its own.
+reaches the spine's registers of that column. The spine's clock gates (66 of
+the load buffer, one for each lane of each entry and one for each entry's warp
+and register, and 9 of the event counters) take a gate tap of their own beside
+the spine tap of their nearest column, with a conventional tree to the gates'
+clock pins. A gate drives its 9 to 33 registers directly, as a ``ICGx8DC``.
+Delay buffers stand ahead of each spine and gate tap until its latest register
+sees the edge 7 ps ahead of the partitions' latest register, which holds the
+port-path registers within 5% of the period of the block's mean arrival.
+``apb_clk`` has a conventional tree of its own.
 
 10.2 Partition
 --------------
@@ -720,8 +727,12 @@ drives, and registers without a gate get a buffer level in their place so
 that every register sits equally deep. That level is a ``BUFx6f`` whose delay
 follows the clock gate's at both SS and FF, so the ungated port registers see
 the edge with the gated cache registers at every corner. A leaf drives 16 registers at most,
-within 60 um. The macro clock gates drive their macro's clock pin alone. Every
-wire above the leaves is double width and double spaced.
+within 60 um. The leaves of gated registers are ``BUFx12f``. The leaves of the
+ungated registers switch on every cycle and are ``BUFx6f``, which takes about
+a third of their power and brings their registers closer to the gated ones'
+arrival. The trunk is ``BUFx12f`` and the roots ``BUFx24``. The macro clock
+gates drive their macro's clock pin alone. Every wire above the leaves is
+double width and double spaced.
 
 10.3 Insertion delay and skew
 -----------------------------
@@ -798,9 +809,11 @@ Ports                 Dir    Budget   Derivation
                                       remaining 200 ps
 ``ld_data``,          in     650 ps   the east-end load buffer reaches the west
 ``ld_mask``                           column within 650 ps
-``ld_capture``        in     500 ps   enables all 132 load register bits, so the
-                                      spine drives it on strong buffers and the
-                                      partition keeps 350 ps for the fan-out
+``ld_capture``        in     500 ps   enables the load register's clock gate,
+                                      which stands at the centre of the 132
+                                      load register bits, so the partition keeps
+                                      350 ps for the wire to the gate and its
+                                      setup
 ``res_data``          in     400 ps   the top's 380 ps, since the top's lane pins
                                       stand on the partition's pins, and 20 ps for
                                       the pin and the offset of the partition's
