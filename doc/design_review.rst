@@ -357,8 +357,11 @@ findings are listed below.
        last result.
      - serious
      - The change was dropped. A variant that passes the write data in test
-       mode measured no power gain on the partition's workload (53.68 mW
-       against 53.62 mW), and its cells moved the outline.
+       mode passed the bench, but its cells moved the derived outline, and
+       with the outline held it measured 53.68 mW with a fill-data gate
+       (against 53.62 mW without either) and 53.41 mW with the hold repair
+       that pads only what misses, which moved the top's clock window
+       (``runs/2026-12-25-power.rst``).
      - partition bench ``+test=retention``
    * - 30
      - Comments and documents still gave the load register's enable as a

@@ -21,7 +21,7 @@ budgets in the specification, section 11.1.
 
 The port budgets count from the block's mean clock arrival, which at the slow
 corner lies between the shortest and the longest insertion delay from the
-``clk`` pin, 499.8 ps and 602.4 ps in flat timing of run ``release-1.0-3``
+``clk`` pin, 500.9 ps and 596.1 ps in flat timing of run ``release-1.1``
 (the specification, section 10.3). The
 chip's registers that drive or capture the block's ``clk`` ports must
 therefore be clocked with a similar latency from the same clock source, so
@@ -80,24 +80,29 @@ from its M9 straps, so the chip's drop down to them is outside it and must be bu
 separately. M8 and M9 carry the block's grid and no signal, and the kit has
 no higher routing layer, so no signal of the chip crosses the block.
 
-The static drop of run ``release-1.0-3`` is given below. It was computed with
+The static drop of run ``release-1.1`` is given below. It was computed with
 every M9 strap held at the supply (ideal sources along the straps), not at
 the chip's bumps, so the chip's own drop to the straps adds to it.
 
 ========= ========= ========= =========
 Rail      Partition Top       Sum
 ========= ========= ========= =========
-VDD       0.34%     1.75%     2.09%
-VSS       0.33%     1.70%     2.02%
+VDD       0.37%     1.73%     2.10%
+VSS       0.31%     1.68%     1.99%
 ========= ========= ========= =========
 
-The register file macros are counted at 5.48 mW each, their Liberty power
+The register file macros are counted at 5.47 mW each, their Liberty power
 plus the 3.5 mW assumed for an SRAM macro (the specification, section
 12.5). The block's average power and energy per issued instruction are given in the
-specification, section 12. On run ``release-1.0-3`` the block drew 449.0 mW
-at TT on the sustained workload, 437.1 pJ per issued instruction, of
-which the SRAM macros took 332.6 pJ. These figures rest on the
-macro's typical-only Liberty and the assumed 3.5 mW, and are estimates.
+specification, section 12. On run ``release-1.1`` the block drew 439.0 mW
+at TT on the sustained workload (449.0 mW at release 1.0), 423.5 pJ per
+issued instruction (437.1 pJ), of which the SRAM macros took 331.6 pJ. A
+chip's budget should scale the energy per instruction by its issue rate, and
+the macros' share by its main-file reads an instruction (the specification,
+section 12.4). These figures rest on the macro's typical-only Liberty and the
+assumed 3.5 mW, and are estimates. The block's clock gates are all opened by
+``test_mode``, so in the test modes every register is clocked on every edge
+and the block draws more than these figures.
 
 6. Scan and modes
 =================
@@ -201,13 +206,15 @@ hold, and each view lumps its pins' wires and the clock wire into pin loads.
 The top's views therefore carry the guard bands listed below in ps, with
 which every port class reads less slack than flat timing at SS and FF. The
 TT view takes the SS bands. The APB bands ask the chip to hold the APB
-inputs 31 ps (SS) longer after ``apb_clk`` than the unguarded view did.
+inputs 43 ps (SS) longer after ``apb_clk`` than the unguarded view did, and
+were set on the layout of release 1.1, on which flat timing read the
+unguarded views up to 41.5 ps optimistic on that hold.
 
 =============================== ======== ======== ===============================
 Tables                          SS, TT   FF       Cause
 =============================== ======== ======== ===============================
 ``apb_p*`` inputs, setup        +31      +14      inputs switching together
-``apb_p*`` inputs, hold         +31      +17      inputs switching together
+``apb_p*`` inputs, hold         +43      +22      inputs switching together
 every input, hold               +1       +1       input wire lumped into the pin
 every input, setup              +3       +2       clock wire lumped into the pin
 every output, early arc         -4       -2       clock wire lumped into the
@@ -220,7 +227,9 @@ floorplan it is run again with ``make clock-galjoen_rf``, and the later
 stages follow with ``make final-galjoen_rf``. The script places the trunk
 from the corner pin along the west edge to the spine, the H-tree to the four
 column centres and a tap at each partition's pin, and then builds the
-spine's own trees and adds delay buffers ahead of each spine tap until its
+spine's own trees, gives the spine's clock gates (the load buffer's lanes and
+the event counters) a gate tap of their own beside their column's spine tap,
+and adds delay buffers ahead of each spine and gate tap until its
 latest register sees the edge 7 ps ahead of the partitions' latest, which it
 reads from the partition's slow view. It stops if it does not find four columns of
 partitions.

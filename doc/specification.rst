@@ -547,11 +547,14 @@ synthesized cells, not the 330,000 of the first estimate. Nothing is added to
 reach the first estimate.
 
 Hold cells, the buffers of hold repair and the delay cells of the timing ECO,
-are held under 7% of the cell area of the whole block. In run release-1.0-3
-they are 2.67% of the partition's cell area, 22.9% of the top's own and 4.55%
-of the flat design. The top's share comes mostly from the load buffer's
-inputs, whose long clock path spreads their hold window under OCV, and from
-the operand outputs. On run release-1.0-2 they took 7.17%, over the target,
+are held under 7% of the cell area of the whole block. In run release-1.1
+they are 3.45% of the partition's cell area, 18.4% of the top's own and 4.66%
+of the flat design (release-1.0-3: 2.67%, 22.9% and 4.55%). The top's share
+comes mostly from the load buffer's inputs, whose long clock path spreads
+their hold window under OCV. The top's hold repair pads only the ends that
+miss their aim, with the margin that flat timing needs on the load buffer's
+inputs alone; before that, the routed repair had padded the operand outputs
+with 15 to 43 ps of hold slack in hand. On run release-1.0-2 they took 7.17%, over the target,
 because most of the partition's hold buffers drove scan inputs, which the
 chain order of section 8.3 spares.
 
@@ -745,16 +748,16 @@ gate's leaf net is long and its gated registers see the edge last. The
 partition's tree is therefore given 260 ps, and the 596 um die leaves 390 ps
 from the corner pin to a tap, about 64 um of trunk more than the first
 outline needed. The budgets and the figures of flat timing across both routed
-levels (run release-1.0-3: extracted wires, SS, both modes) are given below.
+levels (run release-1.1: extracted wires, SS, both modes) are given below.
 
 =========================================== ========= ===================
 Item at SS                                  Budget    Flat timing
 =========================================== ========= ===================
-corner pin to a partition tap               390 ps    354.6 to 356.0 ps
-partition pin to registers, min/max         260 ps    145.2/246.6 ps
-insertion from the corner pin, min/max      650 ps    499.8/602.4 ps
-skew, all registers and macro clock pins    120 ps    102.6 ps
-spread of the eight partition taps          20 ps     1.4 ps
+corner pin to a partition tap               390 ps    356.0 to 360.6 ps
+partition pin to registers, min/max         260 ps    144.9/235.5 ps
+insertion from the corner pin, min/max      650 ps    500.9/596.1 ps
+skew, all registers and macro clock pins    120 ps    95.2 ps
+spread of the eight partition taps          20 ps     4.6 ps
 =========================================== ========= ===================
 
 The balanced spine taps set the latest register, so the insertion delay is
@@ -856,7 +859,7 @@ partitions' latest (section 10.1) it lies 12.5 ps after the block's at SS and
 3.9 ps before it at FF on run release-1.0-3, which the FF bands on the
 result input's setup and the operands' early arc cover. There the views read
 at least 0.8 ps less slack than flat timing on every row, and 0.9 ps on the
-operands' hold at FF. The bands take nothing from the budgets above,
+operands' hold at FF; on run release-1.1 at least 0.93 ps on every row. The bands take nothing from the budgets above,
 which flat timing meets.
 
 11.3 Static drop
@@ -865,17 +868,17 @@ which flat timing meets.
 The static drop is held to 3% of the supply on each rail, counted from the
 top's M9 straps. A partition has 1% from its M6 supply straps to its cells,
 and the top has 2% from the M9 straps to the partitions' straps and the
-spine's cells. The sign-off runs of ``release-1.0-3`` read 0.34% (VDD) and
-0.33% (VSS) in the partition and 1.75% (VDD) and 1.70% (VSS) at the top,
-2.09% and 2.02% in all. Each register file macro draws its Liberty power
-(1.98 mW on the workload) plus the 3.5 mW assumed for an SRAM macro
-(section 12.5), 5.48 mW in all.
+spine's cells. The sign-off runs of ``release-1.1`` read 0.37% (VDD) and
+0.31% (VSS) in the partition and 1.73% (VDD) and 1.68% (VSS) at the top,
+2.10% and 1.99% in all. Each register file macro draws its Liberty power
+(1.97 mW on the workload) plus the 3.5 mW assumed for an SRAM macro
+(section 12.5), 5.47 mW in all.
 
 12. Power and energy
 ====================
 
 The block's operand power is taken from the sign-off command's power runs of
-run release-1.0-3 (sign-off command version 1.6d), and ``make energy`` splits
+run release-1.1 (sign-off command version 1.6d), and ``make energy`` splits
 it into four parts. Each level's power is that of its routed netlist with
 extracted parasitics at the typical corner (TT), in the functional mode, with
 the activity of its own sustained workload (``+test=workload``) at 850 ps. The
@@ -921,27 +924,30 @@ Cache flops     the 5,120 registers ``u_cache.g_lrf[j].entry_q`` and
                 ``u_cache.g_orf[j].entry_q`` of each partition, with their own internal
                 power, including the internal power at their clock pins
 Clock tree      every cell with an output that carries a clock, as the power run
-                groups them: in the partition 442 clock buffers and 60 ``ICGx8DC``
-                clock gates (40 of the cache entries, 16 of the macros, 4 of the operand
-                and result registers), at the top 125 clock buffers; the switching power
-                of the clock nets, flops' clock pin capacitance included, counts here
+                groups them: in the partition 458 clock buffers and 62 ``ICGx8DC``
+                clock gates (40 of the cache entries, 16 of the macros, 6 of the operand,
+                result, load and immediate registers), at the top 101 clock buffers and
+                84 ``ICGx8DC`` clock gates (66 of the load buffer, 18 of the counters);
+                the switching power of the clock nets, flops' clock pin capacitance
+                included, counts here
 Rest            all other registers, the operand multiplexers and all other logic
 =============== ========================================================================
 
 12.3 Average power
 ------------------
 
-The average power of each level over its workload is given below, in mW.
-Figures marked E are estimates (section 12.5).
+The average power of each level over its workload is given below, in mW,
+for release 1.1 (run release-1.1) with release 1.0's totals (run
+release-1.0-3) beside them. Figures marked E are estimates (section 12.5).
 
-=========================== =========== =========== =========== ======= =========
-Level                       SRAM macros Cache flops Clock tree  Rest    Total
-=========================== =========== =========== =========== ======= =========
-one ``grf_slice``           43.87 E     0.68        2.40        7.24    54.19 E
-eight ``grf_slice``         350.99 E    5.46        19.23       57.88   433.55 E
-``galjoen_rf`` own logic    0           0           2.34        13.10   15.44
-total                       350.99 E    5.46        21.57       70.98   448.99 E
-=========================== =========== =========== =========== ======= =========
+=========================== =========== =========== =========== ======= ========= =========
+Level                       SRAM macros Cache flops Clock tree  Rest    Total     1.0 total
+=========================== =========== =========== =========== ======= ========= =========
+one ``grf_slice``           43.74 E     0.68        2.15        7.05    53.62 E   54.19 E
+eight ``grf_slice``         349.92 E    5.43        17.18       56.42   428.94 E  433.55 E
+``galjoen_rf`` own logic    0           0           1.85        8.18    10.02     15.44
+total                       349.92 E    5.43        19.02       64.59   438.96 E  448.99 E
+=========================== =========== =========== =========== ======= ========= =========
 
 The total is the sign-off report's power of the top. It adds the partitions
 at their workload's issue rate to the top's own logic at the top's, so it is
@@ -954,20 +960,29 @@ figure to scale by an issue rate.
 The energy per issued instruction is each level's average power times its
 window, divided by its instruction count. The eight partitions serve every
 instruction together, so their energy is eight times one partition's, and the
-total is theirs plus the top's own logic. The figures are given below, in pJ.
+total is theirs plus the top's own logic. The figures are given below, in pJ,
+with release 1.0's totals beside them.
 
-=========================== =========== =========== =========== ======= =========
-Level                       SRAM macros Cache flops Clock tree  Rest    Total
-=========================== =========== =========== =========== ======= =========
-one ``grf_slice``           41.58 E     0.65        2.28        6.86    51.36 E
-eight ``grf_slice``         332.64 E    5.17        18.22       54.85   410.89 E
-``galjoen_rf`` own logic    0           0           3.97        22.23   26.20
-total                       332.64 E    5.17        22.19       77.09   437.09 E
-=========================== =========== =========== =========== ======= =========
+=========================== =========== =========== =========== ======= ========= =========
+Level                       SRAM macros Cache flops Clock tree  Rest    Total     1.0 total
+=========================== =========== =========== =========== ======= ========= =========
+one ``grf_slice``           41.45 E     0.64        2.04        6.68    50.82 E   51.36 E
+eight ``grf_slice``         331.63 E    5.14        16.28       53.47   406.52 E  410.89 E
+``galjoen_rf`` own logic    0           0           3.14        13.88   17.01     26.20
+total                       331.63 E    5.14        19.41       67.34   423.53 E  437.09 E
+=========================== =========== =========== =========== ======= ========= =========
 
-The top's report also gives a workload energy of 1,530.2 nJ, which is its
+A chip's power budget should take the total energy per instruction and scale
+it by the chip's issue rate. Its partition share comes from the partition's
+workload, which serves 43% of its operands from the caches and reads the
+main file 1.14 times an instruction, where the top's workload reads it 2.06
+times (section 12.5). The macros are about four fifths of the total, so for
+traffic like the top's their share should be scaled by the chip's main-file
+reads an instruction; the two benches' mixes stay a listed caveat.
+
+The top's report also gives a workload energy of 1,496.0 nJ, which is its
 total power times the top's window. Divided by the top's 2,008 instructions
-it would give 762.0 pJ, but it counts the partitions at their own workload's
+it would give 745.0 pJ, but it counts the partitions at their own workload's
 power over the top's window, so it is not used.
 
 12.5 Estimates
@@ -983,12 +998,12 @@ power. The macro power of one partition splits as given below.
 =================================== ========== =========
 Item                                Power      Energy
 =================================== ========== =========
-Liberty, 8 macros of 1.98 mW        15.87 mW   15.04 pJ
+Liberty, 8 macros of 1.97 mW        15.74 mW   14.92 pJ
 added, 8 macros of 3.5 mW           28.00 mW   26.54 pJ
 =================================== ========== =========
 
-Without the added 3.5 mW, one partition draws 26.19 mW (24.82 pJ an
-instruction) and the block 224.80 pJ an instruction.
+Without the added 3.5 mW, one partition draws 25.62 mW (24.28 pJ an
+instruction) and the block 211.24 pJ an instruction.
 
 The two testbenches also have different operand mixes. The partition's
 workload serves 43% of its operands from the LRF and ORF and 1.14 operands an

@@ -175,3 +175,4 @@ views: $(addprefix handoff-,$(LEVELS))
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final_layout.png)
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/6_final_overview.png doc/images/$(level)_final.png;)
+	$(foreach half,west east,cp $(BUILD)/galjoen_rf/6_final_spine_$(half).png doc/images/galjoen_rf_spine_$(half).png;)

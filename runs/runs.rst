@@ -321,6 +321,66 @@ the detailed router's violation count. Area is the die.
      - --
      - 0
      - 596.2 x 235.4
+   * - power-gates
+     - 9ee0998
+     - grf_slice
+     - routed, ECO
+     - +19.1
+     - 0
+     - +13.4 (SS), +8.3 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - power-tree
+     - 3934631
+     - grf_slice
+     - routed, ECO, views
+     - +10.2
+     - 0
+     - +17.5 (SS), +10.3 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - power-top-gates
+     - 3934631
+     - galjoen_rf
+     - routed, ECO
+     - +18.4
+     - 0
+     - +35.5 (SS), +9.2 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - power-hold
+     - d2f7581
+     - galjoen_rf
+     - routed, ECO, views
+     - +6.8
+     - 0
+     - +20.6 (SS), +3.1 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - release-1.1
+     - 350f221
+     - grf_slice
+     - routed, ECO, GDS, views
+     - +10.2
+     - 0
+     - +17.5 (SS), +10.3 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - release-1.1
+     - 350f221
+     - galjoen_rf
+     - routed, ECO, GDS, views
+     - +6.8
+     - 0
+     - +20.6 (SS), +3.1 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
 
 The commit of a row is the one whose files the run built. The ``w6-place``
 runs built the flow files before their first commit, and the ``w8-place``
@@ -341,6 +401,17 @@ levels in the working folder on the layout files of f5b076d, and run
 ``release-1.0-3`` is ``make signoff`` on a fresh clone of f5b076d with an
 empty build folder; the two wrote the same final DEF of each level and the
 same partition views at SS and FF.
+
+The ``power-*`` runs built the operand power changes in the working folder at
+8 threads (``power-gates`` at 6): ``power-top-gates`` built the top with the
+load buffer's gates on the partition views of release 1.0 and the counters
+ungated, and ``power-hold`` the top of the kept hold repair on the partition
+of ``power-tree``.
+
+Run ``release-1.1`` is ``make signoff`` on a fresh clone of 350f221 with an
+empty build folder; its final DEFs equal those of ``power-hold`` and
+``power-tree`` in the working folder and of a ``make ci`` run at 4 threads on
+another fresh clone.
 
 2. Records
 ==========
@@ -384,6 +455,14 @@ The runs that decided something have a record of their own:
   f5b076d, from which the README's figures come.
 * ``2026-12-25-top-view.rst``: the top's own Liberty views against flat
   timing in a harness of registers, and the guard bands that they then took.
+* ``2026-12-25-power-record.rst``: the power of both levels of release 1.0
+  by function and cause, and the five largest consumers that the design can
+  change.
+* ``2026-12-25-power.rst``: the operand power changes, those kept and those
+  dropped with their measured gains, and the top's hold repair at its cause.
+* ``2026-12-25-release-1.1.rst``: the release run of version 1.1, on
+  350f221: steps and times, the verdicts of both levels, open on the power
+  goals, and the README's figures against the run.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
---record`` in ``signoff.csv``. The RTL is frozen at the files of 3722b9b, whose change the reader-wait record gives.
+--record`` in ``signoff.csv``. The RTL was frozen at the files of 3722b9b, whose change the reader-wait record gives; release 1.1 changes it in 9ee0998 for operand power, with the power record as its reason and the review of the design review record, section 6.

@@ -40,5 +40,39 @@ proc overview {} {
   gui::set_display_controls {Nets/Clock} visible true
   select -type Net -name {clk|clock_.*|clknet_.*} -highlight 0
   save_image -width 1000 $::env(STAGE_OUT)_overview.png
+  if {"grf_slice" in $::env(MACROS)} {
+    spine
+  }
+}
+
+# Spine: the top's own cells, which the overview is too coarse to draw, in
+# two halves at 0.12 um a pixel, with the wires, fill and the layers above M7
+# hidden
+proc spine {} {
+  set block [ord::get_db_block]
+  set south 0
+  set north [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box yMax] < [[$block getDieArea] yMax] / 2} {
+        set south [expr {max($south, [$box yMax])}]
+      } else {
+        set north [expr {min($north, [$box yMin])}]
+      }
+    }
+  }
+  if {$north <= $south} {
+    return
+  }
+  set dbu   [$block getDbUnitsPerMicron]
+  set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+  set y0    [expr {double($south) / $dbu - 4}]
+  set y1    [expr {double($north) / $dbu + 4}]
+  gui::clear_highlights -1
+  gui::set_display_controls {Nets/*} visible false
+  gui::set_display_controls {Instances/Physical/*} visible false
+  save_image -area [list 0 $y0 [expr {$width / 2}] $y1] -resolution 0.12 $::env(STAGE_OUT)_spine_west.png
+  save_image -area [list [expr {$width / 2}] $y0 $width $y1] -resolution 0.12 $::env(STAGE_OUT)_spine_east.png
 }
 gui::show draw false

@@ -21,158 +21,179 @@ partition's final layout is drawn the same way in
 
 ## Status
 
-The whole `signoff run` of both levels ends in **SIGNOFF PASS**, also with
-`--release`: the partition `grf_slice` and the top `galjoen_rf`, which reads
-the partition's run. `signoff/pending` and `tb/pending` are empty. Both
-levels' runs cover the `func` and `shift` modes at every corner and are
-recorded in `runs/signoff.csv`. Every target of the specification in the
+Release 1.1 lowers the block's operand power at unchanged function,
+interfaces, clock, targets and outline. Its run `release-1.1` (`make
+signoff` on a fresh clone of commit 350f221 with an empty build folder,
+recorded in `runs/2026-12-25-release-1.1.rst`) ends in **SIGNOFF OPEN** at
+both levels: every check passes but the power goals of the specification's
+limits, which stand in `signoff/pending` with their figures. The partition
+`grf_slice` draws 53.62 mW on its workload against 53.0 mW, and the block
+438.96 mW against 437.0 mW; the top's own logic draws 10.02 mW against the
+13.0 mW that the goal leaves it. With `--release`, which allows nothing open,
+both levels read SIGNOFF FAIL on these goals alone. Every other target of the
 table below is met, those that the `signoff` command measures and those that
-the project's own checks measure. Release 1.0 is described in its own
-section below.
+the project's own checks measure, and `make signoff` passed all 22 of its
+steps. The design is therefore not signed off at release 1.1; release 1.0
+(commit f5b076d) stays signed off and buildable.
 
-The previous release run (`release-1.0-2`) had missed three of the own
-targets: the hold cells took 7.17% of the flat cell area, a port-path
-register of the top stood 46.0 ps from the block's mean clock arrival at SS,
-and the partition's views read 4.6 ps more hold slack than flat timing on
-the operand outputs at FF. Most of the hold cells drove scan inputs, because
-the chains were stitched by location before the clock tree. The partition's
-chains are now ordered again once its tree stands, so that few shift steps
-capture on a later edge than they launch on, which took its hold cells from
-3,654 to 1,678. The spine's registers are balanced 7 ps ahead of the
-partitions' latest register, and the partition's FF views carry a guard band
-for the spine's mean arrival lying before the block's
-(`runs/2026-12-25-order.rst`).
+The block's power fell from 448.99 mW to 438.96 mW on the locked benches.
+The top's load buffer had copied the load ports into its free entries on
+every cycle, and its 2,130 registers now take a clock gate for each lane of
+an entry that opens only when a load is pushed into it; the event counters
+are gated by their events. The partition's load and immediate registers are
+gated, the leaves of its ungated registers are smaller, and a macro's write
+clock stays off for a load that leaves both of its lanes out. The top's hold
+repair now pads only what misses, with the flat-timing margin confined to
+the load buffer's inputs, which took its hold cells from 10,838 to 8,000
+(`runs/2026-12-25-power.rst`). The partition's goal is missed because its
+bench loads a result on 99.7% and a source on 89.7% of its cycles, so most of
+its registers and leaves switch on nearly every cycle whatever their gates;
+three further attempts are recorded with their figures.
 
-The figures below come from run `release-1.0-3` of `runs/runs.rst`: `make
-signoff` on a fresh clone of commit f5b076d with an empty build folder
-(RTL of 3722b9b, `ACTIVE_WARPS` = 8), recorded in
-`runs/2026-12-25-release-3.rst`. Sign-off figures are the `signoff`
-command's; flat timing, the cell mix, the clock figures, the summed drop, the
-floorplan figures, the views against flat timing, the operand energy and the
-exception record are the project's own checks (`make targets`, `make
-abstract-vs-flat`, `make energy`, `make exceptions`, `make
-clock-report-LEVEL`, `make check-floorplan-LEVEL`).
+The figures below come from run `release-1.1` unless a row says otherwise.
+Sign-off figures are the `signoff` command's; flat timing, the cell mix, the
+clock figures, the summed drop, the floorplan figures, the views against flat
+timing, the operand energy and the exception record are the project's own
+checks (`make targets`, `make abstract-vs-flat`, `make top-view-vs-flat`,
+`make energy`, `make exceptions`, `make clock-report-LEVEL`, `make
+check-floorplan-LEVEL`).
 
-| Target (the specification's) | Limit | Measured | Source |
-|---|---|---|---|
-| Outline, top die aspect | 2.4 to 2.6 | 2.53 (596.160 x 235.440 um) | floorplan check |
-| Die area, partition | 12,700 um2 | 12,233 um2 | sign-off, grf_slice |
-| Die area, top | 143,000 um2 | 140,360 um2 | sign-off, galjoen_rf |
-| Clock period, partition | 850 ps | setup +15.2 ps, hold +6.2 ps (worst corner) | sign-off, grf_slice |
-| Clock period, top | 850 ps | setup +26.5 ps, hold +8.9 ps (worst corner), partitions by their views | sign-off, galjoen_rf |
-| Flat timing, both levels | >= 0 ps | setup +37.7 ps at SS; hold +32.6 SS / +11.6 FF, both modes | `make check-flat-timing` |
-| Insertion delay from the corner pin | 650 ps | 602.4 ps at SS | flat timing |
-| Skew | 120 ps | 102.6 ps (flat, all registers and macro clock pins) | flat timing |
-| Partition taps within | 20 ps | 1.4 ps | flat timing |
-| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 356.0 ps, 246.6 ps at SS | flat timing |
-| Port-path registers from the mean clock arrival | 5% of the period, 42.5 ps | 36.2 ps at SS at the top's clock tree stage (23.5 TT, 15.0 FF); partition 28.3 ps | `make clock-report-LEVEL` |
-| Hold cells (repair buffers and ECO delay cells) | < 7% of cell area | 4.55% flat (2.67% partition, 22.9% top alone) | `make check-cells` |
-| SLVT share | 35% | 2.71% flat | `make check-cells` |
-| Partition utilization | 63% | 62.8% placed | floorplan check |
-| Plain channels | 12 um | 0 um between partitions; 6.48 um lane strips at the die edges | floorplan check |
-| Static IR drop, per rail | 3% | 0.34% partition + 1.75% top = 2.09% (VDD); 0.33% + 1.70% = 2.02% (VSS) | sign-off ir, `make check-ir` |
-| Router DRC | 0 | 0 at both levels | flow |
-| Layout DRC | no rule beyond a stock block's | none at either level (288 of 1,440 windows at the top) | sign-off drc |
-| Partition views against flat timing (section 11.2) | no view slack above flat | every row pessimistic, by 0.8 ps at least (0.9 ps on the FF operand-output hold) | `make abstract-vs-flat` |
-| Top's views against flat timing (integration notes, section 7) | no view slack above flat | every port class pessimistic at SS and FF, by 0.19 ps at least, with the top's guard bands | `make top-view-vs-flat` |
-| Operand energy (a line item, no limit) | -- | 437.1 pJ per issued instruction, 449.0 mW at TT, both estimates (macros' typical view and 3.5 mW) | `make energy` |
-| Reader wait in T | 18 T cycles | 14 worst in the load-stream run, 11 in the back-to-back case | bench `+test=load_rate,reader_wait`, `+test=cases` |
-| Timing exceptions on clk-to-clk paths | none | none; 4,024 endpoints under exceptions in `func`, each listed | `make exceptions` |
-| Issue rate, conflict-free | 100% | 100% | bench `+test=workload` |
-| Issue to operands | 7 cycles | 4 cycles | bench `+test=pipeline` |
-| Cells, eight partitions and the top | about 189,000 planned (twice that the limit) | 188,597 synthesized (21,932 a partition, 13,141 at the top), 256,485 placed and routed with buffers | sign-off, `make check-cells` |
+| Target (the specification's) | Limit | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Operand power, partition (goal) | 53.0 mW | **53.62 mW, open** | 54.19 mW | sign-off, grf_slice |
+| Operand power, block (goal) | 437.0 mW | **438.96 mW, open** (top's own 10.02 mW) | 448.99 mW (15.44 mW) | sign-off, galjoen_rf |
+| Operand energy (a line item, no limit) | -- | 423.5 pJ an issued instruction, estimate | 437.1 pJ | `make energy` |
+| Outline, top die aspect | 2.4 to 2.6 | 2.53 (596.160 x 235.440 um) | same | floorplan check |
+| Die area, partition | 12,700 um2 | 12,233 um2 | same | sign-off, grf_slice |
+| Die area, top | 143,000 um2 | 140,360 um2 | same | sign-off, galjoen_rf |
+| Clock period, partition | 850 ps | setup +16.9 ps, hold +7.1 ps | +15.2, +6.2 ps | sign-off, grf_slice |
+| Clock period, top | 850 ps | setup +6.4 ps, hold +0.4 ps, partitions by their views | +26.5, +8.9 ps | sign-off, galjoen_rf |
+| Flat timing, both levels | >= 0 ps | setup +15.7 ps at SS; hold +21.1 SS / +3.7 FF, both modes | +37.7; +32.6 / +11.6 ps | `make check-flat-timing` |
+| Insertion delay from the corner pin | 650 ps | 596.1 ps at SS | 602.4 ps | flat timing |
+| Skew | 120 ps | 95.2 ps | 102.6 ps | flat timing |
+| Partition taps within | 20 ps | 4.6 ps | 1.4 ps | flat timing |
+| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 360.6 ps, 235.5 ps at SS | 356.0, 246.6 ps | flat timing |
+| Port-path registers from the mean clock arrival | 42.5 ps | 34.6 ps top, 38.4 ps partition, at SS | 36.2, 28.3 ps | `make clock-report-LEVEL` |
+| Clock-pin slew at TT | 60 ps | 47.6 ps top, 44.9 ps partition | -- | `make clock-report-LEVEL` |
+| Hold cells (repair buffers and ECO delay cells) | < 7% of cell area | 4.66% flat (3.45% partition, 18.4% top alone) | 4.55% | `make check-cells` |
+| SLVT share | 35% | 2.12% flat | 2.71% | `make check-cells` |
+| Partition utilization | 63% | 62.8% placed | same | floorplan check |
+| Plain channels | 12 um | 0 um between partitions; 6.48 um lane strips | same | floorplan check |
+| Static IR drop, per rail | 3% | 0.37% + 1.73% = 2.10% (VDD); 0.31% + 1.68% = 1.99% (VSS) | 2.09%, 2.02% | sign-off ir, `make check-ir` |
+| Router DRC | 0 | 0 at both levels | same | flow |
+| Layout DRC | no rule beyond a stock block's | none at either level | same | sign-off drc |
+| Partition views against flat timing | no view slack above flat | every row pessimistic, by 0.93 ps at least | 0.8 ps | `make abstract-vs-flat` |
+| Top's views against flat timing | no view slack above flat | every port class pessimistic at SS and FF, by 0.21 ps at least, with the top's guard bands | 0.19 ps | `make top-view-vs-flat` |
+| Reader wait in T | 18 T cycles | 14 worst in the load-stream run | same | bench `+test=load_rate,reader_wait` |
+| Timing exceptions on clk-to-clk paths | none | none; 4,126 endpoints under exceptions in `func`, each listed | 4,024 | `make exceptions` |
+| Issue rate, conflict-free | 100% | 100% | same | bench `+test=workload` |
+| Issue to operands | 7 cycles | 4 cycles | same | bench `+test=pipeline` |
+| Cells, eight partitions and the top | about 189,000 planned (twice that the limit) | 187,430 synthesized (22,026 a partition, 11,222 at the top), 257,207 placed and routed | 188,597; 256,485 | sign-off, `make check-cells` |
 
-The block's planned size is about 189,000 synthesized cells, from the first
-synthesis at `ACTIVE_WARPS` = 8; nothing is added to reach the first estimate
-of 330,000. The SDC sets no slew limit on clock paths, so no clock-pin slew
-target applies beyond Liberty's, which sign-off's electrical check judges.
+The power and energy figures rest on the register-file macro's typical-only
+Liberty and the 3.5 mW that the sign-off adds to each macro, so they are
+estimates. For a chip's power budget the energy per issued instruction of the
+specification, section 12.4, is the figure to scale by the chip's issue rate,
+not the average power, which adds the partitions at their bench's 0.90
+instructions a cycle to the top at its bench's 0.50. The partitions' part of
+it comes from the partition bench, which serves 43% of its operands from the
+caches and reads the main file 1.14 times an instruction; the top's bench
+reads it 2.06 times, so for traffic like the top's the macros' share, about
+four fifths of the total, should be scaled by the chip's main-file reads an
+instruction.
+
+The top's own placement, whose cells the overview above is too coarse to
+draw, is shown in `doc/images/galjoen_rf_spine_west.png` and
+`doc/images/galjoen_rf_spine_east.png`: the tag, issue and APB logic at the
+west end, the load buffer at the east end, and the repair and hold buffers
+along the buses between them.
 
 Open items and known weaknesses:
 
-- The partition's views are 0.9 ps pessimistic against flat timing on the
-  operand outputs' hold at FF, the row that the new FF band covers, and
-  0.8 ps on the inputs' setup at SS, the least of any row. The views' guard bands
-  for the budgets' reference register are a bound on how far the spine's mean
-  clock arrival lies from the block's (12.5 ps after it at SS and 3.9 ps
-  before it at FF in this run). A change to the spine's tree or the
-  partition's must pass `make abstract-vs-flat` again, which fails where a
-  band no longer covers it.
+- The power goals of both levels (above), listed in `signoff/pending`. The
+  partition's bench drives a result on nearly every cycle and a source on
+  nine in ten, so the three result stages, the operand registers and their
+  leaves switch whatever their gates. Of the attempts recorded, hold repair
+  that pads only what misses took the partition to 53.54 mW and, with the
+  LRF entries' write data gated outside test mode, to 53.41 mW, but moved the
+  partition's latest register 11 ps later, which put the top's spine 51.1 ps
+  from the mean arrival against 42.5 ps; it was not kept.
+- The top's sign-off hold slack is 0.4 ps at FF. The top's hold repair now
+  stops at a floor of 3 ps on its own estimate, and flat timing reads the
+  same paths at +3.7 ps or more; the 12 ps margin is kept only at the load
+  buffer's inputs.
+- The load buffer's free entries keep stale data, which the partitions'
+  `ld_data` pins show in cycles without `ld_capture`; the interface (section
+  6.2) uses them only after a capture, and no top-level port changes.
+- The partition's views are 0.93 ps pessimistic against flat timing at
+  least, and the top's 0.21 ps. The top's APB hold bands were raised to 43 ps
+  (SS) and 22 ps (FF) on this layout, so the chip must hold its APB inputs
+  that much longer; only SS and FF in the functional mode were compared.
 - The load path takes at least one load every two cycles (32 back-to-back
   loads in 52 cycles), not one a cycle: a captured load holds the partitions'
   load register until it wins its port. Reaching one a cycle needs a second
   load register in each partition.
-- Two top-level mutants survive the sign-off mutant check, and both are
-  equivalent at the ports from the mutant runs' starts
-  (`runs/2026-12-24-mutants.rst`): a slot's way order kept through reset,
-  which a property check proved stays a strict order from zero and one
-  starts, so it only relabels ways; and the counter snapshot taken one edge
-  earlier, which the specification (section 7) leaves free.
+- Three mutants survive the sign-off mutant check, within its bars
+  (control mutants caught: 95% partition, 90% top). The top's two are those
+  of release 1.0, equivalent at the ports (`runs/2026-12-24-mutants.rst`).
+  The partition's new one holds the immediate register's gate enable at 1,
+  which clocks that register on every cycle and changes no output, since the
+  register is read only through a loaded immediate select; the check's
+  proof did not decide it, and no bench can tell it by function. The
+  counters' high halves, which count only after 65,536 events, add logic
+  that no short run reaches.
 - The message Murphi model checks the load rule's record and single hold in
   every order of events but has no cycles, so the starvation and reader-wait
-  bounds are checked in the pipeline model alone, at two loads and two
-  sources (`model/murphi/README.rst`).
+  bounds are checked in the pipeline model alone (`model/murphi/README.rst`).
 - The register-file macro has a typical Liberty view only, so paths through
-  it and its power and drop are estimates (the sign-off notes say so). The
-  operand energy counts 3.5 mW a macro on top of its Liberty power: without
-  it the block takes 224.8 pJ an instruction.
-- The partition's and the top's sustained workloads have different operand
-  mixes (the specification, section 12.5), so the energy figure adds
-  partitions and spine measured on different traffic.
+  it and its power and drop are estimates. Without the added 3.5 mW a macro
+  the block takes 211.2 pJ an instruction.
 - Static drop is computed with ideal supplies on the top's M9 straps, not at
   bumps.
-- The top's own scan chains are stitched by location only; 217 of its hold
-  cells drive scan inputs.
-- The top's own Liberty views carry guard bands from `make
-  top-view-vs-flat` (`runs/2026-12-25-top-view.rst`). The largest is 31 ps
-  on the APB inputs at SS, where flat timing adds delay for address bits that
-  switch together at one gate of the decode, which a view cannot hold, so
-  the chip must hold its APB inputs that much longer. Only SS and FF in the
-  functional mode were compared; the TT views carry the SS bands.
-- The clock split between the top and the partition was derived again for
-  the wider partition (260 ps in the partition in place of 230 ps); the
-  insertion delay stays within 650 ps.
+- The top's own scan chains are stitched by location only.
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is built from commit f5b076d: its RTL (frozen at 3722b9b),
-constraints, flow scripts and sign-off configurations. Later commits add
-guard bands to the top's Liberty views and their check against flat timing
-(58af503), which change only the top's hand-off Liberty views, and
-change the message Murphi model, the CI entry point's package step,
-documents, records and pictures; the layout build and the sign-off runs read
-none of them.
-The release run (`runs/2026-12-25-release-3.rst`) ran `make signoff` on a
-fresh clone of that commit with an empty build folder, which built both
-levels to GDS and the hand-off views (`make views`), ran `signoff run` on
-each level and the project's own checks, and then `signoff run --release` on
-each level. Two earlier release runs are recorded: on f1e6052
-(`runs/2026-12-25-release.rst`), which left the top open on rule M4.W.3, and
-on 4093e52 (`runs/2026-12-25-release-2.rst`), which missed three own
-targets.
+Version 1.1 is built from commit 350f221. It changes the RTL (9ee0998: clock
+gates on the load buffer's entries, the counters, the partition's load and
+immediate registers, and half-macro write clocks, for the reason that the
+power record gives, after a review recorded in `doc/design_review.rst`,
+section 6), the partition's clock tree (3934631), the top's tree for its
+clock gates and the APB view bands (f96421c), the top's hold repair
+(d138de4, d2f7581) and the locked limits with the power goals (bbf153e).
+Later commits change documents, records, pictures and the picture script
+only, which no layout stage or sign-off run reads.
 
 | Item | Result |
 |---|---|
-| `grf_slice` sign-off | SIGNOFF PASS, 28 checks; `--release`: SIGNOFF PASS, 29 checks |
-| `galjoen_rf` sign-off | SIGNOFF PASS, 29 checks; `--release`: SIGNOFF PASS, 30 checks |
-| Own checks of `make signoff` | 21 of 21 steps passed |
-| Hand-off views | built from the clean clone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode for each level, the partition's port budgets, flat timing reports; the top's Liberty views written again with their guard bands (58af503) from the same final database |
-| `signoff/pending` | empty |
-| `tb/pending` | none: no testbench check is pending |
+| `grf_slice` sign-off | SIGNOFF OPEN, 27 checks passed, open: goals (power_mw 53.62 mW); `--release`: SIGNOFF FAIL on goals alone, 28 checks passed |
+| `galjoen_rf` sign-off | SIGNOFF OPEN, 27 checks passed, open: levels (the partition's OPEN) and goals (power_mw 438.96 mW); `--release`: SIGNOFF FAIL on levels and goals alone, 28 checks passed |
+| Own checks of `make signoff` | 22 of 22 steps passed, 54.3 minutes |
+| `make ci` on a fresh clone of 350f221 | 35 of 35 steps passed in 33.8 minutes, final DEFs identical to the release run's |
+| Hand-off views | built from the clean clone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode for each level, the partition's port budgets, flat timing reports |
+| `signoff/pending` | the two power goals |
 
-Closed: the sign-off of both levels with and without `--release`, every
-target of the table above, the hand-off views and their notes
-(`doc/integration.rst`, section 7), the operand energy table (the
-specification, section 12). Open: the items listed under Status. The figures
-of this README come from that run; the comparison of each with the run is in
-its record.
+Closed: every target of the table above but the power goals, the hand-off
+views, the review findings of release 1.0 (the spine pictures, and the
+energy figure that a chip budget should take). Open: the items listed under
+Status.
+
+## Release 1.0
+
+Version 1.0 is built from commit f5b076d and was signed off in run
+`release-1.0-3` (`runs/2026-12-25-release-3.rst`): SIGNOFF PASS at both
+levels, also with `--release`, every own target met and `signoff/pending`
+empty. Its figures stand in the table above beside release 1.1's. Two earlier
+release runs are recorded: on f1e6052 (`runs/2026-12-25-release.rst`) and on
+4093e52 (`runs/2026-12-25-release-2.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at the files of 3722b9b, the last commit that changed
-`rtl/`: the tag unit's bounded reader wait, whose reason (a failing model
-check and an unbounded wait in the bench) `runs/2026-12-24-reader-wait.rst`
-gives. Later RTL changes need a reason from a report, a review or a failing
-test. Coverage runs in CI.
+The RTL was frozen at the files of 3722b9b; release 1.1 changes it in 9ee0998
+for operand power, with the power record of release 1.0
+(`runs/2026-12-25-power-record.rst`) as its reason and the review of the
+design review record, section 6. Later RTL changes need a reason from a
+report, a review or a failing test. Coverage runs in CI.
 
 ## Layout of the repository
 
@@ -220,7 +241,7 @@ miss (`make check-pending-mutant`). `make views` writes the hand-off views of ea
 Liberty a corner, netlist, SPEF, and an SDC a mode with every value resolved
 and no file sourced) under `build/LEVEL/handoff/`. `make exceptions` lists
 the endpoints under each of the top's timing exceptions, and `make pictures`
-copies the final overviews into `doc/images/`. `make abstract-vs-flat`
+copies the final overviews and the top's spine pictures into `doc/images/`. `make abstract-vs-flat`
 compares the top's timing on the partition's views with flat timing and
 fails where a view reads more slack than flat. `make top-view-vs-flat` does
 the same for the top's own hand-off views, in a harness of registers around
