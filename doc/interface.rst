@@ -91,7 +91,9 @@ Output         Is 0
 ``iss_ready``  while the two-entry issue skid buffer is full, and in reset
 ``res_ready``  for one cycle after a load has lost its bank's write port in
                four consecutive T cycles (section 3.4), and in reset
-``ld_ready``   while the two-entry load buffer is full, and in reset
+``ld_ready``   while the two-entry load buffer stays full, while three loads
+               can be pending after the next edge (the specification, section
+               13.2), and in reset
 ============== ================================================================
 
 ``opd_valid`` is 1 for exactly one cycle for each accepted instruction, in
@@ -210,9 +212,9 @@ never held. The oldest pending load wins its bank's port in a T cycle in which
 no result writes that bank and the decision word serves no source that names
 its register. A T cycle in which either happens counts as a loss for the
 starvation rule (section 4.3). While no result takes the loads' banks and no
-source names a pending load's register, the load path sustains at least one
-load every two cycles, not one a cycle. Loads win in the order in which they
-were accepted.
+source names a pending load's register, the load path takes one load a cycle
+(release 1.1: at least one every two cycles). Loads win in the order in which
+they were accepted.
 
 4. Meetings of requests
 =======================
@@ -473,10 +475,19 @@ Field                          Acts at
 ``dec_res_take``               from the spine at r, last result register loaded
                                at r+2
 ``dec_res_*``                  from the spine at r+1, LRF and macro write at r+3
-``dec_ld_*``                   from the spine at t, macro write at t+2
-``ld_capture``                 from the spine at c, load register loaded at c+1,
-                               not registered at B
+``dec_ld_*``                   from the spine at t, macro write at t+2 from the
+                               load register that the write pointer names
+``ld_capture``                 from the spine at c, load register that the
+                               capture pointer names loaded at c+1, not
+                               registered at B
 ============================== ==================================================
+
+The partition holds two load registers, filled in turn by the captures and
+read in turn by the load writes (the specification, section 13.1). Every
+capture must be followed by exactly one load write, in order, before the
+partition's next reset. The spine keeps this rule, and captures the next load
+no earlier than one edge after the win of the load that last used the same
+register.
 
 A macro row is never read and written at one edge. The partition's operand
 registers keep their value at every edge at which ``dec_src_load`` and the

@@ -215,8 +215,8 @@ A load is accepted at edge l into the two-entry load buffer at the east edge.
 It is pending from the T cycle that starts at l+1 to the end of the T cycle in
 which it wins its bank's write port. The spine tracks every pending load,
 whether its data is still in the load buffer or already in the partitions'
-load registers. At most three loads are pending at once, two in the load
-buffer and one in the load registers.
+load registers. At most three loads are pending at once, at most two in the
+load buffer and at most two in the load registers (section 13.2).
 
 In the first T cycle of an instruction, the cycle in which it first stands at
 the head of T, the spine records the loads that are pending. A source waits in
@@ -286,10 +286,10 @@ port. The scheduler must not have a result and a load for one register in
 flight if it depends on their order.
 
 While no result takes the loads' banks and no source names a pending load's
-register, the load path sustains at least one load every two cycles. It does
-not take one a cycle, because a captured load holds the partitions' load
-register until it wins its port. ``ld_ready`` is 0 while the load buffer is
-full.
+register, the load path takes one load a cycle, with two load registers in
+each partition and the ready rule of section 13.2. Release 1.1 took at least
+one load every two cycles, because its single load register held a captured
+load until the load's macro write.
 
 5.3 Slots and victims
 ---------------------
@@ -378,8 +378,8 @@ Field                         Acts at
 ``res_data``                  result input register at r (every edge)
 ``dec_res_take``              from the spine at r, last result register loaded at r+2, held to the next take
 ``dec_res_*``                 from the spine at r+1, LRF and macro write at r+3
-``dec_ld_*``                  from the spine at t, macro write at t+2
-``ld_capture``                from the spine at c, load register loaded at c+1 (an enable, not registered at B)
+``dec_ld_*``                  from the spine at t, macro write at t+2 from the register named by the write pointer
+``ld_capture``                from the spine at c, load register named by the capture pointer loaded at c+1 (an enable, not registered at B)
 ============================= =================================================================================
 
 7. Configuration and counters
@@ -1011,3 +1011,124 @@ instruction from the MRF (12,269 MRF operands). The top's workload made 2.06
 bank reads an instruction (COUNT 4, 4,129 reads) and served 11% of its
 operands from the caches (COUNT 2 and 3, 688 hits), so the MRF share of the
 partition figures is likely understated for traffic like the top's.
+
+13. Release 1.2: one load a cycle
+=================================
+
+Release 1.1 accepts at most one load every two cycles, because a captured load
+holds the partitions' single load register from its capture until its macro
+write two edges after its win. One load wins a T cycle, so the protocol
+allows one a cycle, and a burst of loads after a memory stall drained at half
+rate. Release 1.2 takes one load a cycle. It is an ECO on release 1.1: the
+frozen RTL, constraints and layout scripts still build release 1.1's routed
+databases, the change is a patch to a copy of the RTL, and a script edits each
+level's routed database (section 13.5). No port, partition pin, macro,
+outline, clock or target changes.
+
+13.1 Load registers
+-------------------
+
+Each partition holds two load registers of 128 data and 4 mask bits, each
+behind its own clock gate. Register 0 keeps the names of release 1.1's
+single register (``load_data_q``, ``load_mask_q``, ``u_load_gate``), and
+register 1 is ``u_load_second``. Two pointers, both cleared by the partition
+reset, name the registers. They are listed below.
+
+=================================== ====================================================================
+Register                            Function
+=================================== ====================================================================
+``u_load_second.capture_pointer``   register that the next capture fills; toggles at every edge that
+                                    ends a cycle with ``ld_capture`` at 1
+``u_load_second.write_pointer``     register that the next load write reads; toggles at every edge
+                                    that ends a cycle with the registered ``dec_ld_wr`` at 1, whatever
+                                    the load's mask
+``u_load_second.second_data_q``,    register 1, loaded through ``u_second_gate`` when ``ld_capture``
+``second_mask_q``                   is 1 and the capture pointer is 1; register 0's gate opens when
+                                    ``ld_capture`` is 1 and the capture pointer is 0
+=================================== ====================================================================
+
+Loads are captured and written in acceptance order, one write for each
+capture, so the two pointers name the same register for the same load. This
+is a rule of the partition interface that release 1.1 did not have: every
+capture must be followed by exactly one load write, in order, before the
+partition's next reset. Release 1.1's single register took the last capture,
+so a capture could be left unwritten there. The spine never leaves one, but a
+partition driven by other logic must keep the rule, and after a scan shift
+the pointers hold chain data, so the core is reset (section 8.2) before
+functional use.
+
+13.2 Capture and ready
+----------------------
+
+The spine registers a capture (``ld_capture``) only while ``register_held``
+is 0 and the load buffer holds a load that is not already being popped, as in
+release 1.1. ``register_held`` now means that both partition registers hold
+loads that have not won. A third register pair, ``capture_parity`` and
+``win_parity`` in ``u_load``, follows the parity of the captures and of the
+wins (the registered ``dec_ld_wr``) like the partitions' pointers, and tells
+one held register from none. A register is therefore refilled no earlier than
+one edge after its load's win, and holds the winner's data until the macro
+write two edges after the win.
+
+``ld_ready`` is 1 for the next cycle when both conditions below hold after
+this edge.
+
+* The load buffer has room: its tail is empty, or the head is popped at the
+  next edge because a capture is registered at this one.
+* No more than three loads can be pending after the next edge. The pending
+  count after this edge is the loads in the pending record plus a load that
+  arrives at it. A load taken now adds one, and a win in this cycle removes
+  one. The ready register stands at the east edge, far from the tag stage,
+  so only a sure win is counted: the oldest pending load is valid, no result
+  takes its bank, and no source of the instruction at the head of the issue
+  buffer names its register. A sure win is always a win, so the count never
+  passes three.
+
+The pending limit stays three (section 5.2), so the tag stage's pending
+record, the loads recorded in an instruction's first T cycle and the
+allocation loop are unchanged. Of the three pending loads, at most two are
+in the load buffer and at most two in the partitions' registers.
+
+13.3 Rules of section 5.2 restated
+----------------------------------
+
+The rules of section 5.2 hold unchanged, as given below for the new load path.
+
+======================== =====================================================================
+Rule                     Release 1.2
+======================== =====================================================================
+order of wins            loads win in acceptance order; captures and writes follow it, so the
+                         write pointer names the winner's register
+first T cycle record     unchanged: an instruction records the loads pending in its first T
+                         cycle, at most three
+invalidation             unchanged: every LRF and ORF copy of the register is invalidated in
+                         the winning T cycle
+reader-wait bound        18 T cycles, since at most three loads are recorded and each wins
+                         within six T cycles of becoming the oldest
+forced ``res_ready``     unchanged: after four losses in a row, ``res_ready`` is 0 for one
+                         cycle; a load loses at most five times in a row, also with both
+                         partition registers full
+resets                   ``rst_n`` clears the spine's capture flags and parities and, through
+                         the partition reset, both pointers; ``ld_ready`` is released one
+                         stage after the last partition leaves reset, so no capture reaches a
+                         partition in reset; ``apb_rst_n`` touches no load state
+scan                     the pointers, register 1 and the parities are on the chains; a
+                         functional reset follows a shift (section 13.1)
+======================== =====================================================================
+
+The partition field timing of section 6.2 changes in two rows: ``ld_capture``
+from the spine at c loads the register named by the capture pointer at c+1,
+and ``dec_ld_*`` from the spine at t writes the macro at t+2 from the
+register named by the write pointer.
+
+13.4 Rate
+---------
+
+With no result or reader holding them back, a load accepted at edge l is
+captured at l+2 into the register that its predecessor's predecessor left,
+wins at l+2 and is written at l+4, and the next load follows one edge later.
+The locked testbench's load-stream run takes 32 loads in 32 cycles
+(``load_stream_cycles``, release 1.1: 52). ``ld_ready`` falls when three
+loads are pending, when results take the loads' banks, and for one cycle when
+the head instruction names the oldest load's register, since that win is not
+sure.
