@@ -380,3 +380,92 @@ findings are listed below.
        ``ld_capture`` (section 6.2), and a capture needs a valid head, which
        a push always loads. No top-level port changes in any cycle.
      - lockstep bench of the review; top bench, all runs
+
+7. Review of the load-rate change
+=================================
+
+Release 1.2 takes one load a cycle with a second load register in each
+partition, as an ECO on release 1.1. Before the patch was written, a reviewer
+who had no part in it got the specification, the interface document and the
+planned change, and worked these cases through them: back-to-back loads to
+one register with readers issued around them, a waiting reader whose load sits
+in the second register, a load that wins in the cycle after a capture into the
+other register, a reset of each domain with both registers full, scan shift
+through the new registers, the forced ``res_ready`` cycle with two loads in
+the registers, a stream of 32 loads, loads under a result stream with readers
+waiting, and masks that leave partitions out. The reviewer also timed the
+planned paths on release 1.1's routed databases and ran a small cycle model of
+the plan on 2,000 random patterns. The protocol rules of section 5.2 held in
+every case. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 32
+     - The planned ready rule needed the same cycle's win at the east edge.
+       The win is made in the tag stage about 530 um away with 133 to 144 ps
+       of slack, and the ready register had 39 ps from ``ld_valid``.
+     - serious
+     - The ready counts the pending loads from registers (the pending record
+       and the arriving load) less a win that no decision word can hold
+       back, also from registers, and ``ld_valid`` selects between the two
+       cases last (the specification, section 13.2).
+     - top ECO timing (``runs/2026-12-26-load-rate-eco.rst``), bench run
+       ``full_buffer`` of the load-rate testbench
+   * - 33
+     - With two registers filled and written in turn, a capture that is never
+       written leaves the pointers out of step. The locked partition
+       testbench does this in its directed load-mask case and in its
+       retention run, which capture loads that they never write, as release
+       1.1's single register allowed.
+     - serious
+     - No partition design with two registers can serve both: a capture and
+       write in one cycle for the captured load, and the same pins for an
+       older load, differ only in history. The rule that every capture is
+       written once and in order is part of the partition interface
+       (specification, section 13.1). The two locked runs stay in as listed
+       misses of the partition's ECO configuration. A top-only third buffer
+       entry that keeps the partition as it was overflowed the routing at
+       the spine's east end (``runs/2026-12-26-load-rate-eco.rst``).
+     - load-rate partition testbench, pending rows of the partition ECO
+   * - 34
+     - The second register and the enable logic load the partition's
+       ``ld_capture`` and ``ld_data`` paths, which had 56 ps and 14 ps of
+       setup slack.
+     - minor
+     - The ECO logic is placed beside register 0 and its gate, and the
+       repair holds every path to its margin.
+     - partition ECO timing and sign-off
+   * - 35
+     - A write pointer that moved only when a macro was written would miss
+       loads whose mask leaves out all four of a partition's lanes.
+     - minor
+     - The write pointer moves on the registered ``dec_ld_wr`` whatever the
+       mask (specification, section 13.1).
+     - load-rate testbench run ``masks``
+   * - 36
+     - Documents still gave the load rate as one load every two cycles and
+       ``ld_ready`` as the buffer's fill alone.
+     - minor
+     - The specification (sections 5.2, 6.2, 13) and the interface (sections
+       2.2, 3.4, 6.2) were brought up to date.
+     - this record
+   * - 37
+     - The message model had one load register, so the held-count rule was
+       never explored.
+     - minor
+     - The message model takes two registers and the capture rule as a
+       configuration of its own.
+     - ``make model``
+   * - 38
+     - After a scan shift the pointers hold chain data, so without a reset a
+       partition's loads would read each other's registers.
+     - minor
+     - A functional reset follows a shift (specification, section 13.1).
+     - scan shift check, partition reset run
