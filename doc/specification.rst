@@ -304,7 +304,10 @@ An ORF allocation picks the least recently used of the warp's four entries
 among those that the same decision word neither reads nor allocates. An entry
 becomes most recently used when a word reads or allocates it, in source order
 within one word. Where several sources name one register, the first of them in
-source order decides whether its main-file read allocates an entry.
+source order decides whether its main-file read allocates an entry. A reset
+makes ways 0 to 3 of every slot the least to the most recently used, so the
+first four allocations of a slot after a reset fill ways 0, 1, 2 and 3 in that
+order.
 
 5.4 Meetings of requests
 ------------------------
@@ -1132,3 +1135,51 @@ The locked testbench's load-stream run takes 32 loads in 32 cycles
 loads are pending, when results take the loads' banks, and for one cycle when
 the head instruction names the oldest load's register, since that win is not
 sure.
+
+13.5 The ECO
+------------
+
+The ECO starts from release 1.1's final databases of both levels. The patched
+RTL (``eco/load_rate.patch`` on a copy of ``rtl/``) is the design that the
+sign-off and equivalence checks compare with. The ECO logic of each level is
+written apart (``eco/grf_slice_load_eco.sv``, ``eco/galjoen_rf_load_eco.sv``)
+as the logic that the patch adds, cut at registers and ports of the routed
+netlist, and synthesized alone with the frozen synthesis settings. A routed
+register has an inverted output only, so register values enter and leave the
+ECO logic as complements. Two next states at the top, the win and the
+capture under the spine's reset, are taken at the logic that drives their
+registers in the routed netlist. The equivalence checks of the ECO'd netlists
+with the patched RTL prove the cut.
+
+The edit scripts (``flow/grf_slice/load_eco.tcl``, ``flow/galjoen_rf/
+load_eco.tcl`` with ``flow/lib/eco_edit.tcl``) work on the routed database
+in this order, and are listed below.
+
+===================== =========================================================================
+Step                  Action
+===================== =========================================================================
+cells                 the ECO logic's cells are made under the patched RTL's register and gate
+                      names, registers as scan flops
+connections           input bits join their nets, and the pins that the patch changes move to
+                      the ECO logic's outputs (register 0's gate enable and its 906 loads in the
+                      partition; the held register's and the ready register's next states at
+                      the top)
+scan                  each new register goes on the chain right after its twin in the frozen
+                      design (register 0's bit, the held register)
+sweep                 cells left without loads are removed, with their names written out
+clock                 the partition's second gate is register 0's gate cell and drives 12
+                      leaves beside register 0's 12
+placement             a new register or gate starts on its twin, other cells at their
+                      neighbours' middle (at the top, the room logic at the tag stage's
+                      registers and the rest at the register that it drives); legalization
+                      moves new cells alone
+routing               every net whose pins changed loses its wires, global routing is
+                      incremental, and the detailed router lays them again; any violation fails
+                      the step
+===================== =========================================================================
+
+The frozen flow's timing ECO, fill and final stages then run on the edited
+database as they do on the frozen one, and the partition's views are written
+from its ECO'd database for the top's ECO. ``make eco`` runs the whole
+sequence, and the ECO's databases carry the frozen flow's stage names in
+their own folder, so that every check of the project runs on them.
