@@ -87,6 +87,38 @@ step "scan shift galjoen_rf" make scan-sim-galjoen_rf BUILD="$BUILD" THREADS=4
 step "reset check grf_slice" make xcheck-grf_slice BUILD="$BUILD"
 step "reset check galjoen_rf" make xcheck-galjoen_rf BUILD="$BUILD"
 
+# =============================================================================
+# Load-rate ECO
+# =============================================================================
+# The patched RTL in the load-rate testbenches, and their load-stream check
+# seen to fail on the frozen RTL
+step "load-rate benches" make load-rate-sim BUILD="$BUILD"
+step "load-rate check on the frozen RTL" make load-rate-sim-frozen BUILD="$BUILD"
+
+# Function of the patched RTL: benches, mutants and coverage
+step "signoff grf_slice_load_rate lock,design,bench,mutants,coverage" \
+    signoff run signoff/grf_slice_load_rate.toml --only lock,design,bench,mutants,coverage -j "$THREADS" \
+    --out "$BUILD/ci/grf_slice_load_rate"
+step "signoff galjoen_rf_load_rate lock,design,bench,mutants,coverage" \
+    signoff run signoff/galjoen_rf_load_rate.toml --only lock,design,bench,mutants,coverage -j "$THREADS" \
+    --out "$BUILD/ci/galjoen_rf_load_rate"
+
+# The ECO scripts on both routed levels, through their routing, timing
+# repair and final databases; a router violation fails them
+step "ECO flow" make eco BUILD="$BUILD" THREADS="$THREADS"
+step "ECO slack grf_slice" python3 scripts/check_slack.py grf_slice "$BUILD/load_rate/grf_slice/reports/6_final.rpt" signoff/pending
+step "ECO slack galjoen_rf" python3 scripts/check_slack.py galjoen_rf "$BUILD/load_rate/galjoen_rf/reports/6_final.rpt" signoff/pending
+
+# The ECO's routed netlists against the patched RTL
+step "ECO equivalence grf_slice" make eco-equiv-final-grf_slice BUILD="$BUILD" THREADS=4
+step "ECO equivalence galjoen_rf" make eco-equiv-final-galjoen_rf BUILD="$BUILD" THREADS=4
+
+# Scan shift through the ECO's chains and the patched RTL's reset check
+step "ECO scan shift grf_slice" make eco-scan-sim-grf_slice BUILD="$BUILD" THREADS=4
+step "ECO scan shift galjoen_rf" make eco-scan-sim-galjoen_rf BUILD="$BUILD" THREADS=4
+step "ECO reset check grf_slice" make eco-xcheck-grf_slice BUILD="$BUILD"
+step "ECO reset check galjoen_rf" make eco-xcheck-galjoen_rf BUILD="$BUILD"
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"

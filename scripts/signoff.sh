@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # =============================================================================
 # signoff.sh
-# Both levels to GDS, sign-off and own checks
+# Both levels and the load-rate ECO to GDS, sign-off and own checks
 # =============================================================================
 set -uo pipefail
 
@@ -55,6 +55,31 @@ step "reset check grf_slice" make xcheck-grf_slice BUILD="$BUILD"
 step "reset check galjoen_rf" make xcheck-galjoen_rf BUILD="$BUILD"
 step "equivalence grf_slice" make equiv-final-grf_slice BUILD="$BUILD" THREADS=4
 step "equivalence galjoen_rf" make equiv-final-galjoen_rf BUILD="$BUILD" THREADS=4
+
+# =============================================================================
+# Load-rate ECO
+# =============================================================================
+# The ECO scripts on the routed levels above, the sign-off command on each
+# ECO'd level, and the project's own checks on them
+step "layout ECO" make eco BUILD="$BUILD" THREADS="$THREADS"
+step "ECO hand-off views" make eco-views BUILD="$BUILD" THREADS=4
+step "signoff grf_slice_load_rate" signoff run signoff/grf_slice_load_rate.toml -j "$THREADS" $RECORD
+step "signoff galjoen_rf_load_rate" signoff run signoff/galjoen_rf_load_rate.toml -j "$THREADS" $RECORD
+step "load-rate benches" make load-rate-sim BUILD="$BUILD"
+step "load-rate check on the frozen RTL" make load-rate-sim-frozen BUILD="$BUILD"
+step "ECO targets" make eco-targets BUILD="$BUILD" THREADS=4
+step "ECO timing exceptions" make eco-exceptions BUILD="$BUILD" THREADS=4
+step "ECO partition views against flat timing" make eco-abstract-vs-flat BUILD="$BUILD" THREADS=4
+step "ECO top views against flat timing" make eco-top-view-vs-flat BUILD="$BUILD" THREADS=4
+step "ECO operand energy" make eco-energy BUILD="$BUILD"
+step "ECO clock grf_slice" make eco-clock-report-grf_slice BUILD="$BUILD" THREADS=4
+step "ECO clock galjoen_rf" make eco-clock-report-galjoen_rf BUILD="$BUILD" THREADS=4
+step "ECO scan shift grf_slice" make eco-scan-sim-grf_slice BUILD="$BUILD" THREADS=4
+step "ECO scan shift galjoen_rf" make eco-scan-sim-galjoen_rf BUILD="$BUILD" THREADS=4
+step "ECO reset check grf_slice" make eco-xcheck-grf_slice BUILD="$BUILD"
+step "ECO reset check galjoen_rf" make eco-xcheck-galjoen_rf BUILD="$BUILD"
+step "ECO equivalence grf_slice" make eco-equiv-final-grf_slice BUILD="$BUILD" THREADS=4
+step "ECO equivalence galjoen_rf" make eco-equiv-final-galjoen_rf BUILD="$BUILD" THREADS=4
 
 echo
 for name in "${failures[@]}"; do

@@ -1,0 +1,68 @@
+#!/bin/sh
+# =============================================================================
+# hold_estimate.sh
+# Sign-off against flow hold estimates at FF
+# =============================================================================
+set -e
+
+HOLD=${HOLD:-$(pwd)/build/hold_estimate}
+REPO=${REPO:-$(pwd)}
+RELEASE=${RELEASE:?name the top sign-off folder of the run to compare}
+SIGNOFF_SPEF=$RELEASE/parasitics/FF.spef
+THREADS=${THREADS:-4}
+PNR=${PNR:?name the layout tool, as make hold-estimate does}
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+
+# Worst hold ends at FF, and probes
+python3 $REPO/scripts/hold_compare.py ends $RELEASE/timing/func/FF/sta.tsv $HOLD/ends.txt
+
+# Sign-off's FF session again, with 150 paths a group
+# The script needs the layout database, which sta cannot read, so it runs in
+# openroad as sign-off ran it. Its table must match the release's.
+mkdir -p $HOLD/signoff_ff
+sed -e "s#^set ::so::here .*#set ::so::here \"$HOLD/signoff_ff\"#" \
+    -e "s#^set ::so::facts .*#set ::so::facts \"$HOLD/signoff_ff/sta.tsv\"#" \
+    -e 's#-group_path_count 5 -format#-group_path_count 150 -endpoint_path_count 1 -format#' \
+    -e "s#^::so::emit end;#source $REPO/scripts/hold_signoff_ends.tcl; &#" \
+    $RELEASE/timing/func/FF/sta.tcl > $HOLD/signoff_ff/sta.tcl
+(cd $HOLD/signoff_ff && ENDS=$HOLD/ends.txt openroad -no_splash -no_init -threads 1 -exit $HOLD/signoff_ff/sta.tcl > sta.log 2>&1)
+cmp $HOLD/signoff_ff/sta.tsv $RELEASE/timing/func/FF/sta.tsv
+
+# session NAME DATABASE CORNERS PARASITICS ORDER
+session() {
+  mkdir -p $HOLD/$1
+  (cd $REPO && LEVEL=galjoen_rf BUILD_DIR=$HOLD/$1 BUILD=build MACROS=grf_slice \
+    SDC_FILE=constraints/galjoen_rf.func.sdc STAGE_IN=$2 THREADS=$THREADS FLOW_HOME=$FLOW_HOME \
+    ROUTE_HOOK=tools/route_hook.tcl CORNERS="$3" PARASITICS=$4 ORDER=$5 ENDS=${ENDS:-$HOLD/ends.txt} \
+    TABLE=$HOLD/$1/table.tsv ALL_TABLE=$HOLD/$1/all.tsv REPORT=$HOLD/$1/hold.rpt \
+    $PNR -exit -no_splash -threads $THREADS scripts/hold_estimate.tcl > $HOLD/$1/session.log 2>&1)
+  grep '^Worst hold' $HOLD/$1/session.log | sed "s/^/$1: /"
+}
+
+# Flow sessions
+session flow          build/galjoen_rf/6_final.odb   "SS TT FF" extract        flow
+session flow_so_spef  build/galjoen_rf/6_final.odb   "SS TT FF" $SIGNOFF_SPEF  flow
+session ff            build/galjoen_rf/6_final.odb   FF         extract        flow
+session ff_so_spef    build/galjoen_rf/6_final.odb   FF         $SIGNOFF_SPEF  flow
+session ff_order      build/galjoen_rf/6_final.odb   FF         extract        wires_first
+session ff_so_order   build/galjoen_rf/6_final.odb   FF         $SIGNOFF_SPEF  wires_first
+session eco           build/galjoen_rf/5_3_eco.odb   "SS TT FF" $REPO/build/galjoen_rf/5_3_eco_round1.spef flow
+
+# Largest difference with input pins, wire and cell apart
+echo 'u_slice5/res_data[98]' > $HOLD/ends_split.txt
+export ENDS=$HOLD/ends_split.txt FIELDS="slew cap input_pin"
+session split_flow    build/galjoen_rf/6_final.odb   FF         extract        wires_first
+session split_signoff build/galjoen_rf/6_final.odb   FF         $SIGNOFF_SPEF  wires_first
+unset ENDS FIELDS
+
+# Tables
+python3 $REPO/scripts/hold_compare.py compare $HOLD $HOLD/signoff_ff > $HOLD/compare.txt
+cat $HOLD/compare.txt
+
+# Spine clock nets in both extractions
+NETS="clk clock_trunk_3:Y clock_root:Y clock_half_west:Y clock_half_east:Y clock_column_1:Y clock_column_3:Y input13250:Y"
+for spef in $HOLD/flow/extracted.spef $SIGNOFF_SPEF; do
+  echo "$spef"
+  python3 $HOLD/spef_nets.py $spef $NETS
+done > $HOLD/nets.txt
+python3 $REPO/scripts/hold_compare.py table $HOLD $HOLD/signoff_ff > $HOLD/table.rst

@@ -1,0 +1,207 @@
+# =============================================================================
+# galjoen_rf_load_rate.toml
+# Sign-off configuration of the top level's load-rate ECO
+# =============================================================================
+
+include = "signoff/galjoen_rf.limits.toml"
+design  = "designs/galjoen_rf_load_rate.json"
+patience = 4
+
+# The patched RTL synthesized whole is the equivalence reference, and the
+# ECO's routed database the layout.
+[files]
+synth = "build/load_rate/galjoen_rf/1_synth.v"
+def   = "build/load_rate/galjoen_rf/6_final.def"
+gds   = "build/load_rate/galjoen_rf/6_final.gds"
+
+# =============================================================================
+# Frozen design
+# =============================================================================
+# Release 1.1's routed top: the ECO keeps its ports, pins and outline, and
+# moves none of its cells.
+[frozen]
+start  = "build/galjoen_rf/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+  "_18997_", "_18998_", "_18999_", "hold21247", "hold21248", "rebuffer10136",
+  "rebuffer20667", "rebuffer20671", "rebuffer20673", "rebuffer20675", "rebuffer20676", "rebuffer5361",
+  "rebuffer5365", "rebuffer5367", "rebuffer5369", "hold24317", "hold25856", "hold25858",
+  "hold26013", "input11523", "input12585", "input12594", "input12595", "input12602",
+  "input12620", "input12629", "input12644", "input12645", "input12646", "input12647",
+  "input12648", "input12708", "input12727", "input12737", "input12744", "input12761",
+  "input12817", "input12848", "input12869", "input12879", "input12880", "input12887",
+  "input12904", "input12916", "input12928", "input12929", "input12931", "input12933",
+  "input13026", "input13154", "input13162", "input13164", "input13170", "input13188",
+  "input13198", "input13213", "input13215", "input13216", "input13217", "input13295",
+  "input13305", "input13312", "input13331", "input13356", "input13386", "input13416",
+  "input13438", "input13447", "input13448", "input13455", "input13472", "input13484",
+  "input13497", "input13498", "input13499", "input13501",
+]
+reason = "the first 15 made the held register's and the ready register's next states of release 1.1 (an OA211, a NOR2, an inverter and their buffers and hold cells), which the ECO logic replaces; the other 61 are port and hold buffers, most on result inputs at the partitions' outer edges, that the ECO's timing repair resized for the partition's new views and the raised hold aim, and that the legalization then moved by at most 2.3 um"
+
+# =============================================================================
+# ECO goals
+# =============================================================================
+# One load a cycle in the locked testbench's load-stream run (release 1.1:
+# 52 cycles for 32 loads). The ECO logic synthesizes to 70 cells, and the
+# goal allows five times that, for the repair's buffers and for the hold
+# cells that the top's raised hold aim puts on the partitions' result inputs.
+[[goal]]
+figure = "bench_load_stream_cycles"
+max    = 34
+
+# =============================================================================
+# Load-rate testbench
+# =============================================================================
+# The new function's own runs, for the mutants and coverage of the patched
+# RTL. The APB reset run is a listed miss of make load-rate-sim (it finds two
+# wait cycles where the specification gives one, in release 1.1's logic too),
+# so it is left out here, where every run must pass without a mutant.
+[[extra_bench]]
+top      = "galjoen_rf_load_rate_tb"
+files    = ["model/galjoen_model_pkg.sv", "tb/load_rate/galjoen_rf_load_rate_tb.sv"]
+plusargs = ["+test=load_stream", "+test=back_to_back", "+test=second_register", "+test=win_after_capture",
+            "+test=full_buffer", "+test=loads_under_results", "+test=masks", "+test=core_reset",
+            "+test=random_loads"]
+
+# The locked testbench with the partitions' ORF fill gates checked against
+# the way order after a reset (specification, section 5.3)
+[[extra_bench]]
+top      = "galjoen_rf_tb"
+files    = ["model/galjoen_model_pkg.sv", "tb/galjoen_rf_tb.sv", "tb/checks/galjoen_rf_gate_check.sv"]
+plusargs = ["+test=core_reset", "+test=reset_min", "+test=pipeline,slots", "+test=random +seed=1"]
+
+[[goal]]
+figure = "cells_added"
+max    = 350
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/galjoen_rf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/galjoen_rf.shift.sdc"]
+
+# =============================================================================
+# Hardened partition and macros
+# =============================================================================
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name   = "grf_slice"
+lef    = "build/load_rate/grf_slice/views/grf_slice.lef"
+gds    = "build/load_rate/grf_slice/6_final.gds"
+lib    = { slow = "build/load_rate/grf_slice/views/grf_slice_ss.lib", typical = "build/load_rate/grf_slice/views/grf_slice_tt.lib", fast = "build/load_rate/grf_slice/views/grf_slice_ff.lib" }
+report = "build/signoff/grf_slice_load_rate/report.json"
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+# The interface budgets are the specification's; these cover the rest
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+
+# Shift mode: every port at a fifth of the 10 ns shift period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.cfg_req", "u_apb.cnt_req", "u_counters.cfg_ack", "u_counters.cnt_ack"]
+reason = "request and acknowledge of the CTRL transfer and of the counter read, each into a two-stage synchronizer (the specification, section 7)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ready_en_q"]
+reason = "core-ready status, the last stage of the core's reset release, into a two-stage synchronizer in apb_clk for STATUS"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.cfg_data"]
+to     = ["u_counters.cfg_count_en", "u_counters.cfg_orf_alloc"]
+reason = "CTRL value held in apb_clk while the request is up, loaded in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.cnt_index"]
+to     = ["u_counters.cnt_snapshot"]
+reason = "counter index held in apb_clk while the read request is up, taken in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.cnt_snapshot"]
+to     = ["u_apb.apb_prdata"]
+reason = "counter snapshot held in clk while the acknowledge is up, loaded in apb_clk on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_rst_sync.sync_q"]
+modes  = ["func"]
+reason = "APB reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["apb_rst_n"]
+to     = ["u_apb.apb_pready"]
+modes  = ["func"]
+reason = "asynchronously cleared ready flop, whose D input stays 0 until the synchronized reset ends, so the release cannot change it (the specification, section 8.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.sync_q"]
+modes  = ["func"]
+reason = "core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["slice_rst_q", "ready_en_q", "u_issue.iss_ready", "u_load.ld_ready", "u_result.res_ready"]
+modes  = ["func"]
+reason = "asynchronously cleared release stages behind the reset synchronizer, and the ready flops; each D input stays 0 until the synchronized reset has ended, so the release cannot change them (the specification, section 8.2)"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the reset synchronizer's test-mode bypass, which test_mode = 0 closes in this mode; synthesis merged the bypass into the registers' reset gates, and the routed netlist is proved equal to the RTL, where rst_n reaches these registers only through the bypass"
+
+# =============================================================================
+# Structure
+# =============================================================================
+# Unread APB write data (the specification, section 7)
+[[allow]]
+what   = "unread_input"
+names  = [
+  "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
+  "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]",
+  "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+  "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+  "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "CTRL, the only writable APB register, holds write data bits 1 and 0; bits 31 to 2 have no register behind them"
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement; the RTL leaves the chain inputs open and ties the outputs to 0"
