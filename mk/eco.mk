@@ -183,7 +183,8 @@ ECO_MADE := $(foreach level,$(ECO_LEVELS),$(addprefix $(ECO_BUILD)/$(level)/,1_s
 eco_check = $(MAKE) $(1) BUILD=$(ECO_BUILD) THREADS=$(THREADS) CLOCK_STAGE=6_final \
   grf_slice.rtl=$(ECO_SRC)/rtl/grf_slice.f galjoen_rf.rtl=$(ECO_SRC)/rtl/galjoen_rf.f \
   PARTITION_SIGNOFF=$(BUILD)/signoff/grf_slice_load_rate TOP_SIGNOFF=$(BUILD)/signoff/galjoen_rf_load_rate \
-  ECO_TAKEN='$(ECO_MADE)'
+  ENERGY_PARTITION=$(BUILD)/signoff/grf_slice_load_rate ENERGY_TOP=$(BUILD)/signoff/galjoen_rf_load_rate \
+  ENERGY_CONFIG=signoff/grf_slice_load_rate.toml ECO_TAKEN='$(ECO_MADE)'
 
 # In such a check the ECO's files have a rule of their own with nothing to
 # do, which keeps the frozen stages' rules off them.

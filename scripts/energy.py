@@ -71,7 +71,8 @@ def read_report(folder):
     match = TOTAL_ITEM.match(totals[0].get("text", ""))
     if not match:
         raise Fault(f"{path}: cannot read power item '{totals[0].get('text', '')}'")
-    return {"name": report.get("name", folder.name), "version": report.get("version", "?"),
+    return {"name": report.get("name", folder.name), "top": report.get("top", report.get("name", folder.name)),
+            "version": report.get("version", "?"),
             "verdict": report.get("verdict", "?"), "figures": figures,
             "run": match.group(2), "mode": match.group(3), "corner": match.group(4)}
 
@@ -269,9 +270,9 @@ def build(args):
     counters = re.findall(r"counters (\d+) ", top_text)
     if not counters or int(counters[-1]) != issued:
         raise Fault(f"{top_dir}/activity/run.log: the issue counter does not read {issued}")
-    copies = [name for name, (cell_name, _) in top_instances.items() if cell_name == partition["name"]]
+    copies = [name for name, (cell_name, _) in top_instances.items() if cell_name == partition["top"]]
     if not copies:
-        raise Fault(f"{top_dir}: no copy of {partition['name']} among the instances")
+        raise Fault(f"{top_dir}: no copy of {partition['top']} among the instances")
     for name in copies:
         if top_instances[name][1]["total_w"] != 0.0:
             raise Fault(f"{top_dir}: {name} has power of its own in instances.tsv")
