@@ -28,6 +28,14 @@
 -- their events is explored. A stored value is the
 -- register it belongs to and its age, the number of writes that have won a
 -- port for that register since it was written.
+--
+-- With LOAD_REGISTERS at 2 the partition has two load registers, filled in
+-- turn by a capture pointer and read in turn by a write pointer. The capture
+-- then travels to the partition on the ordered channel. A capture registered
+-- after the win of its register's previous load reaches the partition at or
+-- after that load's macro write, since the capture acts one edge after it is
+-- registered and the write two edges after the win. The pipeline model checks
+-- the edges themselves.
 
 const
   SLOTS    : 1;
@@ -44,6 +52,11 @@ const
   N_RESULT : 3;
   N_LOAD   : 2;
 
+  -- Load registers in a partition, 1 or 2. The spine tracks one load more
+  -- than the registers hold.
+  LOAD_REGISTERS : 1;
+  PENDING        : LOAD_REGISTERS + 1;
+
   -- Deliberately wrong rules, used to confirm that the checks fail
   BUG_NO_BUFFER_PENDING      : false;
   BUG_NO_WIN_INVALIDATE      : false;
@@ -55,6 +68,8 @@ const
   BUG_WIN_SPARES_FILL        : false;
   BUG_RECORD_AT_ISSUE        : false;
   BUG_WAIT_ALL_PENDING       : false;
+  BUG_CAPTURE_IGNORES_HELD   : false;
+  BUG_WRITE_POINTER_STUCK    : false;
 
 type
   warp_t  : 0..1;
@@ -66,6 +81,9 @@ type
   queue_t : 0..1;
   dpos_t  : 0..DCAP-1;
   apos_t  : 0..ACAP-1;
+  lpos_t  : 0..PENDING-1;
+  lreg_t  : scalarset(LOAD_REGISTERS);
+  seq_t   : 1..N_LOAD;
 
   datum_t : record
     w   : warp_t;
@@ -84,17 +102,19 @@ type
     ok   : array [age_t] of boolean;
   end;
 
-  kind_t : enum { MSG_WORD, MSG_RESULT, MSG_LOAD };
+  kind_t : enum { MSG_WORD, MSG_RESULT, MSG_LOAD, MSG_CAPTURE };
 
   -- One message to the partition. A result carries its new value and, when
-  -- the warp holds a slot, the LRF entry to write. A load carries its value,
-  -- and so does a decision word whose T cycle a load won.
+  -- the warp holds a slot, the LRF entry to write. A load carries its value
+  -- and its number in acceptance order, and so does a decision word whose T
+  -- cycle a load won. A capture carries the load's number and register.
   msg_t : record
     kind : kind_t;
     w    : warp_t;
     slot : slot_t;
     src  : array [src_t] of source_t;
     d    : datum_t;
+    seq  : seq_t;
     lrf  : boolean;
   end;
 
@@ -102,8 +122,8 @@ type
     w      : warp_t;
     r      : array [src_t] of reg_t;
     served : array [src_t] of boolean;
-    see    : 0..2;
-    older  : 0..2;
+    see    : 0..PENDING;
+    older  : 0..PENDING;
   end;
 
   -- held: a decision word has served a source of the register while the
@@ -111,8 +131,15 @@ type
   load_t : record
     w        : warp_t;
     r        : reg_t;
+    seq      : seq_t;
     captured : boolean;
     held     : boolean;
+  end;
+
+  ldreg_t : record
+    w   : warp_t;
+    r   : reg_t;
+    seq : seq_t;
   end;
 
 var
@@ -122,9 +149,9 @@ var
   orf_tag  : array [slot_t] of array [way_t] of reg_t;
   orf_mru  : array [slot_t] of way_t;
 
-  -- Issue skid buffer and load buffer, oldest first
+  -- Issue skid buffer and pending loads, oldest first
   skid : array [queue_t] of instr_t;
-  ldq  : array [queue_t] of load_t;
+  ldq  : array [lpos_t] of load_t;
 
   -- Channels, oldest first
   dch : array [dpos_t] of msg_t;
@@ -132,7 +159,9 @@ var
 
   -- Partition state
   mrf    : array [warp_t] of array [reg_t] of age_t;
-  ld_reg : datum_t;
+  ld_reg : array [lreg_t] of ldreg_t;
+  capture_ptr : lreg_t;
+  write_ptr   : lreg_t;
   lrf    : array [slot_t] of datum_t;
   orf    : array [slot_t] of array [way_t] of datum_t;
 
@@ -171,7 +200,7 @@ end;
 
 procedure age_msg(var m : msg_t; w : warp_t; r : reg_t; is_load : boolean);
 begin
-  if !isundefined(m.kind) then
+  if !isundefined(m.kind) & m.kind != MSG_CAPTURE then
     age_datum(m.d, w, r);
     if m.kind = MSG_WORD then
       for i : src_t do
@@ -230,11 +259,11 @@ begin
   return n;
 end;
 
-function ldcount() : 0..2;
-var n : 0..2;
+function ldcount() : 0..PENDING;
+var n : 0..PENDING;
 begin
   n := 0;
-  for q : queue_t do
+  for q : lpos_t do
     if !isundefined(ldq[q].w) then
       n := n + 1;
     endif;
@@ -273,13 +302,29 @@ begin
   return found;
 end;
 
--- The loads that the spine tracks as pending, a prefix of the load buffer.
--- With the wrong rule a load still in the load buffer is not tracked.
-function npending() : 0..2;
-var n : 0..2;
+-- Captured loads that have not won, the held count. They lead the pending
+-- loads, since loads are captured and win in acceptance order.
+function nheld() : 0..PENDING;
+var n : 0..PENDING;
 begin
   n := 0;
-  for q : queue_t do
+  for q : lpos_t do
+    if !isundefined(ldq[q].w) then
+      if ldq[q].captured then
+        n := n + 1;
+      endif;
+    endif;
+  end;
+  return n;
+end;
+
+-- The loads that the spine tracks as pending, a prefix of the load buffer.
+-- With the wrong rule a load still in the load buffer is not tracked.
+function npending() : 0..PENDING;
+var n : 0..PENDING;
+begin
+  n := 0;
+  for q : lpos_t do
     if !isundefined(ldq[q].w) then
       if ldq[q].captured | !BUG_NO_BUFFER_PENDING then
         n := n + 1;
@@ -291,9 +336,9 @@ end;
 
 -- A source waits for a load recorded in its instruction's first T cycle that
 -- has not won its port
-function waits_for(older : 0..2; w : warp_t; r : reg_t) : boolean;
+function waits_for(older : 0..PENDING; w : warp_t; r : reg_t) : boolean;
 begin
-  for q : queue_t do
+  for q : lpos_t do
     if q < older & !isundefined(ldq[q].w) then
       if ldq[q].w = w & ldq[q].r = r then
         return true;
@@ -303,9 +348,9 @@ begin
   return false;
 end;
 
-function must_see_load(see : 0..2; w : warp_t; r : reg_t) : boolean;
+function must_see_load(see : 0..PENDING; w : warp_t; r : reg_t) : boolean;
 begin
-  for q : queue_t do
+  for q : lpos_t do
     if q < see & !isundefined(ldq[q].w) then
       if ldq[q].w = w & ldq[q].r = r then
         return true;
@@ -439,7 +484,7 @@ end;
 
 -- The loads that an instruction's sources wait for. The first rule waited
 -- for every pending load.
-function recorded(ins : instr_t) : 0..2;
+function recorded(ins : instr_t) : 0..PENDING;
 begin
   if BUG_WAIT_ALL_PENDING then
     return npending();
@@ -495,15 +540,21 @@ begin
   endif;
   if merge then
     dch[dcount() - 1].d := d;
+    dch[dcount() - 1].seq := ldq[0].seq;
   else
     undefine m;
     m.kind := MSG_LOAD;
     m.w := d.w;
     m.d := d;
+    m.seq := ldq[0].seq;
     send(m);
   endif;
-  ldq[0] := ldq[1];
-  undefine ldq[1];
+  for q : lpos_t do
+    if q < PENDING - 1 then
+      ldq[q] := ldq[q + 1];
+    endif;
+  end;
+  undefine ldq[PENDING - 1];
   for q : queue_t do
     if !isundefined(skid[q].w) then
       if skid[q].see > 0 then
@@ -518,13 +569,36 @@ begin
   end;
 end;
 
--- A load write at the macro
-procedure land_load(d : datum_t);
+-- The registers are a scalarset, so the two pointer phases of one state are
+-- stored once
+function other_reg(g : lreg_t) : lreg_t;
 begin
-  assert holds(ld_reg, d.w, d.r) "load write without its data in the load register";
+  for h : lreg_t do
+    if h != g then
+      return h;
+    endif;
+  end;
+  return g;
+end;
+
+function holds_load(l : ldreg_t; w : warp_t; r : reg_t; seq : seq_t) : boolean;
+begin
+  if isundefined(l.w) then
+    return false;
+  endif;
+  return l.w = w & l.r = r & l.seq = seq;
+end;
+
+-- A load write at the macro takes the register named by the write pointer
+procedure land_load(d : datum_t; seq : seq_t);
+begin
+  assert holds_load(ld_reg[write_ptr], d.w, d.r, seq) "load write without its data in the load register";
   assert d.age < mrf[d.w][d.r] "load write out of port order";
   mrf[d.w][d.r] := d.age;
-  undefine ld_reg;
+  undefine ld_reg[write_ptr];
+  if !BUG_WRITE_POINTER_STUCK then
+    write_ptr := other_reg(write_ptr);
+  endif;
 end;
 
 procedure check_operand(s : source_t; w : warp_t; v : datum_t);
@@ -617,15 +691,17 @@ end;
 end;
 
 -- A load is pending from its acceptance. Its copies stay valid until its win.
+-- The load buffer holds the loads not yet captured, two at most.
 ruleset lc : 1..WRITES do
 rule "load accepted"
-  ldcount() < 2 & loads < N_LOAD
+  ldcount() < PENDING & ldcount() - nheld() < 2 & loads < N_LOAD
 ==>
-var q : queue_t;
+var q : lpos_t;
 begin
   q := ldcount();
   ldq[q].w := (lc - 1) / 2;
   ldq[q].r := (lc - 1) % 2;
+  ldq[q].seq := loads + 1;
   ldq[q].captured := false;
   ldq[q].held := false;
   loads := loads + 1;
@@ -640,15 +716,39 @@ end;
 -- The load register is free only after the previous load's macro write, which
 -- the spine knows from the fixed latency of the write
 rule "load captured"
-  !isundefined(ldq[0].w) & (isundefined(ld_reg.w) | BUG_EARLY_CAPTURE) & !BUG_NO_CAPTURE
+  LOAD_REGISTERS = 1 & !isundefined(ldq[0].w)
+  & (isundefined(ld_reg[capture_ptr].w) | BUG_EARLY_CAPTURE) & !BUG_NO_CAPTURE
 ==>
 begin
   if !ldq[0].captured then
     ldq[0].captured := true;
-    ld_reg.w := ldq[0].w;
-    ld_reg.r := ldq[0].r;
-    ld_reg.age := 0;
+    ld_reg[capture_ptr].w := ldq[0].w;
+    ld_reg[capture_ptr].r := ldq[0].r;
+    ld_reg[capture_ptr].seq := ldq[0].seq;
   endif;
+end;
+
+-- With two registers the oldest load in the load buffer is captured while
+-- fewer than two captured loads have not won. The partition fills the
+-- register when the capture reaches it.
+rule "load captured in turn"
+  LOAD_REGISTERS = 2 & !BUG_NO_CAPTURE & nheld() < ldcount()
+  & (nheld() < 2 | BUG_CAPTURE_IGNORES_HELD) & dcount() < DCAP
+==>
+var
+  q : lpos_t;
+  m : msg_t;
+begin
+  q := nheld();
+  ldq[q].captured := true;
+  undefine m;
+  m.kind := MSG_CAPTURE;
+  m.w := ldq[q].w;
+  m.d.w := ldq[q].w;
+  m.d.r := ldq[q].r;
+  m.d.age := 0;
+  m.seq := ldq[q].seq;
+  send(m);
 end;
 
 -- A win in a T cycle of its own: one without a decision word, or one whose
@@ -806,7 +906,7 @@ begin
   -- Only the instruction in T when a load became pending can read its
   -- register before the win, and it serves all sources of one register in
   -- one word, so a reader holds a load back once at most
-  for q : queue_t do
+  for q : lpos_t do
     if !isundefined(ldq[q].w) then
       if word_names(m, ldq[q].w, ldq[q].r) then
         cover true "a word reads the register of a pending load";
@@ -857,7 +957,13 @@ begin
     assert m.d.age < mrf[m.d.w][m.d.r] "result write out of port order";
     mrf[m.d.w][m.d.r] := m.d.age;
   case MSG_LOAD:
-    land_load(m.d);
+    land_load(m.d, m.seq);
+  case MSG_CAPTURE:
+    assert isundefined(ld_reg[capture_ptr].w) "load register refilled before its load was written";
+    ld_reg[capture_ptr].w := m.d.w;
+    ld_reg[capture_ptr].r := m.d.r;
+    ld_reg[capture_ptr].seq := m.seq;
+    capture_ptr := other_reg(capture_ptr);
   case MSG_WORD:
     -- A load write in the word's message lands at the edge of its reads
     for i : src_t do
@@ -873,12 +979,13 @@ begin
       endif;
     end;
     if !isundefined(m.d.w) then
-      land_load(m.d);
+      land_load(m.d, m.seq);
       undefine m.d;
+      undefine m.seq;
     endif;
   endswitch;
 
-  -- A load write needs nothing from the array stage
+  -- Load writes and captures need nothing from the array stage
   if m.kind = MSG_WORD | m.kind = MSG_RESULT & m.lrf then
     ach[acount()] := m;
   endif;
@@ -952,6 +1059,10 @@ begin
     end;
   end;
   undefine ld_reg;
+  for g : lreg_t do
+    capture_ptr := g;
+    write_ptr := g;
+  end;
   undefine lrf;
   undefine orf;
   issued := 0;
@@ -977,6 +1088,84 @@ invariant "ownership of ORF copies"
          & orf[s][y].age = 0)
     end
   end;
+
+-- -----------------------------------------------------------------------------
+-- Two load registers
+-- -----------------------------------------------------------------------------
+
+function load_pending(seq : seq_t) : boolean;
+begin
+  for q : lpos_t do
+    if !isundefined(ldq[q].w) then
+      if ldq[q].seq = seq then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- A load's write travels alone or in the message of its T cycle's word
+function in_flight(capture : boolean; seq : seq_t) : boolean;
+begin
+  for p : dpos_t do
+    if !isundefined(dch[p].seq) then
+      if dch[p].seq = seq & (dch[p].kind = MSG_CAPTURE) = capture then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- A write and a capture of one register are both on the channel only if
+-- the capture was registered while the write was in flight
+function refill_behind_write() : boolean;
+begin
+  for s : seq_t do
+    if s > 2 then
+      if in_flight(true, s) & in_flight(false, s - 2) then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function writes_in_flight() : boolean;
+begin
+  for s : seq_t do
+    if s > 1 then
+      if in_flight(false, s) & in_flight(false, s - 1) then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function registers_held() : boolean;
+begin
+  for g : lreg_t do
+    if isundefined(ld_reg[g].w) then
+      return false;
+    endif;
+    if !load_pending(ld_reg[g].seq) then
+      return false;
+    endif;
+  end;
+  return true;
+end;
+
+-- Every state meets these with one load register
+cover "both load registers hold loads that have not won"
+  LOAD_REGISTERS = 1 | registers_held();
+
+cover "a capture registered while its register's previous load waits for its write"
+  LOAD_REGISTERS = 1 | refill_behind_write();
+
+cover "a load wins while the older load's write is in flight"
+  LOAD_REGISTERS = 1 | writes_in_flight();
 
 -- Once every request is in, a state with nothing left to do must be drained;
 -- any other state with no enabled rule is a deadlock

@@ -15,6 +15,14 @@
 -- One rule firing is one rising edge of clk. The state holds every register
 -- after the edge. The rule computes the partition's actions at the edge and
 -- the T cycle that ends there.
+--
+-- With LOAD_REGISTERS at 1 the load path is the pending loads alone, two at
+-- most, and a load is accepted while fewer than two are pending. With 2 it
+-- has the two-entry load buffer, ld_capture, the held count and the two load
+-- registers with their capture and write pointers. ld_ready is a register,
+-- and three loads can be pending. Loads then carry a number among the loads
+-- not yet written, oldest 0, so that a write can tell two loads to one
+-- register apart.
 
 const
   WARPS    : 2;
@@ -28,6 +36,14 @@ const
   INSTRS   : 5;
   WRITES   : 3;
 
+  -- Load registers in a partition, 1 or 2
+  LOAD_REGISTERS : 1;
+  PENDING        : LOAD_REGISTERS + 1;
+  LIVE_LOADS     : 5;
+
+  -- Length of the load stream that the stream cover asks for, 0 for none
+  STREAM         : 8;
+
   -- Deliberately wrong rules, used to confirm that the checks fail
   BUG_NO_BUFFER_PENDING : false;
   BUG_NO_WIN_INVALIDATE : false;
@@ -39,12 +55,21 @@ const
   BUG_WIN_WHILE_READ    : false;
   BUG_HOLD_NOT_COUNTED  : false;
   BUG_WIN_SPARES_FILL   : false;
+  BUG_CAPTURE_IGNORES_HELD  : false;
+  BUG_CAPTURE_AT_WIN        : false;
+  BUG_WRITE_POINTER_STUCK   : false;
+  BUG_READY_IGNORES_PENDING : false;
+  BUG_READY_TAIL_ONLY       : false;
 
   -- Hold an instruction in T for at most T_WAIT cycles after its first. The
   -- derivation of the specification's section 5.2 gives 12 cycles for the two
   -- loads that fit here. One load comes at an edge, so the older of two
   -- recorded loads has already lost its port once when the first T cycle
-  -- begins, and the bound is 11. The paired inputs reach it.
+  -- begins, and the bound is 11. The paired inputs reach it. With two load
+  -- registers three loads fit, and ld_ready takes the third only while two
+  -- are pending, so the oldest of three recorded loads has lost its port in
+  -- the two T cycles before the first. The bound is then 16, and the paired
+  -- inputs reach it.
   CHECK_T_WAIT : true;
 
   -- Inputs. With PAIRED a result can come at the same edge as an issue or a
@@ -59,6 +84,9 @@ type
   src_t   : 0..SRCS-1;
   age_t   : 0..MAX_AGE;
   queue_t : 0..1;
+  lpos_t  : 0..PENDING-1;
+  lreg_t  : scalarset(LOAD_REGISTERS);
+  lid_t   : 0..LIVE_LOADS-1;
 
   datum_t : record
     w   : warp_t;
@@ -90,17 +118,32 @@ type
     w      : warp_t;
     r      : array [src_t] of reg_t;
     served : array [src_t] of boolean;
-    see    : 0..2;
-    older  : 0..2;
+    see    : 0..PENDING;
+    older  : 0..PENDING;
     wait   : 0..T_WAIT;
   end;
 
   phase_t : enum { L_NEW, L_PEND };
 
   load_t : record
-    w     : warp_t;
-    r     : reg_t;
-    phase : phase_t;
+    w        : warp_t;
+    r        : reg_t;
+    phase    : phase_t;
+    captured : boolean;
+    id       : lid_t;
+  end;
+
+  -- A load in the load buffer or a load register
+  ldata_t : record
+    w  : warp_t;
+    r  : reg_t;
+    id : lid_t;
+  end;
+
+  -- dec_ld_wr in the spine and in B
+  lwrite_t : record
+    d  : datum_t;
+    id : lid_t;
   end;
 
   result_t : record
@@ -141,12 +184,23 @@ var
   res_last : rwrite_t;
   res_ready : boolean;
 
-  -- Load path, oldest first
-  ldq     : array [queue_t] of load_t;
-  ld_w1   : datum_t;
-  ld_w2   : datum_t;
+  -- Load path, pending loads oldest first
+  ldq     : array [lpos_t] of load_t;
+  ld_w1   : lwrite_t;
+  ld_w2   : lwrite_t;
   starve  : 0..5;
   losses  : 0..5;
+
+  -- Load buffer (head first), capture and load registers
+  ldbuf       : array [queue_t] of ldata_t;
+  ld_capture  : boolean;
+  ld_reg      : array [lreg_t] of ldata_t;
+  capture_ptr : lreg_t;
+  write_ptr   : lreg_t;
+  ld_ready    : boolean;
+
+  -- Loads accepted at consecutive edges
+  ld_run : 0..STREAM;
 
   -- Edges since the last transfer
   idle    : 0..DRAIN;
@@ -217,7 +271,7 @@ end;
 
 function pending(w : warp_t; r : reg_t) : boolean;
 begin
-  for q : queue_t do
+  for q : lpos_t do
     if !isundefined(ldq[q].w) then
       if ldq[q].w = w & ldq[q].r = r & ldq[q].phase != L_NEW then
         -- With the wrong rule only the load register's load is pending
@@ -237,7 +291,7 @@ begin
   if BUG_WAIT_ALL_PENDING then
     return pending(w, r);
   endif;
-  for q : queue_t do
+  for q : lpos_t do
     if q < ins.older & !isundefined(ldq[q].w) then
       if ldq[q].w = w & ldq[q].r = r & (!BUG_NO_BUFFER_PENDING | q = 0) then
         return true;
@@ -265,9 +319,9 @@ begin
   return false;
 end;
 
-function must_see_load(see : 0..2; w : warp_t; r : reg_t) : boolean;
+function must_see_load(see : 0..PENDING; w : warp_t; r : reg_t) : boolean;
 begin
-  for q : queue_t do
+  for q : lpos_t do
     if q < see & !isundefined(ldq[q].w) then
       if ldq[q].w = w & ldq[q].r = r then
         return true;
@@ -390,7 +444,7 @@ begin
     mrf[w][r] := mrf[w][r] + 1;
   endif;
   age_datum(res_last.d, w, r);
-  age_datum(ld_w2, w, r);
+  age_datum(ld_w2.d, w, r);
   -- The word in B left T at the edge at which this result was accepted
   age_word(word_b_reg, w, r, !is_load, is_load);
   age_word(word_r_reg, w, r, false, is_load);
@@ -404,11 +458,11 @@ begin
   return (slot_mru + 1) % SLOTS;
 end;
 
-function ldq_count() : 0..2;
-var n : 0..2;
+function ldq_count() : 0..PENDING;
+var n : 0..PENDING;
 begin
   n := 0;
-  for q : queue_t do
+  for q : lpos_t do
     if !isundefined(ldq[q].w) then
       n := n + 1;
     endif;
@@ -435,6 +489,91 @@ begin
   assert s.ok[v.age] "operand is a version that the visibility rules exclude";
 end;
 
+-- Captured loads that have not won. They lead the pending loads, since
+-- loads are captured and win in acceptance order.
+function nheld() : 0..PENDING;
+var n : 0..PENDING;
+begin
+  n := 0;
+  for q : lpos_t do
+    if !isundefined(ldq[q].w) then
+      if ldq[q].captured then
+        n := n + 1;
+      endif;
+    endif;
+  end;
+  return n;
+end;
+
+function load_pending(id : lid_t) : boolean;
+begin
+  for q : lpos_t do
+    if !isundefined(ldq[q].w) then
+      if ldq[q].id = id then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function holds_load(l : ldata_t; x : lwrite_t) : boolean;
+begin
+  if isundefined(l.w) then
+    return false;
+  endif;
+  return l.w = x.d.w & l.r = x.d.r & l.id = x.id;
+end;
+
+-- Loads accepted and not yet written
+function live_loads() : 0..LIVE_LOADS;
+var n : 0..LIVE_LOADS;
+begin
+  n := ldq_count();
+  if !isundefined(ld_w1.d.w) then
+    n := n + 1;
+  endif;
+  if !isundefined(ld_w2.d.w) then
+    n := n + 1;
+  endif;
+  return n;
+end;
+
+-- The registers are a scalarset, so the two pointer phases of one state are
+-- stored once
+function other_reg(g : lreg_t) : lreg_t;
+begin
+  for h : lreg_t do
+    if h != g then
+      return h;
+    endif;
+  end;
+  return g;
+end;
+
+-- The oldest live load has been written, so every other number drops by one
+procedure renumber();
+begin
+  for q : lpos_t do
+    if !isundefined(ldq[q].w) then
+      ldq[q].id := ldq[q].id - 1;
+    endif;
+  end;
+  for q : queue_t do
+    if !isundefined(ldbuf[q].w) then
+      ldbuf[q].id := ldbuf[q].id - 1;
+    endif;
+  end;
+  for g : lreg_t do
+    if !isundefined(ld_reg[g].w) then
+      ld_reg[g].id := ld_reg[g].id - 1;
+    endif;
+  end;
+  if !isundefined(ld_w1.d.w) then
+    ld_w1.id := ld_w1.id - 1;
+  endif;
+end;
+
 -- -----------------------------------------------------------------------------
 -- One clock edge
 -- -----------------------------------------------------------------------------
@@ -443,13 +582,14 @@ ruleset ic : 0..INSTRS; rc : 0..WRITES; lc : 0..WRITES do
 rule "edge"
   (PAIRED -> (ic = 0 | lc = 0) & ic != INSTRS & rc != WRITES & lc != WRITES)
   & (!PAIRED -> (ic = 0 & rc = 0 | ic = 0 & lc = 0 | rc = 0 & lc = 0))
-  & (rc = 0 | res_ready) & (ic = 0 | skid_count() < 2) & (lc = 0 | ldq_count() < 2)
+  & (rc = 0 | res_ready) & (ic = 0 | skid_count() < 2)
+  & (lc = 0 | LOAD_REGISTERS = 1 & ldq_count() < 2 | LOAD_REGISTERS = 2 & ld_ready)
 ==>
 var
   v         : datum_t;
   new_wd    : word_t;
   new_res   : rwrite_t;
-  new_ld    : datum_t;
+  new_ld    : lwrite_t;
   has_res   : boolean;
   res_w     : warp_t;
   res_r     : reg_t;
@@ -471,7 +611,29 @@ var
   done      : boolean;
   any_load  : boolean;
   q_new     : queue_t;
+  held_then : 0..PENDING;
+  next_cap  : ldata_t;
+  capture   : boolean;
+  new_data  : ldata_t;
 begin
+  -- Capture for the next edge, chosen on the held count before this edge:
+  -- the oldest buffer entry that is not being popped
+  capture := false;
+  undefine next_cap;
+  if LOAD_REGISTERS = 2 then
+    held_then := nheld();
+    if ld_capture then
+      next_cap := ldbuf[1];
+    else
+      next_cap := ldbuf[0];
+    endif;
+    capture := !isundefined(next_cap.w) & (held_then < 2 | BUG_CAPTURE_IGNORES_HELD);
+    if capture then
+      assert ldq[held_then].id = next_cap.id "capture out of acceptance order";
+      ldq[held_then].captured := true;
+    endif;
+  endif;
+
   -- O: operands of the word in R, then its ORF fills
   if !isundefined(word_r_reg.w) then
     for i : src_t do
@@ -508,7 +670,7 @@ begin
         if !isundefined(s.sel) then
           if s.sel = SEL_MRF then
             assert !holds(res_last.d, word_b_reg.w, s.r) "row read and written by a result at one edge";
-            assert !holds(ld_w2, word_b_reg.w, s.r) "row read and written by a load at one edge";
+            assert !holds(ld_w2.d, word_b_reg.w, s.r) "row read and written by a load at one edge";
             s.data.w := word_b_reg.w;
             s.data.r := s.r;
             s.data.age := mrf[word_b_reg.w][s.r];
@@ -531,9 +693,29 @@ begin
       endif;
     end;
   endif;
-  if !isundefined(ld_w2.w) then
-    assert ld_w2.age < mrf[ld_w2.w][ld_w2.r] "load write lands out of port order";
-    mrf[ld_w2.w][ld_w2.r] := ld_w2.age;
+  if !isundefined(ld_w2.d.w) then
+    alias d : ld_w2.d do
+      assert d.age < mrf[d.w][d.r] "load write lands out of port order";
+      mrf[d.w][d.r] := d.age;
+    end;
+    if LOAD_REGISTERS = 2 then
+      assert holds_load(ld_reg[write_ptr], ld_w2) "load write without its data in the load register";
+      undefine ld_reg[write_ptr];
+      if !BUG_WRITE_POINTER_STUCK then
+        write_ptr := other_reg(write_ptr);
+      endif;
+      renumber();
+    endif;
+  endif;
+
+  -- A capture registered at the last edge loads its register. The write
+  -- above took the register's old contents at the same edge.
+  if ld_capture then
+    assert isundefined(ld_reg[capture_ptr].w) "load register refilled before its load was written";
+    ld_reg[capture_ptr] := ldbuf[0];
+    capture_ptr := other_reg(capture_ptr);
+    ldbuf[0] := ldbuf[1];
+    undefine ldbuf[1];
   endif;
 
   -- T: result install and MRF write
@@ -592,7 +774,7 @@ begin
       -- Loads pending in the first T cycle are recorded
       if isundefined(ins.older) then
         ins.older := 0;
-        for q : queue_t do
+        for q : lpos_t do
           if !isundefined(ldq[q].w) then
             if ldq[q].phase != L_NEW then
               ins.older := ins.older + 1;
@@ -731,11 +913,22 @@ begin
         if !BUG_NO_WIN_INVALIDATE then
           invalidate_copies(win_w, win_r);
         endif;
-        new_ld.w := win_w;
-        new_ld.r := win_r;
-        new_ld.age := 0;
+        new_ld.d.w := win_w;
+        new_ld.d.r := win_r;
+        new_ld.d.age := 0;
+        if LOAD_REGISTERS = 2 then
+          assert ldq[0].captured "load wins before its capture is registered";
+          new_ld.id := ldq[0].id;
+        endif;
       endif;
     endif;
+  endif;
+
+  -- The wrong rule lets this edge's win free a register for a capture at
+  -- the same edge
+  if BUG_CAPTURE_AT_WIN & win & !capture & held_then = 2 & !isundefined(next_cap.w) then
+    capture := true;
+    ldq[held_then].captured := true;
   endif;
 
   -- Late bypass select for the word that left T at the last edge
@@ -770,8 +963,12 @@ begin
 
   -- Load queue and starvation
   if win then
-    ldq[0] := ldq[1];
-    undefine ldq[1];
+    for q : lpos_t do
+      if q < PENDING - 1 then
+        ldq[q] := ldq[q + 1];
+      endif;
+    end;
+    undefine ldq[PENDING - 1];
     starve := 0;
     losses := 0;
     for q : queue_t do
@@ -797,7 +994,7 @@ begin
     starve := starve + 1;
   endif;
   res_ready := !(counted & starve = 4);
-  for q : queue_t do
+  for q : lpos_t do
     if !isundefined(ldq[q].w) then
       if ldq[q].phase = L_NEW then
         ldq[q].phase := L_PEND;
@@ -864,7 +1061,7 @@ begin
     res_acc.r := (rc - 1) % 2;
   endif;
 
-  if lc != 0 then
+  if LOAD_REGISTERS = 1 & lc != 0 then
     if isundefined(ldq[0].w) then
       q_new := 0;
     else
@@ -873,6 +1070,44 @@ begin
     ldq[q_new].w := (lc - 1) / 2;
     ldq[q_new].r := (lc - 1) % 2;
     ldq[q_new].phase := L_NEW;
+  endif;
+
+  -- With two registers the load also enters the load buffer behind the
+  -- entry that stays, and ld_ready is registered for the next edge
+  if LOAD_REGISTERS = 2 then
+    ld_capture := capture;
+    if lc != 0 then
+      assert ldq_count() < PENDING "more than three loads pending";
+      new_data.w := (lc - 1) / 2;
+      new_data.r := (lc - 1) % 2;
+      new_data.id := live_loads();
+      alias l : ldq[ldq_count()] do
+        l.w := new_data.w;
+        l.r := new_data.r;
+        l.phase := L_NEW;
+        l.captured := false;
+        l.id := new_data.id;
+      end;
+      if isundefined(ldbuf[0].w) then
+        ldbuf[0] := new_data;
+      else
+        assert isundefined(ldbuf[1].w) "load accepted into a full load buffer";
+        ldbuf[1] := new_data;
+      endif;
+      if ld_run < STREAM then
+        ld_run := ld_run + 1;
+      endif;
+    else
+      ld_run := 0;
+    endif;
+    ld_ready := (isundefined(ldbuf[1].w) | ld_capture & !BUG_READY_TAIL_ONLY)
+                & (ldq_count() <= 2 | BUG_READY_IGNORES_PENDING);
+
+    -- Three pending loads are the only limit, and they are reached only
+    -- when the oldest load loses its port
+    assert isundefined(ldbuf[1].w) | ld_capture | ldq_count() = PENDING
+           "load buffer full with fewer than three loads pending";
+    assert ld_ready | lost "ld_ready falls in a cycle in which no load lost its port";
   endif;
 end;
 end;
@@ -908,6 +1143,15 @@ begin
   undefine ldq;
   undefine ld_w1;
   undefine ld_w2;
+  undefine ldbuf;
+  ld_capture := false;
+  undefine ld_reg;
+  for g : lreg_t do
+    capture_ptr := g;
+    write_ptr := g;
+  end;
+  ld_ready := true;
+  ld_run := 0;
   starve := 0;
   losses := 0;
   idle := 0;
@@ -937,13 +1181,28 @@ invariant "main file holds the latest version when no write is in flight"
   forall w : warp_t do
     forall r : reg_t do
       mrf[w][r] = 0 | holds(res_mid.d, w, r) | holds(res_last.d, w, r)
-      | holds(ld_w1, w, r) | holds(ld_w2, w, r)
+      | holds(ld_w1.d, w, r) | holds(ld_w2.d, w, r)
     end
   end;
+
+-- Every state meets these with one load register
+cover "both load registers hold loads that have not won"
+  LOAD_REGISTERS = 1
+  | forall g : lreg_t do !isundefined(ld_reg[g].w) & load_pending(ld_reg[g].id) end;
+
+cover "a register refilled at the edge of its previous load's write"
+  LOAD_REGISTERS = 1 | ld_capture & !isundefined(ld_reg[capture_ptr].w);
+
+cover "a load wins while the older load's write is in flight"
+  LOAD_REGISTERS = 1 | !isundefined(ld_w1.d.w) & !isundefined(ld_w2.d.w);
+
+cover "STREAM loads accepted at consecutive edges"
+  LOAD_REGISTERS = 1 | STREAM = 0 | ld_run = STREAM;
 
 -- Idling is always allowed, so this also rules out a deadlock
 invariant "the pipeline drains within DRAIN idle edges"
   idle < DRAIN
   | (isundefined(skid[0].w) & isundefined(ldq[0].w) & isundefined(word_t_reg.w)
      & isundefined(word_b_reg.w) & isundefined(word_r_reg.w) & isundefined(res_mid.d.w)
-     & isundefined(res_last.d.w) & isundefined(ld_w1.w) & isundefined(ld_w2.w));
+     & isundefined(res_last.d.w) & isundefined(ld_w1.d.w) & isundefined(ld_w2.d.w)
+     & isundefined(ldbuf[0].w) & forall g : lreg_t do isundefined(ld_reg[g].w) end);

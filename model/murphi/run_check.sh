@@ -45,7 +45,7 @@ if ! rumur --threads 4 --pack-state off --deadlock-detection "$deadlock" --outpu
   echo "$name: FAIL (model does not compile, see $build/$name.gen.log)"
   exit 1
 fi
-if ! cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread > "$build/$name.cc.log" 2>&1; then
+if ! cc -O3 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread > "$build/$name.cc.log" 2>&1; then
   echo "$name: FAIL (verifier does not build, see $build/$name.cc.log)"
   exit 1
 fi
