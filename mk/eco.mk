@@ -131,6 +131,18 @@ $(ECO_BUILD)/%/6_final_layout.png: $(ECO_BUILD)/%/6_final.def flow/lib/picture.t
 	STAGE_OUT=$(ECO_BUILD)/$*/6_final QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit -threads $(THREADS) flow/lib/picture.tcl > $(ECO_BUILD)/$*/logs/6_final_picture.log 2>&1
 
+# The ECO's cells highlighted on the final layout
+$(ECO_BUILD)/%/6_final_eco.png: $(ECO_BUILD)/%/6_final.def flow/lib/eco_picture.tcl $(FLOW_LIB)
+	BUILD=$(ECO_BUILD) LEVEL=$* BUILD_DIR=$(ECO_BUILD)/$* MACROS='$($*.macros)' STAGE_IN=$< \
+	STAGE_OUT=$(ECO_BUILD)/$*/6_final QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit -threads $(THREADS) flow/lib/eco_picture.tcl > $(ECO_BUILD)/$*/logs/6_final_eco_picture.log 2>&1
+
+# Pictures of both ECO'd levels into the documents
+.PHONY: eco-pictures
+eco-pictures: $(foreach level,$(ECO_LEVELS),$(ECO_BUILD)/$(level)/6_final_eco.png $(ECO_BUILD)/$(level)/6_final_layout.png)
+	$(foreach level,$(ECO_LEVELS),cp $(ECO_BUILD)/$(level)/6_final_overview.png doc/images/$(level)_load_rate_final.png;)
+	$(foreach level,$(ECO_LEVELS),cp $(ECO_BUILD)/$(level)/6_final_eco.png doc/images/$(level)_load_rate_eco.png;)
+
 # Abstract and one Liberty view a corner of the partition, each from a
 # session of its own, as for the frozen partition
 $(ECO_BUILD)/grf_slice/views/grf_slice.sdc: $(grf_slice.sdc)
