@@ -233,3 +233,25 @@ and adds delay buffers ahead of each spine and gate tap until its
 latest register sees the edge 7 ps ahead of the partitions' latest, which it
 reads from the partition's slow view. It stops if it does not find four columns of
 partitions.
+
+8. Release 1.2
+==============
+
+Release 1.2 is the load-rate ECO of release 1.1. Its hand-off views are built
+by ``make eco-views`` under ``build/load_rate/LEVEL/handoff/``, with the same
+files, names and ports as release 1.1's. The points below change for an
+integrator.
+
+* The load path takes one load a cycle. ``ld_ready`` is 0 while the load
+  buffer stays full, while three loads can be pending after the next edge,
+  and for one cycle when the instruction at the head of the issue buffer
+  names the oldest pending load's register (the specification, section
+  13.2).
+* A ``grf_slice`` used without this top must write every load that it
+  captures, once and in order, before its next reset, since its two load
+  registers are filled and written in turn (the specification, section
+  13.1). After a scan shift the core is reset before functional use.
+* The partition's views take 7 ps on the operands' hold at SS in place of
+  5 ps (``flow/grf_slice/load_eco_views.guard``).
+* The port budgets, clock latencies, supply pins, outline and pins are those
+  of release 1.1.

@@ -1051,7 +1051,11 @@ Register                            Function
 =================================== ====================================================================
 
 Loads are captured and written in acceptance order, one write for each
-capture, so the two pointers name the same register for the same load. This
+capture, so the two pointers name the same register for the same load. In a
+stream of loads a register is loaded at the edge of its previous load's macro
+write, which takes the register's contents from before that edge, so the path
+from a load register to the macro's write data is launched and captured at
+one edge and is held to the macro's hold time. This
 is a rule of the partition interface that release 1.1 did not have: every
 capture must be followed by exactly one load write, in order, before the
 partition's next reset. Release 1.1's single register took the last capture,
