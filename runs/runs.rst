@@ -381,6 +381,56 @@ the detailed router's violation count. Area is the die.
      - --
      - 0
      - 596.2 x 235.4
+   * - eco-third-entry
+     - work tree
+     - galjoen_rf
+     - ECO edit, global route failed
+     - --
+     - --
+     - --
+     - 122,387
+     - --
+     - 596.2 x 235.4
+   * - eco-work
+     - work tree
+     - grf_slice
+     - ECO edit, repair, final, views
+     - +2.2
+     - 0
+     - +17.0 (SS), +3.1 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - eco-work
+     - work tree
+     - galjoen_rf
+     - ECO edit, repair, final
+     - +6.8
+     - 0
+     - +20.6 (SS), +6.6 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - release-1.2
+     - c4cff41
+     - grf_slice ECO
+     - ECO, GDS, views
+     - +2.2
+     - 0
+     - +17.0 (SS), +3.1 (FF)
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - release-1.2
+     - c4cff41
+     - galjoen_rf ECO
+     - ECO, GDS, views
+     - +6.8
+     - 0
+     - +20.6 (SS), +6.6 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
 
 The commit of a row is the one whose files the run built. The ``w6-place``
 runs built the flow files before their first commit, and the ``w8-place``
@@ -463,6 +513,14 @@ The runs that decided something have a record of their own:
 * ``2026-12-25-release-1.1.rst``: the release run of version 1.1, on
   350f221: steps and times, the verdicts of both levels, open on the power
   goals, and the README's figures against the run.
+* ``2026-12-26-top-hold.rst``: the top's hold at FF, the flow's estimate
+  against sign-off's end by end, and the hold aim of the load-rate ECO.
+* ``2026-12-26-load-rate-eco.rst``: the load-rate ECO on both routed levels,
+  the top-only third buffer entry that overflowed, the ready's timing, and the
+  figures before and after.
+* ``2026-12-26-release-1.2.rst``: the release run of version 1.2, on
+  c4cff41: steps and times, the verdicts of the frozen and the ECO's
+  configurations, and the README's figures against the run.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
 --record`` in ``signoff.csv``. The RTL was frozen at the files of 3722b9b, whose change the reader-wait record gives; release 1.1 changes it in 9ee0998 for operand power, with the power record as its reason and the review of the design review record, section 6.

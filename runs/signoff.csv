@@ -14,6 +14,21 @@ galjoen_rf,setup_slack_ns,0.006397
 galjoen_rf,synth_cells,11222
 galjoen_rf,timed_endpoints,26008
 galjoen_rf,wire_length_um,557770
+galjoen_rf_load_rate,bench_conflict_free_issue_pct,100
+galjoen_rf_load_rate,bench_load_stream_cycles,32
+galjoen_rf_load_rate,cell_area_um2,3601.92
+galjoen_rf_load_rate,core_area_um2,139716
+galjoen_rf_load_rate,die_area_um2,140360
+galjoen_rf_load_rate,excepted_endpoints,2984
+galjoen_rf_load_rate,exceptions,20
+galjoen_rf_load_rate,hold_slack_ns,0.00398
+galjoen_rf_load_rate,max_delays_ns,10.85
+galjoen_rf_load_rate,period_ns,0.85
+galjoen_rf_load_rate,power_mw,441.445
+galjoen_rf_load_rate,setup_slack_ns,0.006155
+galjoen_rf_load_rate,synth_cells,11265
+galjoen_rf_load_rate,timed_endpoints,26017
+galjoen_rf_load_rate,wire_length_um,563110
 grf_slice,bench_cycles,12031
 grf_slice,cell_area_um2,5045.26
 grf_slice,core_area_um2,11253.4
@@ -27,3 +42,16 @@ grf_slice,setup_slack_ns,0.01691
 grf_slice,synth_cells,22026
 grf_slice,timed_endpoints,28864
 grf_slice,wire_length_um,337092
+grf_slice_load_rate,bench_cycles,12031
+grf_slice_load_rate,cell_area_um2,5164.92
+grf_slice_load_rate,core_area_um2,11253.4
+grf_slice_load_rate,die_area_um2,12233.2
+grf_slice_load_rate,excepted_endpoints,0
+grf_slice_load_rate,exceptions,4
+grf_slice_load_rate,hold_slack_ns,0.000461
+grf_slice_load_rate,period_ns,0.85
+grf_slice_load_rate,power_mw,53.93
+grf_slice_load_rate,setup_slack_ns,0.007855
+grf_slice_load_rate,synth_cells,21937
+grf_slice_load_rate,timed_endpoints,29402
+grf_slice_load_rate,wire_length_um,345405

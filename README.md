@@ -21,36 +21,37 @@ partition's final layout is drawn the same way in
 
 ## Status
 
-Release 1.1 lowers the block's operand power at unchanged function,
-interfaces, clock, targets and outline. Its run `release-1.1` (`make
-signoff` on a fresh clone of commit 350f221 with an empty build folder,
-recorded in `runs/2026-12-25-release-1.1.rst`) ends in **SIGNOFF OPEN** at
-both levels: every check passes but the power goals of the specification's
-limits, which stand in `signoff/pending` with their figures. The partition
-`grf_slice` draws 53.62 mW on its workload against 53.0 mW, and the block
-438.96 mW against 437.0 mW; the top's own logic draws 10.02 mW against the
-13.0 mW that the goal leaves it. With `--release`, which allows nothing open,
-both levels read SIGNOFF FAIL on these goals alone. Every other target of the
-table below is met, those that the `signoff` command measures and those that
-the project's own checks measure, and `make signoff` passed all 22 of its
-steps. The design is therefore not signed off at release 1.1; release 1.0
-(commit f5b076d) stays signed off and buildable.
+Release 1.2 takes one load a cycle, where release 1.1 took one every two
+cycles, as an ECO on release 1.1's routed databases: the frozen RTL, layout
+scripts and sign-off configurations of release 1.1 still build and judge its
+databases, the change is a patch (`eco/load_rate.patch`) that make applies to
+a copy of the RTL, and a script on each level's routed database adds the
+ECO's cells (`make eco`, specification section 13). Each partition has a
+second load register, filled and written in turn by two pointers, and the
+spine counts its held registers and keeps at most three loads pending with a
+ready computed from registers. No port, partition pin, macro, outline or
+target changed. The locked testbench's load-stream run takes 32 loads in 32
+cycles (release 1.1: 52).
 
-The block's power fell from 448.99 mW to 438.96 mW on the locked benches.
-The top's load buffer had copied the load ports into its free entries on
-every cycle, and its 2,130 registers now take a clock gate for each lane of
-an entry that opens only when a load is pushed into it; the event counters
-are gated by their events. The partition's load and immediate registers are
-gated, the leaves of its ungated registers are smaller, and a macro's write
-clock stays off for a load that leaves both of its lanes out. The top's hold
-repair now pads only what misses, with the flat-timing margin confined to
-the load buffer's inputs, which took its hold cells from 10,838 to 8,000
-(`runs/2026-12-25-power.rst`). The partition's goal is missed because its
-bench loads a result on 99.7% and a source on 89.7% of its cycles, so most of
-its registers and leaves switch on nearly every cycle whatever their gates;
-three further attempts are recorded with their figures.
+The release run `release-1.2` (`make signoff` on a fresh clone of commit
+c4cff41 with an empty build folder, `runs/2026-12-26-release-1.2.rst`)
+rebuilt release 1.1 and the ECO. Release 1.1's configurations read SIGNOFF
+OPEN at both levels, as before. The ECO's configurations read **SIGNOFF
+OPEN** at both levels, on items that `signoff/pending` lists, so
+the design is not signed off at release 1.2. At the partition the locked
+testbench's directed and retention runs fail, and with them its gate-level
+runs, coverage and mutants: both runs capture a load that they never write,
+which release 1.1's single load register allowed and two registers filled in
+turn cannot serve (specification section 13.1, `doc/design_review.rst` row
+33). Both power goals stay open, now at 53.93 mW and 441.45 mW. The top's ECO
+configuration is open on its power goal and on its levels check, which reads
+the partition's verdict. The ECO's own goals are met, and so is every own
+target of the table below on the ECO'd layouts. Release 1.1 (350f221) stays
+buildable and judged by its own configurations. The ECO's cells on the final
+layouts are drawn in `doc/images/grf_slice_load_rate_eco.png` and
+`doc/images/galjoen_rf_load_rate_eco.png`.
 
-The figures below come from run `release-1.1` unless a row says otherwise.
+The figures below come from run `release-1.2` unless a row says otherwise.
 Sign-off figures are the `signoff` command's; flat timing, the cell mix, the
 clock figures, the summed drop, the floorplan figures, the views against flat
 timing, the operand energy and the exception record are the project's own
@@ -58,37 +59,39 @@ checks (`make targets`, `make abstract-vs-flat`, `make top-view-vs-flat`,
 `make energy`, `make exceptions`, `make clock-report-LEVEL`, `make
 check-floorplan-LEVEL`).
 
-| Target (the specification's) | Limit | Release 1.1 | Release 1.0 | Source |
+| Target (the specification's) | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
-| Operand power, partition (goal) | 53.0 mW | **53.62 mW, open** | 54.19 mW | sign-off, grf_slice |
-| Operand power, block (goal) | 437.0 mW | **438.96 mW, open** (top's own 10.02 mW) | 448.99 mW (15.44 mW) | sign-off, galjoen_rf |
-| Operand energy (a line item, no limit) | -- | 423.5 pJ an issued instruction, estimate | 437.1 pJ | `make energy` |
-| Outline, top die aspect | 2.4 to 2.6 | 2.53 (596.160 x 235.440 um) | same | floorplan check |
-| Die area, partition | 12,700 um2 | 12,233 um2 | same | sign-off, grf_slice |
-| Die area, top | 143,000 um2 | 140,360 um2 | same | sign-off, galjoen_rf |
-| Clock period, partition | 850 ps | setup +16.9 ps, hold +7.1 ps | +15.2, +6.2 ps | sign-off, grf_slice |
-| Clock period, top | 850 ps | setup +6.4 ps, hold +0.4 ps, partitions by their views | +26.5, +8.9 ps | sign-off, galjoen_rf |
-| Flat timing, both levels | >= 0 ps | setup +15.7 ps at SS; hold +21.1 SS / +3.7 FF, both modes | +37.7; +32.6 / +11.6 ps | `make check-flat-timing` |
-| Insertion delay from the corner pin | 650 ps | 596.1 ps at SS | 602.4 ps | flat timing |
-| Skew | 120 ps | 95.2 ps | 102.6 ps | flat timing |
-| Partition taps within | 20 ps | 4.6 ps | 1.4 ps | flat timing |
-| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 360.6 ps, 235.5 ps at SS | 356.0, 246.6 ps | flat timing |
-| Port-path registers from the mean clock arrival | 42.5 ps | 34.6 ps top, 38.4 ps partition, at SS | 36.2, 28.3 ps | `make clock-report-LEVEL` |
-| Clock-pin slew at TT | 60 ps | 47.6 ps top, 44.9 ps partition | -- | `make clock-report-LEVEL` |
-| Hold cells (repair buffers and ECO delay cells) | < 7% of cell area | 4.66% flat (3.45% partition, 18.4% top alone) | 4.55% | `make check-cells` |
-| SLVT share | 35% | 2.12% flat | 2.71% | `make check-cells` |
-| Partition utilization | 63% | 62.8% placed | same | floorplan check |
-| Plain channels | 12 um | 0 um between partitions; 6.48 um lane strips | same | floorplan check |
-| Static IR drop, per rail | 3% | 0.37% + 1.73% = 2.10% (VDD); 0.31% + 1.68% = 1.99% (VSS) | 2.09%, 2.02% | sign-off ir, `make check-ir` |
+| Load stream, 32 loads (ECO goal) | 34 cycles | **32 cycles** | 52 cycles | bench `+test=load_rate`, sign-off |
+| Cells added by the ECO (ECO goal) | 1,104 partition, 350 top | 951 partition, 326 top | -- | sign-off `frozen` |
+| Operand power, partition (goal) | 53.0 mW | **53.93 mW, open** | 53.62 mW | sign-off, grf_slice_load_rate |
+| Operand power, block (goal) | 437.0 mW | **441.45 mW, open** (top's own 10.01 mW) | 438.96 mW (10.02 mW) | sign-off, galjoen_rf_load_rate |
+| Operand energy (a line item, no limit) | -- | 425.9 pJ an issued instruction, estimate | 423.5 pJ | `make eco-energy` |
+| Outline, top die aspect | 2.4 to 2.6 | 2.53 (596.160 x 235.440 um), frozen | same | sign-off `frozen` |
+| Die area, partition | 12,700 um2 | 12,233 um2 | same | sign-off |
+| Die area, top | 143,000 um2 | 140,360 um2 | same | sign-off |
+| Clock period, partition | 850 ps | setup +7.9 ps, hold +0.5 ps | +16.9, +7.1 ps | sign-off |
+| Clock period, top | 850 ps | setup +6.2 ps, hold +4.0 ps, partitions by their views | +6.4, +0.4 ps | sign-off |
+| Flat timing, both levels | >= 0 ps | setup +15.9 ps at SS; hold +31.4 SS / +7.2 FF, both modes | +15.7; +21.1 / +3.7 ps | `make eco-targets` |
+| Insertion delay from the corner pin | 650 ps | 597.1 ps at SS | 596.1 ps | flat timing |
+| Skew | 120 ps | 95.2 ps | 95.2 ps | flat timing |
+| Partition taps within | 20 ps | 4.6 ps | 4.6 ps | flat timing |
+| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 360.7 ps, 236.4 ps at SS | 360.6, 235.5 ps | flat timing |
+| Port-path registers from the mean clock arrival | 42.5 ps | 39.7 ps top, 38.9 ps partition, at SS on the final databases | 34.6, 38.4 ps on the clock stage | `make eco-clock-report-LEVEL` |
+| Clock-pin slew at TT | 60 ps | 47.6 ps top, 44.9 ps partition | same | `make eco-clock-report-LEVEL` |
+| Hold cells (repair buffers and ECO delay cells) | < 7% of cell area | 5.45% flat (4.30% partition, 18.7% top alone) | 4.66% | `make eco-targets` |
+| SLVT share | 35% | 2.15% flat | 2.12% | `make eco-targets` |
+| Partition utilization | 63% | 62.8% placed, frozen; 67% of the core with the ECO's cells at the end | 62.8%; 66% | floorplan check, routed report |
+| Plain channels | 12 um | 0 um between partitions; 6.48 um lane strips, frozen | same | floorplan check |
+| Static IR drop, per rail | 3% | 0.37% + 1.74% = 2.11% (VDD); 0.31% + 1.69% = 2.00% (VSS) | 2.10%, 1.99% | sign-off ir, `make eco-targets` |
 | Router DRC | 0 | 0 at both levels | same | flow |
 | Layout DRC | no rule beyond a stock block's | none at either level | same | sign-off drc |
-| Partition views against flat timing | no view slack above flat | every row pessimistic, by 0.93 ps at least | 0.8 ps | `make abstract-vs-flat` |
-| Top's views against flat timing | no view slack above flat | every port class pessimistic at SS and FF, by 0.21 ps at least, with the top's guard bands | 0.19 ps | `make top-view-vs-flat` |
-| Reader wait in T | 18 T cycles | 14 worst in the load-stream run | same | bench `+test=load_rate,reader_wait` |
-| Timing exceptions on clk-to-clk paths | none | none; 4,126 endpoints under exceptions in `func`, each listed | 4,024 | `make exceptions` |
+| Partition views against flat timing | no view slack above flat | every row pessimistic, by 0.07 ps at least (the operands' hold at SS, with the ECO views' 7 ps band) | 0.93 ps | `make eco-abstract-vs-flat` |
+| Top's views against flat timing | no view slack above flat | every port class pessimistic at SS and FF, by 0.20 ps at least | 0.21 ps | `make eco-top-view-vs-flat` |
+| Reader wait in T | 18 T cycles | 16 worst in the load-stream run | 14 | bench `+test=load_rate,reader_wait` |
+| Timing exceptions on clk-to-clk paths | none | none; 4,131 endpoints under exceptions in `func`, each listed | 4,126 | `make eco-exceptions` |
 | Issue rate, conflict-free | 100% | 100% | same | bench `+test=workload` |
 | Issue to operands | 7 cycles | 4 cycles | same | bench `+test=pipeline` |
-| Cells, eight partitions and the top | about 189,000 planned (twice that the limit) | 187,430 synthesized (22,026 a partition, 11,222 at the top), 257,207 placed and routed | 188,597; 256,485 | sign-off, `make check-cells` |
+| Cells, eight partitions and the top | about 189,000 planned; limits 44,000 a partition and 27,000 at the top, twice the planned counts | 186,761 synthesized from the patched RTL (21,937 a partition, 11,265 at the top), 265,120 placed and routed | 187,430; 257,207 | sign-off, `make eco-targets` |
 
 The power and energy figures rest on the register-file macro's typical-only
 Liberty and the 3.5 mW that the sign-off adds to each macro, so they are
@@ -110,47 +113,75 @@ along the buses between them.
 
 Open items and known weaknesses:
 
-- The power goals of both levels (above), listed in `signoff/pending`. The
-  partition's bench drives a result on nearly every cycle and a source on
-  nine in ten, so the three result stages, the operand registers and their
-  leaves switch whatever their gates. Of the attempts recorded, hold repair
-  that pads only what misses took the partition to 53.54 mW and, with the
-  LRF entries' write data gated outside test mode, to 53.41 mW, but moved the
-  partition's latest register 11 ps later, which put the top's spine 51.1 ps
-  from the mean arrival against 42.5 ps; it was not kept.
-- The top's sign-off hold slack is 0.4 ps at FF. The top's hold repair now
-  stops at a floor of 3 ps on its own estimate, and flat timing reads the
-  same paths at +3.7 ps or more; the 12 ps margin is kept only at the load
-  buffer's inputs.
-- The load buffer's free entries keep stale data, which the partitions'
-  `ld_data` pins show in cycles without `ld_capture`; the interface (section
-  6.2) uses them only after a capture, and no top-level port changes.
-- The partition's views are 0.93 ps pessimistic against flat timing at
-  least, and the top's 0.21 ps. The top's APB hold bands were raised to 43 ps
-  (SS) and 22 ps (FF) on this layout, so the chip must hold its APB inputs
-  that much longer; only SS and FF in the functional mode were compared.
-- The load path takes at least one load every two cycles (32 back-to-back
-  loads in 52 cycles), not one a cycle: a captured load holds the partitions'
-  load register until it wins its port. Reaching one a cycle needs a second
-  load register in each partition.
-- Three mutants survive the sign-off mutant check, within its bars
-  (control mutants caught: 95% partition, 90% top). The top's two are those
-  of release 1.0, equivalent at the ports (`runs/2026-12-24-mutants.rst`).
-  The partition's new one holds the immediate register's gate enable at 1,
-  which clocks that register on every cycle and changes no output, since the
-  register is read only through a loaded immediate select; the check's
-  proof did not decide it, and no bench can tell it by function. The
-  counters' high halves, which count only after 65,536 events, add logic
-  that no short run reaches.
+- The locked partition testbench's directed and retention runs fail on the
+  ECO'd partition, and with them its gate-level runs, coverage and mutants in
+  the partition's ECO configuration: both runs capture loads that they never
+  write. Two load registers filled and written in turn need every capture to
+  be written once and in order (specification, section 13.1); the spine keeps
+  that rule, and the top's runs and the load-rate testbenches pass. A top-only
+  change that kept the partition as it was, a third 1,065-bit entry in the
+  load buffer, overflowed the routing at the spine's east end
+  (`runs/2026-12-26-load-rate-eco.rst`). The mutants of the patched partition
+  were run in a scratch configuration with the four passing locked runs and
+  the gate check: 30 of 30 and 20 of 20 caught; that run is not part of the
+  project's configuration.
+- The power goals of both levels, now 53.93 mW and 441.45 mW: the ECO's
+  second register, its gate and leaves and its repair's 632 hold cells add
+  0.31 mW a partition. Three attempts of release 1.1 are recorded.
+- The load-rate testbench's APB reset run finds two wait cycles where the
+  specification (section 8.2) gives one, when `apb_rst_n` is released in the
+  first half of an `apb_clk` cycle. Release 1.1's APB logic does the same; it
+  is a listed miss (`load_rate_top_apb_reset`).
+- `ld_ready` falls for one cycle when the instruction at the head of the issue
+  buffer names the oldest pending load's register, because the ready counts
+  only a win that no decision word can hold back.
+- The partition's ECO sign-off reads hold +0.5 ps (release 1.1: +7.1 ps) on
+  the new register's paths, which the flow repaired to 3.1 ps on its own
+  extraction; flat timing reads hold +7.2 ps at FF across both levels.
+- One mutant of the patched top survives the ECO configuration's mutant
+  check: the counter read capture of release 1.0, whose capture edge no port
+  or cell shows. The ORF way-order survivor is now caught by the gate check
+  (specification, section 5.3), and the patched partition's immediate gate
+  held open by the partition's gate check in a scratch run (above).
+- The partition's views read the operands' hold 0.07 ps pessimistic at SS at
+  least with the ECO views' band of 7 ps, and the top's views 0.20 ps.
 - The message Murphi model checks the load rule's record and single hold in
-  every order of events but has no cycles, so the starvation and reader-wait
-  bounds are checked in the pipeline model alone (`model/murphi/README.rst`).
+  every order of events but has no cycles (`model/murphi/README.rst`). The
+  models' two-register configurations ran beside the patch and ended after
+  it was committed; they found no fault in the design, and the failing
+  sequences that they met while they were built are not yet directed tests
+  of their own (the load-rate testbench covers their cases in kind).
 - The register-file macro has a typical Liberty view only, so paths through
-  it and its power and drop are estimates. Without the added 3.5 mW a macro
-  the block takes 211.2 pJ an instruction.
+  it and its power and drop are estimates.
 - Static drop is computed with ideal supplies on the top's M9 straps, not at
   bumps.
-- The top's own scan chains are stitched by location only.
+- The top's own scan chains are stitched by location only; the ECO's
+  registers follow their twins on the chains.
+
+## Release 1.2
+
+Version 1.2 is the ECO'd design, built by `make eco` from commit c4cff41
+on release 1.1's databases. It adds the specification's section 13 and the
+interface's load rules (b5898e1), the review of the change (e85ac33, design
+review section 7), the patch and its testbenches (6ccc921), the ECO logic and
+scripts (c7a1f5b), and the ECO's sign-off configurations, pending rows and
+make targets (79bca36, e62d715, c4cff41).
+
+| Item | Result |
+|---|---|
+| `grf_slice_load_rate` sign-off | SIGNOFF OPEN, 24 checks passed, open: bench, gatesim, coverage and mutants (the locked runs that leave captures unwritten) and goals (power_mw 53.93 mW); the ECO's goal of cells added met |
+| `galjoen_rf_load_rate` sign-off | SIGNOFF OPEN, 28 checks passed, open: levels (the partition's OPEN) and goals (power_mw 441.45 mW); bench_load_stream_cycles 32 and cells added met |
+| `grf_slice`, `galjoen_rf` sign-off of release 1.1 in the same run | SIGNOFF OPEN at both, 27 checks passed each, as in run release-1.1 |
+| Own checks of `make signoff` | 41 of 41 steps passed, 109 minutes, release 1.1's and the ECO's |
+| `make ci` on a fresh clone of c4cff41 | 48 of 48 steps passed in 51 minutes, the ECO'd levels' final DEFs identical to the release run's |
+| ECO | partition 951 cells added (276 synthesized), 1 removed, 139 resized, 23 moved, 2,527 nets rerouted; top 326 added (70 synthesized), 15 removed, 68 resized, 61 moved, 760 nets rerouted (`runs/2026-12-26-load-rate-eco.rst`) |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each ECO'd level (`make eco-views`) |
+
+Closed: one load a cycle (32 loads in 32 cycles), the top's hold at
+sign-off (+4.0 ps against release 1.1's +0.4 ps, with the ECO's hold aim set
+from `runs/2026-12-26-top-hold.rst`), the immediate gate's mutant (caught by
+the gate check), every own target on the ECO'd layouts. Open: the items
+listed under Status.
 
 ## Release 1.1
 
@@ -183,11 +214,17 @@ Status.
 Version 1.0 is built from commit f5b076d and was signed off in run
 `release-1.0-3` (`runs/2026-12-25-release-3.rst`): SIGNOFF PASS at both
 levels, also with `--release`, every own target met and `signoff/pending`
-empty. Its figures stand in the table above beside release 1.1's. Two earlier
+empty. Its figures stand in `runs/2026-12-25-release-1.1.rst` beside release
+1.1's. Two earlier
 release runs are recorded: on f1e6052 (`runs/2026-12-25-release.rst`) and on
 4093e52 (`runs/2026-12-25-release-2.rst`).
 
 ## RTL freeze
+
+Release 1.2 leaves the frozen RTL as it is: its change is the patch
+`eco/load_rate.patch`, which `make eco-src` applies to a copy in
+`build/eco/src/`, and the ECO logic that the layout takes
+(`eco/*_load_eco.sv`).
 
 The RTL was frozen at the files of 3722b9b; release 1.1 changes it in 9ee0998
 for operand power, with the power record of release 1.0
@@ -200,6 +237,7 @@ report, a review or a failing test. Coverage runs in CI.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `galjoen_pkg.sv` holds `ACTIVE_WARPS` |
+| `eco/` | the load-rate patch to the RTL, and each level's ECO logic with its file list and constraints |
 | `tb/`, `model/` | top-level and partition benches, reference model, Murphi models, scan and reset checks |
 | `constraints/` | SDC of both levels in the `func` and `shift` modes |
 | `flow/` | Tcl library and per-level setup, floorplan, grid, placement, clock, routing and ECO scripts |
@@ -230,11 +268,17 @@ timing, the cell-mix check and the exception record and the views against flat
 timing with their bad-input runs, the early constraint check on each placed
 layout, the floorplan and scan targets with the outline's aspect, the hand-off
 constraints check on a bad input, and the scan shift and four-state reset
-simulations.
+simulations. It then runs the load-rate testbenches on the patched RTL and
+their load-stream run on the frozen RTL, the ECO's function checks through
+the sign-off command, the ECO on both routed levels with its slack, and the
+ECO'd netlists' equivalence with the patched RTL, scan shift and reset
+checks.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
 partition and then on the top (recording the runs), and the project's own
-checks. The own target checks (cells, clock figures, views against flat
+checks, then builds the ECO on both levels, runs `signoff run` on the ECO's
+partition and top configurations and the project's own checks on the ECO'd
+levels. The own target checks (cells, clock figures, views against flat
 timing) fail on a miss unless `signoff/pending` lists it under
 `targets:LEVEL:ITEM` with its reason, and fail on such a row that names no
 miss (`make check-pending-mutant`). `make views` writes the hand-off views of each level (GDS, LEF,
@@ -249,3 +293,12 @@ the top at SS and FF, and `make energy` splits the
 sign-off power runs into the operand energy table. Single
 stages are `make place-LEVEL`, `make eco-LEVEL`, `make final-LEVEL`,
 `make gds-LEVEL` and `make model` (the Murphi models, outside CI).
+
+The load-rate ECO is built by `make eco` (both levels, in `build/load_rate/`
+under the frozen flow's stage names, from the frozen final databases), its
+hand-off views by `make eco-views`, and its pictures by `make eco-pictures`.
+`make eco-CHECK` runs any of the project's checks on the ECO'd levels with the
+patched RTL (`eco-targets`, `eco-equiv-final-LEVEL`, `eco-scan-sim-LEVEL`,
+`eco-clock-report-LEVEL` and the others), `make load-rate-sim` the load-rate
+testbenches on the patched RTL, and `make load-rate-sim-frozen` their
+load-stream run on release 1.1's RTL, where it must fail.
