@@ -24,8 +24,9 @@ Beside it, ``make ci THREADS=6`` ran on another fresh clone of c4cff41 with
 its own build folder and an empty home folder. The final DEF of each ECO'd
 level was identical, byte for byte, in the release run (8 threads), in the CI
 run (6 threads) and in the working folder's build of the same files (8
-threads). Commits after c4cff41 change documents, records and the Murphi
-models only, which no layout stage or sign-off run reads.
+threads). Commits after c4cff41 change documents, records, pictures, the
+ECO's picture script and the Murphi models only, which no layout stage or
+sign-off run reads.
 
 2. Steps and times
 ==================

@@ -55,9 +55,11 @@ The figures below come from run `release-1.2` unless a row says otherwise.
 Sign-off figures are the `signoff` command's; flat timing, the cell mix, the
 clock figures, the summed drop, the floorplan figures, the views against flat
 timing, the operand energy and the exception record are the project's own
-checks (`make targets`, `make abstract-vs-flat`, `make top-view-vs-flat`,
-`make energy`, `make exceptions`, `make clock-report-LEVEL`, `make
-check-floorplan-LEVEL`).
+checks, run on the ECO'd levels for release 1.2 (`make eco-targets`, `make
+eco-abstract-vs-flat`, `make eco-top-view-vs-flat`, `make eco-energy`, `make
+eco-exceptions`, `make eco-clock-report-LEVEL`) and on release 1.1's (the same
+without `eco-`, and `make check-floorplan-LEVEL`, whose placement the ECO
+keeps).
 
 | Target (the specification's) | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
@@ -165,7 +167,9 @@ on release 1.1's databases. It adds the specification's section 13 and the
 interface's load rules (b5898e1), the review of the change (e85ac33, design
 review section 7), the patch and its testbenches (6ccc921), the ECO logic and
 scripts (c7a1f5b), and the ECO's sign-off configurations, pending rows and
-make targets (79bca36, e62d715, c4cff41).
+make targets (79bca36, e62d715, c4cff41). Later commits change documents,
+records, pictures, the ECO's picture script and the Murphi models
+(c227967), which no layout stage or sign-off run reads.
 
 | Item | Result |
 |---|---|
