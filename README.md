@@ -242,7 +242,7 @@ report, a review or a failing test. Coverage runs in CI.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `galjoen_pkg.sv` holds `ACTIVE_WARPS` |
 | `eco/` | the load-rate patch to the RTL, and each level's ECO logic with its file list and constraints |
-| `tb/`, `model/` | top-level and partition benches, reference model, Murphi models, scan and reset checks |
+| `tb/`, `model/` | top-level and partition benches, the load-rate testbenches, reference model, Murphi models, scan, reset and clock-gate checks |
 | `constraints/` | SDC of both levels in the `func` and `shift` modes |
 | `flow/` | Tcl library and per-level setup, floorplan, grid, placement, clock, routing and ECO scripts |
 | `mk/`, `Makefile` | make stages with content stamps, checks and the integration run |
