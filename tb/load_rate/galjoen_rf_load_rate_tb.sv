@@ -1770,6 +1770,265 @@ module galjoen_rf_load_rate_tb;
   endtask
 
   // ===========================================================================
+  // Failing sequences of the two-register models
+  // ===========================================================================
+  // Each case plays one sequence of the models' notes, with edge n of the
+  // sequence at case_origin + n. Model register w0 r0 maps to row 0 of a bank
+  // of warp case_warp, w0 r1 to row 1 of that bank and w1 r0 to row 0 of the
+  // next bank of warp case_warp + 1, so the bank conflicts are the models'.
+  // Results go to rows 4 to 7 of the loads' bank rather than to the loaded
+  // registers, because the reference orders a result and a load to one
+  // register by acceptance and the macro orders them by port win.
+  localparam int CASE_EDGES = 14;
+
+  int               case_origin;
+  int               case_warp;
+  int               case_bank;
+  int               case_load_ids[$];
+  int               case_load_edges[$];
+  int               case_win_edges[$];
+  int               case_result_edges[$];
+  int               case_issue_tags[$];
+  int               case_issue_edges[$];
+  int               case_ready_low[$];
+  int               case_results_seen[$];
+  register_history  case_first;
+  register_history  case_second;
+  register_history  case_other;
+
+  function automatic int case_edge(input int edge_number);
+    return case_origin + edge_number;
+  endfunction
+
+  function automatic string edge_list(input int edges[$]);
+    string text = "";
+    foreach (edges[index]) begin
+      text = {text, (index == 0) ? "" : " ", $sformatf("%0d", edges[index])};
+    end
+    return (edges.size() == 0) ? "none" : text;
+  endfunction
+
+  // Fresh warps, so that no LRF or ORF copy turns a macro read into a hit
+  task automatic begin_case(input int warp);
+    wait_quiet();
+    case_warp   = warp;
+    case_bank   = warp % 4;
+    case_first  = new_history(warp, register_at(warp, case_bank, 0));
+    case_second = new_history(warp, register_at(warp, case_bank, 1));
+    case_other  = new_history(warp + 1, register_at(warp + 1, (case_bank + 1) % 4, 0));
+    case_load_ids.delete();
+    case_load_edges.delete();
+    case_win_edges.delete();
+    case_result_edges.delete();
+    case_issue_tags.delete();
+    case_issue_edges.delete();
+    case_ready_low.delete();
+    case_results_seen.delete();
+    delivered.delete();
+    case_origin = core_edge + 2;
+  endtask
+
+  task automatic case_load(register_history history, input int edge_number, input int win_edge,
+                           input int accept_edge = edge_number);
+    int id;
+    load_into(history, $urandom() | 32'h0001_0001, case_edge(edge_number), id);
+    case_load_ids.push_back(id);
+    case_load_edges.push_back(accept_edge);
+    case_win_edges.push_back(win_edge);
+  endtask
+
+  // A result on the loads' bank
+  task automatic case_result(input int edge_number);
+    push_result(case_warp, register_at(case_warp, case_bank, 4 + (case_result_edges.size() % 4)),
+                random_operand(), case_edge(edge_number));
+    case_result_edges.push_back(edge_number);
+  endtask
+
+  // Two register sources, which may name one register
+  task automatic case_issue(input int warp, input int register0, input int register1, input int edge_number);
+    int tag = take_tag();
+    push_issue(word_of(warp, MODE_REG, register0, MODE_REG, register1, MODE_UNUSED, 0, tag),
+               case_edge(edge_number));
+    case_issue_tags.push_back(tag);
+    case_issue_edges.push_back(edge_number);
+  endtask
+
+  task automatic watch_case();
+    int results_before = result_accepts;
+    repeat (CASE_EDGES + 2) begin
+      @(sampled);
+      if ((core_edge - 1 > case_origin) && (core_edge - 1 <= case_edge(CASE_EDGES))) begin
+        if (ld_ready !== 1'b1) begin
+          case_ready_low.push_back(core_edge - 1 - case_origin);
+        end
+        if (result_accepts != results_before) begin
+          case_results_seen.push_back(core_edge - 1 - case_origin);
+        end
+      end
+      results_before = result_accepts;
+    end
+  endtask
+
+  function automatic int win_edge_of(input int id);
+    if (!load_accept_edge.exists(id)) return -1;
+    foreach (model.recent_loads[index]) begin
+      if ((model.recent_loads[index].accept_edge == load_accept_edge[id]) && model.recent_loads[index].won) begin
+        return model.recent_loads[index].won_edge - case_origin;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Plays the queued transfers and holds them to their planned edges. The
+  // wins are the reference's, which the operand schedule follows.
+  task automatic play_case(input int number, input string name, input int ready_low[$]);
+    int    failures_before = failures;
+    int    accepted[$];
+    int    wins[$];
+    int    issued[$];
+    string label = $sformatf("model case %0d", number);
+
+    fork
+      watch_case();
+      wait_quiet();
+    join
+
+    foreach (case_load_ids[index]) begin
+      int id = case_load_ids[index];
+      accepted.push_back(load_accept_edge.exists(id) ? load_accept_edge[id] - case_origin : -1);
+      wins.push_back(win_edge_of(id));
+      if (accepted[index] != case_load_edges[index]) begin
+        fail($sformatf("%s: load %0d accepted at %0d, planned %0d", label, index + 1, accepted[index],
+                       case_load_edges[index]));
+      end
+      if (wins[index] != case_win_edges[index]) begin
+        fail($sformatf("%s: load %0d wins at %0d in the reference, planned %0d", label, index + 1, wins[index],
+                       case_win_edges[index]));
+      end
+    end
+    foreach (case_issue_tags[index]) begin
+      int tag = case_issue_tags[index];
+      issued.push_back(accept_edge_of.exists(tag) ? accept_edge_of[tag] - case_origin : -1);
+      if (issued[index] != case_issue_edges[index]) begin
+        fail($sformatf("%s: instruction tag %0d issued at %0d, planned %0d", label, tag, issued[index],
+                       case_issue_edges[index]));
+      end
+    end
+    if (case_results_seen != case_result_edges) begin
+      fail($sformatf("%s: results taken at %s, planned %s", label, edge_list(case_results_seen),
+                     edge_list(case_result_edges)));
+    end
+    if (case_ready_low != ready_low) begin
+      fail($sformatf("%s: ld_ready low at edges %s, expected %s", label, edge_list(case_ready_low),
+                     edge_list(ready_low)));
+    end
+
+    // Every reader that names a loaded register
+    foreach (case_issue_tags[index]) begin
+      register_history histories[3] = '{case_first, case_second, case_other};
+      logic [63:0] word = delivered.exists(case_issue_tags[index]) ? delivered[case_issue_tags[index]].word : '0;
+      foreach (histories[which]) begin
+        if ((histories[which].load_id.size() > 0) && (int'(word[ISS_WARP_LSB +: 4]) == histories[which].warp)
+            && ((int'(word[ISS_SRC_LSB +: 5]) == histories[which].register_index)
+                || (int'(word[ISS_SRC_LSB + ISS_SRC_BITS +: 5]) == histories[which].register_index))) begin
+          void'(check_reader(case_issue_tags[index], histories[which], case_origin, label));
+        end
+      end
+    end
+    begin
+      int warps[$] = '{case_first.warp, case_second.warp, case_other.warp};
+      int registers[$] = '{case_first.register_index, case_second.register_index, case_other.register_index};
+      read_back(warps, registers, label);
+    end
+
+    $display("MODEL CASE %0d %s: loads at %s, wins at %s, issues at %s, results at %s, ld_ready low at %s: %s",
+             number, name, edge_list(accepted), edge_list(wins), edge_list(issued), edge_list(case_results_seen),
+             edge_list(case_ready_low), (failures == failures_before) ? "pass" : "FAIL");
+  endtask
+
+  // Case 3's sequence, which cases 4 and 6 repeat
+  task automatic held_count_sequence(input int d_win);
+    case_load(case_other, 1, 3);
+    case_issue(case_other.warp, case_other.register_index, case_other.register_index, 2);
+    case_issue(case_warp, case_first.register_index, case_second.register_index, 3);
+    case_load(case_second, 4, 7);
+    case_load(case_first, 5, 8);
+    case_load(case_first, 6, d_win);
+  endtask
+
+  task automatic test_model_cases();
+    int none[$];
+    int id;
+
+    reset_all();
+    initialize_registers();
+
+    // Case 1: capture at the edge of a write
+    begin_case(2);
+    case_result(1);
+    case_load(case_second, 2, 4);
+    case_load(case_first, 5, 7);
+    play_case(1, "capture at the edge of a write", none);
+
+    // Case 2: three loads pending in a first T cycle
+    begin_case(4);
+    case_load(case_first, 1, 5);
+    case_result(2);
+    case_load(case_first, 2, 6);
+    case_result(3);
+    case_load(case_second, 3, 7);
+    case_issue(case_warp, case_first.register_index, case_second.register_index, 4);
+
+    // ld_ready stays low at 6 as well. A's win at 5 is not a sure win, because
+    // the instruction at the head names its register (specification, section
+    // 13.2), so the ready register counts three loads after 5.
+    play_case(2, "three loads pending in a first T cycle", '{4, 5, 6});
+
+    // Case 3: capture ignores the held count
+    begin_case(6);
+    held_count_sequence(9);
+    play_case(3, "capture ignores the held count", '{7});
+
+    // Case 4: a win frees a register at its own edge. A lone load first puts
+    // both pointers on the other register.
+    push_load(1, 3, '1, random_operand(), 0, id);
+    begin_case(8);
+    held_count_sequence(9);
+    play_case(4, "a win frees a register at its own edge", '{7});
+
+    // Case 5: write pointer stuck
+    begin_case(10);
+    case_load(case_second, 1, 3);
+    case_issue(case_warp, case_first.register_index, case_second.register_index, 2);
+    case_issue(case_other.warp, case_other.register_index, case_other.register_index, 3);
+    case_load(case_second, 4, 6);
+    play_case(5, "write pointer stuck", none);
+
+    // Case 6: ld_ready ignores the pending count. Load E, offered at 7, must
+    // wait to 8, since B lost its port at 6 with three loads pending.
+    begin_case(12);
+    held_count_sequence(9);
+    case_load(case_second, 7, 10, 8);
+    play_case(6, "ld_ready ignores the pending count", '{7});
+
+    // Load 4, offered at 4, waits to 6 behind three pending loads
+    begin_case(14);
+    case_load(case_first, 1, 5);
+    case_result(2);
+    case_load(case_first, 2, 6);
+    case_result(3);
+    case_load(case_first, 3, 7);
+    case_load(case_first, 4, 8, 6);
+    play_case(6, "ld_ready ignores the pending count, paired inputs", '{4, 5});
+
+    // Case 7: ld_ready of release 1.1
+    begin_case(0);
+    case_load(case_first, 1, 3);
+    case_load(case_second, 2, 4);
+    play_case(7, "ld_ready of release 1.1", none);
+  endtask
+
+  // ===========================================================================
   // Dispatch
   // ===========================================================================
   task automatic run_test(input string name);
@@ -1784,6 +2043,7 @@ module galjoen_rf_load_rate_tb;
       "core_reset":          test_core_reset();
       "apb_reset":           test_apb_reset();
       "random_loads":        test_random_loads();
+      "model_cases":         test_model_cases();
       default:               fail($sformatf("unknown test %s", name));
     endcase
     wait_quiet();
