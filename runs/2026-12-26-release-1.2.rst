@@ -25,8 +25,9 @@ its own build folder and an empty home folder. The final DEF of each ECO'd
 level was identical, byte for byte, in the release run (8 threads), in the CI
 run (6 threads) and in the working folder's build of the same files (8
 threads). Commits after c4cff41 change documents, records, pictures, the
-ECO's picture script and the Murphi models only, which no layout stage or
-sign-off run reads.
+ECO's picture script and the Murphi models, which no layout stage or sign-off
+run reads, and add the load-rate testbench's ``model_cases`` run (3fed570),
+which this run did not have.
 
 2. Steps and times
 ==================

@@ -150,9 +150,10 @@ Open items and known weaknesses:
 - The message Murphi model checks the load rule's record and single hold in
   every order of events but has no cycles (`model/murphi/README.rst`). The
   models' two-register configurations ran beside the patch and ended after
-  it was committed; they found no fault in the design, and the failing
-  sequences that they met while they were built are not yet directed tests
-  of their own (the load-rate testbench covers their cases in kind).
+  it was committed; they found no fault in the design. Their failing
+  sequences are the load-rate testbench's `model_cases` run, added after the
+  release run and run by CI; in one of them the RTL's ready stays low a cycle
+  longer than the models', as its sure win specifies.
 - The register-file macro has a typical Liberty view only, so paths through
   it and its power and drop are estimates.
 - Static drop is computed with ideal supplies on the top's M9 straps, not at
@@ -169,7 +170,9 @@ review section 7), the patch and its testbenches (6ccc921), the ECO logic and
 scripts (c7a1f5b), and the ECO's sign-off configurations, pending rows and
 make targets (79bca36, e62d715, c4cff41). Later commits change documents,
 records, pictures, the ECO's picture script and the Murphi models
-(c227967), which no layout stage or sign-off run reads.
+(c227967), which no layout stage or sign-off run reads, and add the
+load-rate testbench's `model_cases` run (3fed570), which the release run did
+not have and CI runs.
 
 | Item | Result |
 |---|---|
