@@ -140,3 +140,26 @@ Release 1.1's rows of the README's table are those of run release-1.1, and
 this run's frozen configurations gave the same figures (setup +16.9 ps and
 hold +7.1 ps at the partition, +6.4 ps and +0.4 ps at the top, 53.62 mW and
 438.96 mW).
+
+5. Repeat on a new machine
+==========================
+
+Run ``release-1.2-repeat`` was made on a machine that replaced the first one,
+in a new checkout of e6ffcd0 with an empty build folder and the locked limits
+beside it. ``make signoff THREADS=6`` ran from 04:47 UTC to 08:15 UTC, 208
+minutes, and ended with ``41 passed, 0 failed``. The ``.ci/run`` entry point
+ran beside it on a fresh clone of e6ffcd0 with an empty home folder, installed
+its packages and ended ``make ci THREADS=8`` with ``48 passed, 0 failed`` in
+77 minutes. Both runs shared the cores, so their times are longer than those
+of section 2.
+
+The four verdict lines were those of section 3, word for word. ``signoff run
+--record`` left ``signoff.csv`` unchanged, and the final DEF of each frozen
+and each ECO'd level was the same, byte for byte, in both runs. The project's
+own checks on the ECO'd levels gave the figures of section 4 (flat setup
++15.94 ps at SS and hold +31.37 ps at SS and +7.17 ps at FF, insertion 597.07
+ps, skew 95.16 ps, taps 4.61 ps, hold cells 5.45%, SLVT 2.15%, drop 2.108% and
+1.998%, 425.9 pJ an issued instruction, 4,131 endpoints under exceptions in
+``func``). The cell check counts 265,118 standard cells in the ECO'd block
+(29,197 a partition and 31,542 in the top's own logic), where the README had
+given 265,120; the README now gives this run's count.

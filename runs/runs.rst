@@ -431,6 +431,16 @@ the detailed router's violation count. Area is the die.
      - --
      - 0
      - 596.2 x 235.4
+   * - release-1.2-repeat
+     - e6ffcd0
+     - both, and both ECOs
+     - sign-off, own checks
+     - as release-1.2
+     - 0
+     - as release-1.2
+     - --
+     - 0
+     - as release-1.2
 
 The commit of a row is the one whose files the run built. The ``w6-place``
 runs built the flow files before their first commit, and the ``w8-place``
@@ -462,6 +472,11 @@ Run ``release-1.1`` is ``make signoff`` on a fresh clone of 350f221 with an
 empty build folder; its final DEFs equal those of ``power-hold`` and
 ``power-tree`` in the working folder and of a ``make ci`` run at 4 threads on
 another fresh clone.
+
+Run ``release-1.2-repeat`` is ``make signoff`` at 6 threads on a new machine,
+in a checkout of e6ffcd0 with an empty build folder, beside a ``make ci`` run
+on a fresh clone. Both wrote the same final DEF of each frozen and each ECO'd
+level, and ``signoff run --record`` left ``signoff.csv`` unchanged.
 
 2. Records
 ==========

@@ -35,7 +35,9 @@ cycles (release 1.1: 52).
 
 The release run `release-1.2` (`make signoff` on a fresh clone of commit
 c4cff41 with an empty build folder, `runs/2026-12-26-release-1.2.rst`)
-rebuilt release 1.1 and the ECO. Release 1.1's configurations read SIGNOFF
+rebuilt release 1.1 and the ECO. Its repeat on a new machine from commit
+e6ffcd0 (`release-1.2-repeat`, same record) wrote the same final DEFs and gave
+the same verdicts and figures. Release 1.1's configurations read SIGNOFF
 OPEN at both levels, as before. The ECO's configurations read **SIGNOFF
 OPEN** at both levels, on items that `signoff/pending` lists, so
 the design is not signed off at release 1.2. At the partition the locked
@@ -93,7 +95,7 @@ keeps).
 | Timing exceptions on clk-to-clk paths | none | none; 4,131 endpoints under exceptions in `func`, each listed | 4,126 | `make eco-exceptions` |
 | Issue rate, conflict-free | 100% | 100% | same | bench `+test=workload` |
 | Issue to operands | 7 cycles | 4 cycles | same | bench `+test=pipeline` |
-| Cells, eight partitions and the top | about 189,000 planned; limits 44,000 a partition and 27,000 at the top, twice the planned counts | 186,761 synthesized from the patched RTL (21,937 a partition, 11,265 at the top), 265,120 placed and routed | 187,430; 257,207 | sign-off, `make eco-targets` |
+| Cells, eight partitions and the top | about 189,000 planned; limits 44,000 a partition and 27,000 at the top, twice the planned counts | 186,761 synthesized from the patched RTL (21,937 a partition, 11,265 at the top), 265,118 placed and routed | 187,430; 257,207 | sign-off, `make eco-targets` |
 
 The power and energy figures rest on the register-file macro's typical-only
 Liberty and the 3.5 mW that the sign-off adds to each macro, so they are
