@@ -469,3 +469,19 @@ every case. The findings are listed below.
      - minor
      - A functional reset follows a shift (specification, section 13.1).
      - scan shift check, partition reset run
+   * - 39
+     - The specification gave one wait cycle to an access whose setup cycle
+       falls while the synchronized APB reset is asserted. With
+       ``apb_rst_n`` released in the first half of an ``apb_clk`` cycle and
+       the setup cycle ending at the next edge (E0), the design takes two,
+       in every release since 1.0. For one, ``apb_pready`` would have to rise
+       at E1, where only the synchronizer's first stage has seen the release
+       and the APB registers are still held in reset.
+     - minor
+     - The design stands, since it keeps both reset rules. The
+       specification (section 8.2) and the interface (section 8.4) give the
+       count in each case: two wait cycles for a setup at E0, one at E1 and
+       none later. The run of the old sentence stays in as a listed miss.
+     - load-rate testbench run ``apb_reset_waits`` (eight release phases,
+       setups at E0 to E3); the run ``apb_reset`` is listed in the pending
+       file

@@ -599,8 +599,8 @@ Reset           Effect
 ``apb_rst_n``   returns CTRL to 0x3 in ``apb_clk``, ends any APB access and
                 holds ``apb_pready`` at 0. The core keeps its last CTRL value
                 during the reset and until the resent configuration arrives.
-                An access whose setup cycle falls while the synchronized APB
-                reset is still asserted takes one wait cycle.
+                The first accesses after it take the wait cycles of
+                section 8.4.
 =============== ===============================================================
 
 When either reset ends, the APB side sends the whole configuration again, so
@@ -641,6 +641,38 @@ CTRL write during ``rst_n``          completes at once, the core receives the
 counter read started or pending      ends with ``apb_pslverr`` at 1
 during ``rst_n``
 ==================================== ==========================================
+
+8.4 First access after an APB reset
+-----------------------------------
+
+The edges below are rising edges of ``apb_clk``. E0 is the first edge at
+which the first stage of the APB reset synchronizer samples ``apb_rst_n`` at
+1. For a release that comes at least that flop's recovery time before an
+edge, E0 is that edge. A release closer to the edge is taken there or one
+edge later, so the counts below then hold from either edge. The synchronized
+reset rises at E1, and E2 is the first edge at which the APB logic is out of
+reset. ``apb_pready`` is 0 at every edge up to and including E2, and no
+transfer completes before E3.
+
+An access whose setup cycle ends at E0 or E1 is taken at E2, as if its setup
+cycle had ended there. The wait cycles of an ID, CTRL or STATUS access, or of
+an access to an unmapped address (which ends with ``apb_pslverr`` at 1), are
+listed below. A counter read takes the same extra cycles before its
+handshake starts.
+
+===================== =========== =========================
+Setup cycle ends at   Wait cycles Transfer completes at
+===================== =========== =========================
+E0                    2           E3
+E1                    1           E3
+Es, s of 2 or more    0           Es+1
+===================== =========== =========================
+
+Fewer wait cycles are not possible. For an access set up at E0 to complete at
+E2, ``apb_pready`` would have to rise at E1. At E1 only the synchronizer's
+first stage has seen the release, and the registers behind the port are
+still held in reset at that edge, so the port would accept a transfer on a
+reset state that has not been synchronized.
 
 9. Test mode
 ============

@@ -478,9 +478,16 @@ A reset of one domain alone leaves the other running.
   during a core reset, since a resend of CTRL is due.
 * ``apb_rst_n`` alone returns CTRL to its reset value in ``apb_clk``, ends any
   APB access, and leaves the core running on its last CTRL value until the
-  resent configuration arrives. An access whose setup cycle falls while the
-  synchronized APB reset is still asserted takes one wait cycle. The CTRL value and counter number held for a crossing
-  are not reset, so a reset cannot change them while the other side samples.
+  resent configuration arrives. The CTRL value and counter number held for a
+  crossing are not reset, so a reset cannot change them while the other side
+  samples.
+
+After ``apb_rst_n`` rises, the APB reset synchronizer's last stage rises at
+the second ``apb_clk`` edge that samples the release, and the APB logic leaves
+reset at the third. An access whose setup cycle ends at the first of these
+edges takes two wait cycles, one that ends at the second takes one, and later
+accesses take none. The interface document gives the count for each case in
+section 8.4, with the case that shows why fewer is not possible.
 
 The minimum lengths below cover the reset pipeline to the partitions and the
 crossing of the core's reset state into ``apb_clk``. Both clocks must run

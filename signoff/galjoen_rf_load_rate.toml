@@ -54,15 +54,17 @@ max    = 34
 # Load-rate testbench
 # =============================================================================
 # The new function's own runs, for the mutants and coverage of the patched
-# RTL. The APB reset run is a listed miss of make load-rate-sim (it finds two
-# wait cycles where the specification gives one, in release 1.1's logic too),
-# so it is left out here, where every run must pass without a mutant.
+# RTL, and the wait cycles of the first access after an APB reset. The APB
+# reset run is a listed miss of make load-rate-sim (it checks the one wait
+# cycle that release 1.2's specification gave, where the interface document,
+# section 8.4, now gives two for a setup at the first edge), so it is left
+# out here, where every run must pass without a mutant.
 [[extra_bench]]
 top      = "galjoen_rf_load_rate_tb"
 files    = ["model/galjoen_model_pkg.sv", "tb/load_rate/galjoen_rf_load_rate_tb.sv"]
 plusargs = ["+test=load_stream", "+test=back_to_back", "+test=second_register", "+test=win_after_capture",
             "+test=full_buffer", "+test=loads_under_results", "+test=masks", "+test=core_reset",
-            "+test=random_loads", "+test=model_cases"]
+            "+test=random_loads", "+test=model_cases", "+test=apb_reset_waits"]
 
 # The locked testbench with the partitions' ORF fill gates checked against
 # the way order after a reset (specification, section 5.3)

@@ -1683,6 +1683,221 @@ module galjoen_rf_load_rate_tb;
   endtask
 
   // ===========================================================================
+  // Wait cycles of the first access after an APB reset
+  // ===========================================================================
+  // Rising edges of apb_clk are numbered from the release of apb_rst_n, E0
+  // being the first one after it. The APB logic leaves reset at E2, so an
+  // access set up at E0 or E1 is taken there and completes at E3.
+  localparam int          APB_RELEASE_PHASES = 8;
+  localparam int          APB_LIVE_EDGE      = 2;
+  localparam int          APB_SETUP_EDGES    = 4;
+  localparam logic [11:0] ADDR_UNMAPPED      = 12'h00C;
+
+  typedef enum int {
+    FIRST_ID_READ,
+    FIRST_CTRL_WRITE,
+    FIRST_CTRL_READ,
+    FIRST_STATUS_READ,
+    FIRST_UNMAPPED_READ
+  } first_access_t;
+
+  function automatic string first_access_name(input first_access_t kind);
+    case (kind)
+      FIRST_ID_READ:     return "ID read";
+      FIRST_CTRL_WRITE:  return "CTRL write";
+      FIRST_CTRL_READ:   return "CTRL read";
+      FIRST_STATUS_READ: return "STATUS read";
+      default:           return "unmapped read";
+    endcase
+  endfunction
+
+  // Asserts apb_rst_n at phase_ns after a rising edge of apb_clk, releases it
+  // at the same phase once both minimum lengths have passed, and plays one
+  // access whose setup cycle ends at E(setup_edge). The bus is driven at the
+  // falling edge, so for a late release the setup cycle of an access at E0
+  // starts while apb_rst_n is still low.
+  task automatic apb_access_after_reset(input real phase_ns, input int setup_edge, input bit write,
+                                        input logic [11:0] address, input logic [31:0] write_data,
+                                        output logic [31:0] read_data, output bit error,
+                                        output int waits, output int done_edge);
+    int          first_rise = 0;
+    int          edge_number;
+    int          wait_count = 0;
+    int          completion = -1;
+    bit          error_seen = 1'b0;
+    logic [31:0] data_seen  = '0;
+
+    apb_idle();
+    @(posedge apb_clk);
+    fork
+      // Reset pulse
+      begin
+        int clk_start;
+        int apb_start;
+        #(phase_ns);
+        apb_rst_n = 1'b0;
+        clk_start = clk_rises;
+        apb_start = apb_rises;
+        while ((apb_rises - apb_start < APB_RESET_CYCLES) || (clk_rises - clk_start < APB_RESET_CLOCKS)) begin
+          @(apb_rises);
+        end
+        first_rise = apb_rises + 1;
+        #(phase_ns);
+        apb_rst_n = 1'b1;
+        ctrl_apb  = CTRL_RESET;
+      end
+
+      // Master and monitor
+      begin
+        forever begin
+          @(negedge apb_clk);
+          edge_number = (first_rise == 0) ? -1 : apb_rises + 1 - first_rise;
+          if (completion >= 0) begin
+            apb_idle();
+            break;
+          end
+          if (edge_number == setup_edge) begin
+            apb_psel    = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite  = write;
+            apb_paddr   = address;
+            apb_pwdata  = write_data;
+          end else if (edge_number > setup_edge) begin
+            apb_penable = 1'b1;
+          end
+
+          #(APB_PERIOD_NS / 2.0 - SAMPLE_GUARD_NS);
+          if ((edge_number <= APB_LIVE_EDGE) && (apb_pready !== 1'b0)) begin
+            fail($sformatf("apb_pready %b at %s, release %.4f ns after the edge, setup at E%0d", apb_pready,
+                           (edge_number < 0) ? "an edge in reset" : $sformatf("E%0d", edge_number), phase_ns,
+                           setup_edge));
+          end
+          if (edge_number > setup_edge) begin
+            if (apb_pready === 1'b1) begin
+              completion = edge_number;
+              data_seen  = apb_prdata;
+              error_seen = apb_pslverr;
+            end else if (wait_count == APB_TIMEOUT) begin
+              fail($sformatf("APB access to %03h after the reset never completes", address));
+              apb_idle();
+              break;
+            end else begin
+              wait_count++;
+            end
+          end
+        end
+      end
+    join
+
+    read_data = data_seen;
+    error     = error_seen;
+    waits     = wait_count;
+    done_edge = completion;
+  endtask
+
+  // One reset and first access, then the accesses that check its effect
+  task automatic reset_wait_case(input real phase_ns, input int setup_edge, input first_access_t kind,
+                                 inout string summary);
+    int          expected_waits = (setup_edge < APB_LIVE_EDGE) ? APB_LIVE_EDGE - setup_edge : 0;
+    int          expected_done  = (setup_edge < APB_LIVE_EDGE) ? APB_LIVE_EDGE + 1 : setup_edge + 1;
+    logic [1:0]  ctrl_value     = ((setup_edge % 2) == 0) ? 2'b01 : 2'b10;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    int          done_edge;
+    logic [31:0] next_data;
+    bit          next_error;
+    int          next_waits;
+    string       label;
+
+    case (kind)
+      FIRST_ID_READ:       address = ADDR_ID;
+      FIRST_STATUS_READ:   address = ADDR_STATUS;
+      FIRST_UNMAPPED_READ: address = ADDR_UNMAPPED;
+      default:             address = ADDR_CTRL;
+    endcase
+    label = $sformatf("%s, release %.4f ns after the edge, setup at E%0d", first_access_name(kind), phase_ns,
+                      setup_edge);
+
+    model.set_config(ctrl_apb, 1'b0);
+    apb_access_after_reset(phase_ns, setup_edge, kind == FIRST_CTRL_WRITE, address, 32'(ctrl_value), data,
+                           error, waits, done_edge);
+    if ((waits != expected_waits) || (done_edge != expected_done)) begin
+      fail($sformatf("%s: %0d wait cycles, completes at E%0d, expected %0d and E%0d", label, waits, done_edge,
+                     expected_waits, expected_done));
+    end
+    if (error !== (kind == FIRST_UNMAPPED_READ)) begin
+      fail($sformatf("%s: pslverr %b", label, error));
+    end
+
+    // Read data, and the write's effect
+    case (kind)
+      FIRST_ID_READ: begin
+        if (data !== ID_VALUE) begin
+          fail($sformatf("%s: ID %08h, expected %08h", label, data, ID_VALUE));
+        end
+      end
+      FIRST_CTRL_READ: begin
+        if (data !== 32'(CTRL_RESET)) begin
+          fail($sformatf("%s: CTRL %08h after the APB reset", label, data));
+        end
+      end
+      FIRST_STATUS_READ: begin
+        if (data[0] !== 1'b0) begin
+          fail($sformatf("%s: STATUS %08h shows the core in reset", label, data));
+        end
+      end
+      FIRST_CTRL_WRITE: begin
+        ctrl_apb = ctrl_value;
+        apb_transfer(1'b0, ADDR_CTRL, '0, next_data, next_error, next_waits);
+        if (next_error || (next_waits != 0) || (next_data !== 32'(ctrl_value))) begin
+          fail($sformatf("%s: CTRL reads back %08h, pslverr %b, %0d waits, written %08h", label, next_data,
+                         next_error, next_waits, 32'(ctrl_value)));
+        end
+        apb_transfer(1'b0, ADDR_STATUS, '0, next_data, next_error, next_waits);
+        if (next_error || (next_waits != 0) || (next_data[0] !== 1'b0)) begin
+          fail($sformatf("%s: STATUS after the write %08h, pslverr %b, %0d waits", label, next_data, next_error,
+                         next_waits));
+        end
+      end
+      default: ;
+    endcase
+
+    wait_ctrl_transfer();
+    model.set_config(ctrl_apb, 1'b1);
+    summary = {summary, (summary == "") ? "" : ", ",
+               $sformatf("%s %0d waits to E%0d", first_access_name(kind), waits, done_edge)};
+  endtask
+
+  // An ID read after every reset, and at the first and last phase every
+  // other kind of first access. Each CTRL read follows a CTRL write of
+  // another value, so it also shows CTRL back at its reset value. rst_n
+  // stays high after the first reset.
+  task automatic test_apb_reset_waits();
+    first_access_t kinds[$];
+    int            cases = 0;
+
+    reset_all();
+    for (int phase = 0; phase < APB_RELEASE_PHASES; phase++) begin
+      real phase_ns = (phase + 0.5) * APB_PERIOD_NS / APB_RELEASE_PHASES;
+      kinds = '{FIRST_ID_READ};
+      if ((phase == 0) || (phase == APB_RELEASE_PHASES - 1)) begin
+        kinds = '{FIRST_ID_READ, FIRST_CTRL_WRITE, FIRST_CTRL_READ, FIRST_STATUS_READ, FIRST_UNMAPPED_READ};
+      end
+      for (int setup_edge = 0; setup_edge < APB_SETUP_EDGES; setup_edge++) begin
+        string summary = "";
+        foreach (kinds[index]) begin
+          reset_wait_case(phase_ns, setup_edge, kinds[index], summary);
+          cases++;
+        end
+        note($sformatf("release %.4f ns after the edge, setup at E%0d: %s", phase_ns, setup_edge, summary));
+      end
+    end
+    $display("FIGURE apb_reset_wait_cases %0d", cases);
+  endtask
+
+  // ===========================================================================
   // Random loads
   // ===========================================================================
   // Loads offered in every cycle, results and instructions at random. A
@@ -2042,6 +2257,7 @@ module galjoen_rf_load_rate_tb;
       "masks":               test_masks();
       "core_reset":          test_core_reset();
       "apb_reset":           test_apb_reset();
+      "apb_reset_waits":     test_apb_reset_waits();
       "random_loads":        test_random_loads();
       "model_cases":         test_model_cases();
       default:               fail($sformatf("unknown test %s", name));
