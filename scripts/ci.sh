@@ -103,6 +103,13 @@ step "signoff galjoen_rf_load_rate lock,design,bench,mutants,coverage" \
     signoff run signoff/galjoen_rf_load_rate.toml --only lock,design,bench,mutants,coverage -j "$THREADS" \
     --out "$BUILD/ci/galjoen_rf_load_rate"
 
+# The shipping partition's function checks alone: the locked testbench's
+# runs that pass on the patched RTL, the clock-gate check and the
+# partition's load-rate testbench; the verdict is PARTIAL
+step "signoff grf_slice_load_rate_function design,bench,coverage,mutants" \
+    signoff run signoff/grf_slice_load_rate_function.toml --only design,bench,coverage,mutants -j "$THREADS" \
+    --out "$BUILD/ci/grf_slice_load_rate_function"
+
 # The ECO scripts on both routed levels, through their routing, timing
 # repair and final databases; a router violation fails them
 step "ECO flow" make eco BUILD="$BUILD" THREADS="$THREADS"

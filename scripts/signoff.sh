@@ -65,6 +65,9 @@ step "layout ECO" make eco BUILD="$BUILD" THREADS="$THREADS"
 step "ECO hand-off views" make eco-views BUILD="$BUILD" THREADS=4
 step "signoff grf_slice_load_rate" signoff run signoff/grf_slice_load_rate.toml -j "$THREADS" $RECORD
 step "signoff galjoen_rf_load_rate" signoff run signoff/galjoen_rf_load_rate.toml -j "$THREADS" $RECORD
+step "signoff grf_slice_load_rate_function design,bench,coverage,mutants" \
+    signoff run signoff/grf_slice_load_rate_function.toml --only design,bench,coverage,mutants -j "$THREADS" \
+    --out "$BUILD/signoff/grf_slice_load_rate_function"
 step "load-rate benches" make load-rate-sim BUILD="$BUILD"
 step "load-rate check on the frozen RTL" make load-rate-sim-frozen BUILD="$BUILD"
 step "ECO targets" make eco-targets BUILD="$BUILD" THREADS=4
