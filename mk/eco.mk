@@ -226,8 +226,14 @@ $(ECO_BUILD)/%/reports/scan_chains.txt: $(ECO_BUILD)/%/6_final.odb flow/lib/scan
 # Top hold, flow against sign-off
 # =============================================================================
 # The flow's hold estimate at FF against a sign-off run's, end by end, on the
-# frozen top (HOLD_RELEASE: the top's sign-off folder of the run to compare)
-.PHONY: hold-estimate
+# frozen top (HOLD_RELEASE: the top's sign-off folder of the run to compare),
+# or in each mode on the ECO'd partition
+.PHONY: hold-estimate $(foreach mode,func shift,hold-estimate-grf_slice-$(mode))
 hold-estimate:
 	PNR=$(PNR) THREADS=$(THREADS) HOLD=$(abspath $(BUILD))/hold_estimate \
 	RELEASE=$(or $(HOLD_RELEASE),$(BUILD)/signoff/galjoen_rf) sh scripts/hold_estimate.sh
+
+$(foreach mode,func shift,hold-estimate-grf_slice-$(mode)): hold-estimate-grf_slice-%:
+	PNR=$(PNR) THREADS=$(THREADS) HOLD=$(abspath $(BUILD))/hold_estimate/grf_slice_$* \
+	LEVEL=grf_slice MODE=$* \
+	RELEASE=$(or $(HOLD_RELEASE),$(BUILD)/signoff/grf_slice_load_rate) sh scripts/hold_estimate.sh

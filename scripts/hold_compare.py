@@ -21,7 +21,7 @@ import sys
 
 COUNT = 100
 PROBES = 3
-SESSIONS = ("flow", "flow_so_spef", "ff", "ff_so_spef", "ff_order", "ff_so_order", "eco")
+SESSIONS = ("flow", "flow_so_spef", "ff", "ff_so_spef", "ff_order", "ff_so_order", "eco", "reread")
 FLOOR = 3.0
 
 

@@ -32,11 +32,17 @@ proc read_wires {} {
 # =============================================================================
 # The flow reads the constraints before the wires, so the port budgets'
 # reference register is chosen on unwired clock nets. Order wires_first
-# chooses it on the extracted ones, as sign-off does.
+# chooses it on the extracted ones, as sign-off does, and order reread reads
+# the constraints again once the wires are in, as the partition ECO's hold
+# round does.
 set ::clock_tree_built 1
 if {$order eq "flow"} {
   open_stage $corners
   read_wires
+} elseif {$order eq "reread"} {
+  open_stage $corners
+  read_wires
+  read_sdc $::env(SDC_FILE)
 } else {
   read_libraries $corners
   read_db $::env(STAGE_IN)
@@ -114,9 +120,11 @@ close $output
 # =============================================================================
 # One partition output's clock-to-output arc at every corner, to show which
 # view each corner's delay comes from.
-set view_pin [get_pins u_slice3/opd_src2\[60\]]
-foreach candidate [sta::scenes] {
-  set name [$candidate name]
-  report_checks -path_delay min -through $view_pin -scenes $name -format full \
-    -digits 4 > $build_dir/view_$name.rpt
+set view_pin [get_pins -quiet u_slice3/opd_src2\[60\]]
+if {[llength $view_pin]} {
+  foreach candidate [sta::scenes] {
+    set name [$candidate name]
+    report_checks -path_delay min -through $view_pin -scenes $name -format full \
+      -digits 4 > $build_dir/view_$name.rpt
+  }
 }
