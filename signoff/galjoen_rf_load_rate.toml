@@ -43,12 +43,28 @@ reason = "the first 15 made the held register's and the ready register's next st
 # ECO goals
 # =============================================================================
 # One load a cycle in the locked testbench's load-stream run (release 1.1:
-# 52 cycles for 32 loads). The ECO logic synthesizes to 70 cells, and the
-# goal allows five times that, for the repair's buffers and for the hold
-# cells that the top's raised hold aim puts on the partitions' result inputs.
+# 52 cycles for 32 loads)
 [[goal]]
 figure = "bench_load_stream_cycles"
 max    = 34
+
+# Cells added, by the rule of both ECO'd levels: the ECO logic as
+# synthesized, the clock-tree leaves that its gates need, the hold cells of
+# each repair round, the other repair buffers, and a tenth of the last two
+# for the repairs' spread from run to run. A round that runs as in release
+# 1.2 counts release 1.2's cells.
+#
+#   ECO logic                       72   70 cells and the two parity
+#                                        registers that the edit makes
+#   clock-tree leaves                0   the registers join existing leaves
+#   hold cells                     221   release 1.2's repair at the 6.5 ps
+#                                        aim, on the partition's new views
+#   other repair buffers            33   31 slew, 2 port buffers
+#   spread                          26   a tenth of 254, rounded up
+#   bound                          352
+[[goal]]
+figure = "cells_added"
+max    = 352
 
 # =============================================================================
 # Load-rate testbench
@@ -73,9 +89,6 @@ top      = "galjoen_rf_tb"
 files    = ["model/galjoen_model_pkg.sv", "tb/galjoen_rf_tb.sv", "tb/checks/galjoen_rf_gate_check.sv"]
 plusargs = ["+test=core_reset", "+test=reset_min", "+test=pipeline,slots", "+test=random +seed=1"]
 
-[[goal]]
-figure = "cells_added"
-max    = 350
 
 # =============================================================================
 # Modes

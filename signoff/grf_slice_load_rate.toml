@@ -32,13 +32,25 @@ reason = "hold5376 was left without a load once register 0's loads moved to the 
 # =============================================================================
 # ECO goals
 # =============================================================================
-# The ECO logic synthesizes to 276 cells (the second register's 132 flops
-# and their selects, a clock gate, two pointers). The layout adds the gate's
-# 12 leaves and the repairs' buffers and hold cells, which the goal allows
-# up to four times the synthesized cells.
+# Cells added, by the rule of both ECO'd levels: the ECO logic as
+# synthesized, the clock-tree leaves that its gates need, the hold cells of
+# each repair round, the other repair buffers, and a tenth of the last two
+# for the repairs' spread from run to run. A round that runs as in release
+# 1.2 counts release 1.2's cells. A new round counts two delay cells for each
+# end that it aims to mend, as read on release 1.2's layout.
+#
+#   ECO logic                      276   second register's 132 flops and
+#                                        selects, a clock gate, two pointers
+#   clock-tree leaves               12   the second gate's, beside register 0's
+#   hold cells, first round        632   release 1.2's repair, unchanged
+#   hold cells, sign-off order      74   37 ends under the 6.6 ps aim, two
+#                                        passes
+#   other repair buffers            31   21 setup, 10 slew
+#   spread                          74   a tenth of 737, rounded up
+#   bound                         1099
 [[goal]]
 figure = "cells_added"
-max    = 1104
+max    = 1099
 
 # =============================================================================
 # Load-rate testbench
