@@ -1194,3 +1194,66 @@ database as they do on the frozen one, and the partition's views are written
 from its ECO'd database for the top's ECO. ``make eco`` runs the whole
 sequence, and the ECO's databases carry the frozen flow's stage names in
 their own folder, so that every check of the project runs on them.
+
+14. Release 1.3: sign-off findings of release 1.2
+=================================================
+
+Release 1.3 adds no function and changes no port, pin, macro, outline, clock
+or target. The RTL is release 1.2's, and the partition's and the top's ECOs
+run again from release 1.1's routed databases.
+
+14.1 First access after an APB reset
+------------------------------------
+
+Releases 1.0 to 1.2 stated one wait cycle for every access whose setup cycle
+falls while the synchronized APB reset is asserted. The design takes two for
+a setup cycle that ends at the first ``apb_clk`` edge after the release, and
+cannot take fewer while it keeps the reset rules of section 8.2. The design
+stands, and section 8.2 and the interface document (section 8.4) give the
+count. The load-rate testbench checks it at eight release phases.
+
+14.2 Partition hold at sign-off
+-------------------------------
+
+Release 1.2's ECO'd partition met hold at FF by 0.46 ps at sign-off, where
+its timing ECO had read 3.10 ps. The ECO reads the constraints before the
+wires, so the port budgets of the ``ld_`` inputs count from a reference
+register whose extracted clock is 2.16 ps later than that of the register
+that sign-off picks, and the flow's extraction adds up to 1.4 ps more. The
+partition's ECO now ends with a hold round that reads the constraints again
+on the extracted wires and gives each end under 6.6 ps one delay cell within
+the 5 ps setup margin. The aim is the 3 ps floor, the 1.95 ps by which that
+reading still exceeds sign-off's at the ends under 10 ps, and the 1.6 ps that
+the first round's hold cells lost when routed. The top's ECO runs as in
+release 1.2 on the partition's new views.
+
+14.3 Function checks of the shipping partition
+----------------------------------------------
+
+The patched partition's design, bench, coverage and mutant checks run in a
+configuration of their own (``signoff/grf_slice_load_rate_function.toml``),
+with the locked testbench's runs that pass on the patched RTL, the clock-gate
+check and the partition's load-rate testbench. The ECO configuration's full
+run stays the partition's sign-off, with the locked ``directed`` and
+``retention`` runs listed as in release 1.2.
+
+14.4 Counter snapshot
+---------------------
+
+The snapshot register of a counter read loads only at an edge at which the
+core sees the request through its synchronizer and has not acknowledged it.
+A check bound into ``grf_counters`` holds the top's testbench runs to that
+rule, which no port shows, since the APB side reads the snapshot only after
+the acknowledge.
+
+14.5 Cells added by the ECOs
+----------------------------
+
+The bound on the cells that each ECO adds follows one rule at both levels,
+and is set before the release run: the ECO logic as synthesized, the clock
+tree's leaves that its gates need, the hold cells of each repair round, the
+other repair buffers, and a tenth of the repairs for their spread from run
+to run. A round that runs as in release 1.2 counts release 1.2's cells, and
+the partition's new hold round counts two delay cells for each end under its
+aim on release 1.2's layout. The bounds are 1,099 cells in the partition and
+352 at the top, and each configuration lists its terms.

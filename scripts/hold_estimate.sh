@@ -28,6 +28,9 @@ else
   FINAL=build/load_rate/$LEVEL/6_final.odb
   ECO_DB=build/load_rate/$LEVEL/7_2_eco.odb
   ECO_SPEF=$REPO/build/load_rate/$LEVEL/7_2_eco_round1.spef
+  if [ -f $REPO/build/load_rate/$LEVEL/7_2_eco_round3.spef ]; then
+    ECO_SPEF=$REPO/build/load_rate/$LEVEL/7_2_eco_round3.spef
+  fi
 fi
 
 mkdir -p $HOLD
