@@ -89,6 +89,16 @@ top      = "galjoen_rf_tb"
 files    = ["model/galjoen_model_pkg.sv", "tb/galjoen_rf_tb.sv", "tb/checks/galjoen_rf_gate_check.sv"]
 plusargs = ["+test=core_reset", "+test=reset_min", "+test=pipeline,slots", "+test=random +seed=1"]
 
+# The locked testbench with the counter snapshot held to the read handshake
+# (specification, section 14.4): it loads only while the core sees a request
+# that it has not acknowledged. The mutant check's flattened design keeps no
+# grf_counters instance, so the check binds there to nothing, and it guards
+# the RTL runs alone.
+[[extra_bench]]
+top      = "galjoen_rf_tb"
+files    = ["model/galjoen_model_pkg.sv", "tb/galjoen_rf_tb.sv", "tb/checks/galjoen_rf_counter_check.sv"]
+plusargs = ["+test=apb,apb_reset", "+test=reset_crossing"]
+
 
 # =============================================================================
 # Modes
