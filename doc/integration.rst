@@ -50,7 +50,10 @@ interface document, section 8.2. The order of release is free.
 
 The block follows each release on its own. After ``rst_n`` the ready outputs
 rise three edges after the block's synchronized reset, and the chip must wait
-for them rather than count edges. After either reset the APB side sends CTRL
+for them rather than count edges. After ``apb_rst_n`` an APB master may start
+at once: an access set up in the first two ``apb_clk`` cycles after the
+release waits until the APB logic leaves reset at the third edge, as the
+interface document lists in section 8.4. After either reset the APB side sends CTRL
 to the core again, so software that wrote CTRL before a core reset does not
 need to write it again. A counter read that meets a core reset ends with
 ``apb_pslverr`` and can be repeated. A reset of one domain alone
