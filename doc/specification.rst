@@ -1244,7 +1244,11 @@ The snapshot register of a counter read loads only at an edge at which the
 core sees the request through its synchronizer and has not acknowledged it.
 A check bound into ``grf_counters`` holds the top's testbench runs to that
 rule, which no port shows, since the APB side reads the snapshot only after
-the acknowledge.
+the acknowledge. It fails every locked run of the top with the counter read
+capture mutant applied to the RTL by hand. The sign-off command's mutant
+check simulates a flattened design that keeps neither ``grf_counters`` nor
+the snapshot's signal names, so the check binds to nothing there and that
+mutant still survives in it.
 
 14.5 Cells added by the ECOs
 ----------------------------
