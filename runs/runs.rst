@@ -441,6 +441,36 @@ the detailed router's violation count. Area is the die.
      - --
      - 0
      - as release-1.2
+   * - hold-round
+     - bafb7b6
+     - grf_slice ECO
+     - ECO with the hold round, GDS, views
+     - +0.2
+     - 0
+     - +16.9 (SS), +6.5 (FF); +4.7 (FF) in sign-off's order
+     - --
+     - 0
+     - 149.0 x 82.1
+   * - hold-round
+     - bafb7b6
+     - galjoen_rf ECO
+     - ECO on the new views, GDS
+     - +6.8
+     - 0
+     - +30.1 (SS), +6.6 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - release-1.3
+     - d1792cb
+     - both, and both ECOs
+     - sign-off, own checks
+     - as hold-round
+     - 0
+     - as hold-round
+     - --
+     - 0
+     - as hold-round
 
 The commit of a row is the one whose files the run built. The ``w6-place``
 runs built the flow files before their first commit, and the ``w8-place``
@@ -472,6 +502,14 @@ Run ``release-1.1`` is ``make signoff`` on a fresh clone of 350f221 with an
 empty build folder; its final DEFs equal those of ``power-hold`` and
 ``power-tree`` in the working folder and of a ``make ci`` run at 4 threads on
 another fresh clone.
+
+Run ``hold-round`` built the partition's ECO with its hold round, and the
+top's ECO on the new partition views, in the working folder at 8 and 6
+threads; its flow slack is read in the flow's own order, in which the
+constraints come before the wires. Run ``release-1.3`` is ``make signoff`` on
+a fresh clone of d1792cb with an empty build folder; its final DEFs of every
+frozen and ECO'd level and the ECO'd partition's views equal those of
+``hold-round``, and its DEFs those of a ``make ci`` run on a fresh clone.
 
 Run ``release-1.2-repeat`` is ``make signoff`` at 6 threads on a new machine,
 in a checkout of e6ffcd0 with an empty build folder, beside a ``make ci`` run
@@ -536,6 +574,13 @@ The runs that decided something have a record of their own:
 * ``2026-12-26-release-1.2.rst``: the release run of version 1.2, on
   c4cff41: steps and times, the verdicts of the frozen and the ECO's
   configurations, and the README's figures against the run.
+* ``2026-12-26-partition-hold.rst``: the ECO'd partition's hold at FF, the
+  flow's estimate against sign-off's end by end in both modes, its cause
+  (the port budgets' reference register chosen before the wires), and the
+  hold round that took sign-off's hold from +0.46 to +3.63 ps.
+* ``2026-12-26-release-1.3.rst``: the release run of version 1.3, on
+  d1792cb: steps and times, the verdicts of the frozen, the ECO's and the
+  function configurations, and the README's figures against the run.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
 --record`` in ``signoff.csv``. The RTL was frozen at the files of 3722b9b, whose change the reader-wait record gives; release 1.1 changes it in 9ee0998 for operand power, with the power record as its reason and the review of the design review record, section 6.

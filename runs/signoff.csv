@@ -24,9 +24,9 @@ galjoen_rf_load_rate,exceptions,20
 galjoen_rf_load_rate,hold_slack_ns,0.00398
 galjoen_rf_load_rate,max_delays_ns,10.85
 galjoen_rf_load_rate,period_ns,0.85
-galjoen_rf_load_rate,power_mw,441.445
+galjoen_rf_load_rate,power_mw,441.485
 galjoen_rf_load_rate,setup_slack_ns,0.006155
-galjoen_rf_load_rate,synth_cells,11265
+galjoen_rf_load_rate,synth_cells,11296
 galjoen_rf_load_rate,timed_endpoints,26017
 galjoen_rf_load_rate,wire_length_um,563110
 grf_slice,bench_cycles,12031
@@ -43,15 +43,15 @@ grf_slice,synth_cells,22026
 grf_slice,timed_endpoints,28864
 grf_slice,wire_length_um,337092
 grf_slice_load_rate,bench_cycles,12031
-grf_slice_load_rate,cell_area_um2,5164.92
+grf_slice_load_rate,cell_area_um2,5167.47
 grf_slice_load_rate,core_area_um2,11253.4
 grf_slice_load_rate,die_area_um2,12233.2
 grf_slice_load_rate,excepted_endpoints,0
 grf_slice_load_rate,exceptions,4
-grf_slice_load_rate,hold_slack_ns,0.000461
+grf_slice_load_rate,hold_slack_ns,0.003634
 grf_slice_load_rate,period_ns,0.85
-grf_slice_load_rate,power_mw,53.93
-grf_slice_load_rate,setup_slack_ns,0.007855
+grf_slice_load_rate,power_mw,53.9349
+grf_slice_load_rate,setup_slack_ns,0.00649
 grf_slice_load_rate,synth_cells,21937
 grf_slice_load_rate,timed_endpoints,29402
-grf_slice_load_rate,wire_length_um,345405
+grf_slice_load_rate,wire_length_um,345452

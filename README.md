@@ -21,81 +21,108 @@ partition's final layout is drawn the same way in
 
 ## Status
 
-Release 1.2 takes one load a cycle, where release 1.1 took one every two
-cycles, as an ECO on release 1.1's routed databases: the frozen RTL, layout
-scripts and sign-off configurations of release 1.1 still build and judge its
-databases, the change is a patch (`eco/load_rate.patch`) that make applies to
-a copy of the RTL, and a script on each level's routed database adds the
-ECO's cells (`make eco`, specification section 13). Each partition has a
-second load register, filled and written in turn by two pointers, and the
-spine counts its held registers and keeps at most three loads pending with a
-ready computed from registers. No port, partition pin, macro, outline or
-target changed. The locked testbench's load-stream run takes 32 loads in 32
-cycles (release 1.1: 52).
+Release 1.3 closes four findings of release 1.2 with no new function and no
+new target. Release 1.2 took one load a cycle, where release 1.1 took one
+every two cycles, as an ECO on release 1.1's routed databases: the frozen
+RTL, layout scripts and sign-off configurations of release 1.1 still build
+and judge its databases, the change is a patch (`eco/load_rate.patch`) that
+make applies to a copy of the RTL, and a script on each level's routed
+database adds the ECO's cells (`make eco`, specification section 13). Each
+partition has a second load register, filled and written in turn by two
+pointers, and the spine keeps at most three loads pending with a ready
+computed from registers. No port, partition pin, macro, outline or target
+changed. The locked testbench's load-stream run takes 32 loads in 32 cycles
+(release 1.1: 52).
 
-The release run `release-1.2` (`make signoff` on a fresh clone of commit
-c4cff41 with an empty build folder, `runs/2026-12-26-release-1.2.rst`)
-rebuilt release 1.1 and the ECO. Its repeat on a new machine from commit
-e6ffcd0 (`release-1.2-repeat`, same record) wrote the same final DEFs and gave
-the same verdicts and figures. Release 1.1's configurations read SIGNOFF
+Release 1.3 (specification section 14) changes the following:
+
+- The first APB access after `apb_rst_n` takes two wait cycles when its setup
+  cycle ends at the first `apb_clk` edge after the release, one at the
+  second, none later. The specification had given one; fewer would need the
+  port to answer while the APB logic is still in reset, so the design stands
+  and the specification (section 8.2) and the interface (section 8.4) give
+  the count. The load-rate testbench's run `apb_reset_waits` checks it at
+  eight release phases; the run of the old sentence stays listed.
+- The ECO'd partition's hold at sign-off rises from +0.46 ps to +3.63 ps.
+  The flow read it 3.1 ps more optimistic than sign-off, mostly because the
+  frozen ECO reads the constraints before the wires and so counts the load
+  ports' budgets from a later reference register
+  (`runs/2026-12-26-partition-hold.rst`). The partition's ECO now ends with a
+  hold round in sign-off's order, aimed at 6.6 ps, which added 35 delay cells.
+- The shipping partition's design, bench, coverage and mutant checks run in
+  a configuration of their own (`signoff/grf_slice_load_rate_function.toml`),
+  a run of the function checks alone in `make ci` and `make signoff`: 30 of
+  30 and 20 of 20 mutants caught, 100% of lines and branches.
+- A check bound into the counters holds the counter snapshot to the read
+  handshake; it fails every locked top run on the counter read capture
+  mutant, but the sign-off command's mutant check simulates a flattened
+  design where it binds to nothing, so that mutant still survives there.
+- The ECOs' bounds on cells added follow one rule, stated in each
+  configuration before the run.
+
+The release run `release-1.3` (`make signoff` on a fresh clone of commit
+d1792cb with an empty build folder, `runs/2026-12-26-release-1.3.rst`)
+rebuilt release 1.1 and both ECOs. Release 1.1's configurations read SIGNOFF
 OPEN at both levels, as before. The ECO's configurations read **SIGNOFF
-OPEN** at both levels, on items that `signoff/pending` lists, so
-the design is not signed off at release 1.2. At the partition the locked
-testbench's directed and retention runs fail, and with them its gate-level
-runs, coverage and mutants: both runs capture a load that they never write,
-which release 1.1's single load register allowed and two registers filled in
-turn cannot serve (specification section 13.1, `doc/design_review.rst` row
-33). Both power goals stay open, now at 53.93 mW and 441.45 mW. The top's ECO
-configuration is open on its power goal and on its levels check, which reads
-the partition's verdict. The ECO's own goals are met, and so is every own
-target of the table below on the ECO'd layouts. Release 1.1 (350f221) stays
-buildable and judged by its own configurations. The ECO's cells on the final
-layouts are drawn in `doc/images/grf_slice_load_rate_eco.png` and
+OPEN** at both levels, on items that `signoff/pending` lists, so the design
+is not signed off at release 1.3. At the partition the locked testbench's
+directed and retention runs fail, and with them its gate-level runs, coverage
+and mutants: both runs capture a load that they never write, which release
+1.1's single load register allowed and two registers filled in turn cannot
+serve (specification section 13.1, `doc/design_review.rst` row 33). Both
+power goals stay open, at 53.93 mW and 441.48 mW. The top's ECO configuration
+is open on its power goal and on its levels check, which reads the
+partition's verdict. The function configuration of the shipping partition
+gives SIGNOFF PARTIAL with its four checks passed. The ECO's own goals are
+met, and so is every own target of the table below on the ECO'd layouts.
+Releases 1.1 (350f221) and 1.2 (c4cff41) stay buildable. The ECO's cells on
+the final layouts are drawn in `doc/images/grf_slice_load_rate_eco.png` and
 `doc/images/galjoen_rf_load_rate_eco.png`.
 
-The figures below come from run `release-1.2` unless a row says otherwise.
-Sign-off figures are the `signoff` command's; flat timing, the cell mix, the
-clock figures, the summed drop, the floorplan figures, the views against flat
-timing, the operand energy and the exception record are the project's own
-checks, run on the ECO'd levels for release 1.2 (`make eco-targets`, `make
-eco-abstract-vs-flat`, `make eco-top-view-vs-flat`, `make eco-energy`, `make
-eco-exceptions`, `make eco-clock-report-LEVEL`) and on release 1.1's (the same
-without `eco-`, and `make check-floorplan-LEVEL`, whose placement the ECO
-keeps).
+The figures below come from run `release-1.3`, and release 1.2's from run
+`release-1.2`, unless a row says otherwise. Sign-off figures are the
+`signoff` command's; flat timing, the cell mix, the clock figures, the summed
+drop, the floorplan figures, the views against flat timing, the operand
+energy and the exception record are the project's own checks, run on the
+ECO'd levels (`make eco-targets`, `make eco-abstract-vs-flat`, `make
+eco-top-view-vs-flat`, `make eco-energy`, `make eco-exceptions`, `make
+eco-clock-report-LEVEL`) and on release 1.1's (the same without `eco-`, and
+`make check-floorplan-LEVEL`, whose placement the ECO keeps).
 
-| Target (the specification's) | Limit | Release 1.2 | Release 1.1 | Source |
+| Target (the specification's) | Limit | Release 1.3 | Release 1.2 | Source |
 |---|---|---|---|---|
-| Load stream, 32 loads (ECO goal) | 34 cycles | **32 cycles** | 52 cycles | bench `+test=load_rate`, sign-off |
-| Cells added by the ECO (ECO goal) | 1,104 partition, 350 top | 951 partition, 326 top | -- | sign-off `frozen` |
-| Operand power, partition (goal) | 53.0 mW | **53.93 mW, open** | 53.62 mW | sign-off, grf_slice_load_rate |
-| Operand power, block (goal) | 437.0 mW | **441.45 mW, open** (top's own 10.01 mW) | 438.96 mW (10.02 mW) | sign-off, galjoen_rf_load_rate |
-| Operand energy (a line item, no limit) | -- | 425.9 pJ an issued instruction, estimate | 423.5 pJ | `make eco-energy` |
+| Load stream, 32 loads (ECO goal) | 34 cycles | **32 cycles** | 32 cycles | bench `+test=load_rate`, sign-off |
+| Cells added by the ECO (ECO goal) | 1,099 partition, 352 top (release 1.2: 1,104, 350) | 986 partition, 326 top | 951, 326 | sign-off `frozen` |
+| Operand power, partition (goal) | 53.0 mW | **53.93 mW, open** | 53.93 mW | sign-off, grf_slice_load_rate |
+| Operand power, block (goal) | 437.0 mW | **441.48 mW, open** (top's own 10.01 mW) | 441.45 mW (10.01 mW) | sign-off, galjoen_rf_load_rate |
+| Operand energy (a line item, no limit) | -- | 426.0 pJ an issued instruction, estimate | 425.9 pJ | `make eco-energy` |
 | Outline, top die aspect | 2.4 to 2.6 | 2.53 (596.160 x 235.440 um), frozen | same | sign-off `frozen` |
 | Die area, partition | 12,700 um2 | 12,233 um2 | same | sign-off |
 | Die area, top | 143,000 um2 | 140,360 um2 | same | sign-off |
-| Clock period, partition | 850 ps | setup +7.9 ps, hold +0.5 ps | +16.9, +7.1 ps | sign-off |
-| Clock period, top | 850 ps | setup +6.2 ps, hold +4.0 ps, partitions by their views | +6.4, +0.4 ps | sign-off |
-| Flat timing, both levels | >= 0 ps | setup +15.9 ps at SS; hold +31.4 SS / +7.2 FF, both modes | +15.7; +21.1 / +3.7 ps | `make eco-targets` |
-| Insertion delay from the corner pin | 650 ps | 597.1 ps at SS | 596.1 ps | flat timing |
-| Skew | 120 ps | 95.2 ps | 95.2 ps | flat timing |
-| Partition taps within | 20 ps | 4.6 ps | 4.6 ps | flat timing |
-| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 360.7 ps, 236.4 ps at SS | 360.6, 235.5 ps | flat timing |
-| Port-path registers from the mean clock arrival | 42.5 ps | 39.7 ps top, 38.9 ps partition, at SS on the final databases | 34.6, 38.4 ps on the clock stage | `make eco-clock-report-LEVEL` |
+| Clock period, partition | 850 ps | setup +6.5 ps, hold **+3.6 ps** | +7.9, +0.5 ps | sign-off |
+| Clock period, top | 850 ps | setup +6.2 ps, hold +4.0 ps, partitions by their views | same | sign-off |
+| Flat timing, both levels | >= 0 ps | setup +14.4 ps at SS; hold +31.4 SS / +7.2 FF, both modes | +15.9; +31.4 / +7.2 ps | `make eco-targets` |
+| Insertion delay from the corner pin | 650 ps | 597.1 ps at SS | same | flat timing |
+| Skew | 120 ps | 95.2 ps | same | flat timing |
+| Partition taps within | 20 ps | 4.6 ps | same | flat timing |
+| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 360.7 ps, 236.4 ps at SS | same | flat timing |
+| Port-path registers from the mean clock arrival | 42.5 ps | 39.7 ps top, 38.9 ps partition, at SS on the final databases | same | `make eco-clock-report-LEVEL` |
 | Clock-pin slew at TT | 60 ps | 47.6 ps top, 44.9 ps partition | same | `make eco-clock-report-LEVEL` |
-| Hold cells (repair buffers and ECO delay cells) | < 7% of cell area | 5.45% flat (4.30% partition, 18.7% top alone) | 4.66% | `make eco-targets` |
-| SLVT share | 35% | 2.15% flat | 2.12% | `make eco-targets` |
-| Partition utilization | 63% | 62.8% placed, frozen; 67% of the core with the ECO's cells at the end | 62.8%; 66% | floorplan check, routed report |
+| Hold cells (repair buffers and ECO delay cells) | < 7% of cell area | 5.44% flat (4.29% partition, 18.7% top alone) | 5.45% (4.30%) | `make eco-targets` |
+| SLVT share | 35% | 2.26% flat | 2.15% | `make eco-targets` |
+| Partition utilization | 63% | 62.8% placed, frozen; 67% of the core with the ECO's cells at the end | same | floorplan check, routed report |
 | Plain channels | 12 um | 0 um between partitions; 6.48 um lane strips, frozen | same | floorplan check |
-| Static IR drop, per rail | 3% | 0.37% + 1.74% = 2.11% (VDD); 0.31% + 1.69% = 2.00% (VSS) | 2.10%, 1.99% | sign-off ir, `make eco-targets` |
+| Static IR drop, per rail | 3% | 0.37% + 1.74% = 2.11% (VDD); 0.31% + 1.69% = 2.00% (VSS) | same | sign-off ir, `make eco-targets` |
 | Router DRC | 0 | 0 at both levels | same | flow |
 | Layout DRC | no rule beyond a stock block's | none at either level | same | sign-off drc |
-| Partition views against flat timing | no view slack above flat | every row pessimistic, by 0.07 ps at least (the operands' hold at SS, with the ECO views' 7 ps band) | 0.93 ps | `make eco-abstract-vs-flat` |
-| Top's views against flat timing | no view slack above flat | every port class pessimistic at SS and FF, by 0.20 ps at least | 0.21 ps | `make eco-top-view-vs-flat` |
-| Reader wait in T | 18 T cycles | 16 worst in the load-stream run | 14 | bench `+test=load_rate,reader_wait` |
-| Timing exceptions on clk-to-clk paths | none | none; 4,131 endpoints under exceptions in `func`, each listed | 4,126 | `make eco-exceptions` |
+| Partition views against flat timing | no view slack above flat | every row pessimistic, by 0.79 ps at least (the load ports' setup at SS) | 0.07 ps | `make eco-abstract-vs-flat` |
+| Top's views against flat timing | no view slack above flat | every port class pessimistic at SS and FF, by 0.20 ps at least | same | `make eco-top-view-vs-flat` |
+| Reader wait in T | 18 T cycles | 16 worst in the load-stream run | same | bench `+test=load_rate,reader_wait` |
+| First APB access after `apb_rst_n` | specification section 8.2 | 2, 1, 0 wait cycles for a setup at E0, E1, E2 and later, at eight release phases | not checked | load-rate bench `+test=apb_reset_waits` |
+| Timing exceptions on clk-to-clk paths | none | none; 4,131 endpoints under exceptions in `func`, each listed | same | `make eco-exceptions` |
 | Issue rate, conflict-free | 100% | 100% | same | bench `+test=workload` |
 | Issue to operands | 7 cycles | 4 cycles | same | bench `+test=pipeline` |
-| Cells, eight partitions and the top | about 189,000 planned; limits 44,000 a partition and 27,000 at the top, twice the planned counts | 186,761 synthesized from the patched RTL (21,937 a partition, 11,265 at the top), 265,118 placed and routed | 187,430; 257,207 | sign-off, `make eco-targets` |
+| Cells, eight partitions and the top | about 189,000 planned; limits 44,000 a partition and 27,000 at the top, twice the planned counts | 186,792 synthesized from the patched RTL (21,937 a partition, 11,296 at the top), 265,398 placed and routed | 186,761; 265,118 | sign-off, `make eco-targets` |
 
 The power and energy figures rest on the register-file macro's typical-only
 Liberty and the 3.5 mW that the sign-off adds to each macro, so they are
@@ -125,30 +152,36 @@ Open items and known weaknesses:
   that rule, and the top's runs and the load-rate testbenches pass. A top-only
   change that kept the partition as it was, a third 1,065-bit entry in the
   load buffer, overflowed the routing at the spine's east end
-  (`runs/2026-12-26-load-rate-eco.rst`). The mutants of the patched partition
-  were run in a scratch configuration with the four passing locked runs and
-  the gate check: 30 of 30 and 20 of 20 caught; that run is not part of the
-  project's configuration.
-- The power goals of both levels, now 53.93 mW and 441.45 mW: the ECO's
-  second register, its gate and leaves and its repair's 632 hold cells add
+  (`runs/2026-12-26-load-rate-eco.rst`). The configuration
+  `grf_slice_load_rate_function` judges the patched partition's coverage and
+  mutants with the runs that pass.
+- The power goals of both levels, now 53.93 mW and 441.48 mW: the ECO's
+  second register, its gate and leaves and its repair's 667 hold cells add
   0.31 mW a partition. Three attempts of release 1.1 are recorded.
-- The load-rate testbench's APB reset run finds two wait cycles where the
-  specification (section 8.2) gives one, when `apb_rst_n` is released in the
-  first half of an `apb_clk` cycle. Release 1.1's APB logic does the same; it
-  is a listed miss (`load_rate_top_apb_reset`).
+- The load-rate testbench's APB reset run checks the one wait cycle that
+  release 1.2's specification gave to an access set up in the synchronized
+  APB reset, and finds two for a setup at the first edge after the release.
+  The specification now gives that count (section 8.2), which the run
+  `apb_reset_waits` checks; the old run stays in as a listed miss
+  (`load_rate_top_apb_reset`).
 - `ld_ready` falls for one cycle when the instruction at the head of the issue
   buffer names the oldest pending load's register, because the ready counts
   only a win that no decision word can hold back.
-- The partition's ECO sign-off reads hold +0.5 ps (release 1.1: +7.1 ps) on
-  the new register's paths, which the flow repaired to 3.1 ps on its own
-  extraction; flat timing reads hold +7.2 ps at FF across both levels.
+- The partition's ECO sign-off reads hold +3.6 ps (release 1.1: +7.1 ps) on
+  the second register's paths. In the hold round's order the flow's
+  extraction still reads these ends up to 1.9 ps more optimistic than
+  sign-off's, which the round's aim allows for; timing the ECO on wires cut
+  as sign-off cuts them would remove that at its cause.
 - One mutant of the patched top survives the ECO configuration's mutant
   check: the counter read capture of release 1.0, whose capture edge no port
-  or cell shows. The ORF way-order survivor is now caught by the gate check
-  (specification, section 5.3), and the patched partition's immediate gate
-  held open by the partition's gate check in a scratch run (above).
-- The partition's views read the operands' hold 0.07 ps pessimistic at SS at
-  least with the ECO views' band of 7 ps, and the top's views 0.20 ps.
+  or cell shows. The counter check (`tb/checks/galjoen_rf_counter_check.sv`)
+  fails every locked top run on it in RTL simulation, but the mutant check
+  simulates a flattened design that keeps neither the counters' instance nor
+  their signal names, so the check binds to nothing there (specification,
+  section 14.4). The ORF way-order survivor is caught by the gate check
+  (specification, section 5.3).
+- The partition's views read every port class 0.79 ps pessimistic at least
+  (the load ports' setup at SS), and the top's views 0.20 ps.
 - The message Murphi model checks the load rule's record and single hold in
   every order of events but has no cycles (`model/murphi/README.rst`). The
   models' two-register configurations ran beside the patch and ended after
@@ -162,6 +195,35 @@ Open items and known weaknesses:
   bumps.
 - The top's own scan chains are stitched by location only; the ECO's
   registers follow their twins on the chains.
+
+## Release 1.3
+
+Version 1.3 is built by `make eco` from commit d1792cb on release 1.1's
+databases, with release 1.2's patch. It corrects the first APB access's wait
+cycles in the specification and the interface and adds their testbench run
+(8fd56af), adds the function configuration of the shipping partition
+(939f454), the partition's hold round and the hold record's measurement of
+the partition (bafb7b6, 5296c92), the cells-added bounds by one rule
+(ec7134a), the counter snapshot check (f0e4cc7) and the pending rows' text
+(d1792cb). Later commits change documents, records and pictures only, which
+no layout stage or sign-off run reads.
+
+| Item | Result |
+|---|---|
+| `grf_slice_load_rate` sign-off | SIGNOFF OPEN, 23 checks passed, open: bench, gatesim, coverage and mutants (the locked runs that leave captures unwritten) and goals (power_mw 53.93 mW); hold +3.6 ps, cells added 986 against 1,099 |
+| `galjoen_rf_load_rate` sign-off | SIGNOFF OPEN, 27 checks passed, open: levels (the partition's OPEN) and goals (power_mw 441.48 mW); bench_load_stream_cycles 32, cells added 326 against 352; one mutant survivor of 50 |
+| `grf_slice_load_rate_function`, `--only design,bench,coverage,mutants` | SIGNOFF PARTIAL, the four checks passed: 30 of 30 and 20 of 20 mutants caught, 100% of lines and branches |
+| `grf_slice`, `galjoen_rf` sign-off of release 1.1 in the same run | SIGNOFF OPEN at both, 26 checks passed each, open on the items of run release-1.1 |
+| Lock check | not applicable in the release run, whose clone had no locked files beside it; `--only lock` on each of the five configurations after the run, and `signoff lock`, passed |
+| Own checks of `make signoff` | 42 of 42 steps passed, 157 minutes, release 1.1's and the ECO's |
+| `make ci` (`.ci/run`, empty home folder) on a fresh clone of f0e4cc7, beside the release run | 49 of 49 steps passed in 71 minutes; the final DEFs of every frozen and ECO'd level identical to the release run's |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each ECO'd level (`make eco-views`) |
+
+Closed: the first APB access's wait count (specification corrected, run
+`apb_reset_waits`), the partition's sign-off hold (+3.6 ps against the 3 ps
+asked for), the function checks of the shipping partition in the project's
+own runs, the cells-added bounds' rule. Open: the items listed under Status,
+with the counter read capture mutant still a survivor of the mutant check.
 
 ## Release 1.2
 
@@ -180,7 +242,7 @@ not have and CI runs.
 |---|---|
 | `grf_slice_load_rate` sign-off | SIGNOFF OPEN, 24 checks passed, open: bench, gatesim, coverage and mutants (the locked runs that leave captures unwritten) and goals (power_mw 53.93 mW); the ECO's goal of cells added met |
 | `galjoen_rf_load_rate` sign-off | SIGNOFF OPEN, 28 checks passed, open: levels (the partition's OPEN) and goals (power_mw 441.45 mW); bench_load_stream_cycles 32 and cells added met |
-| `grf_slice`, `galjoen_rf` sign-off of release 1.1 in the same run | SIGNOFF OPEN at both, 27 checks passed each, as in run release-1.1 |
+| `grf_slice`, `galjoen_rf` sign-off of release 1.1 in the same run | SIGNOFF OPEN at both, 26 checks passed each, open on the items of run release-1.1 |
 | Own checks of `make signoff` | 41 of 41 steps passed, 109 minutes, release 1.1's and the ECO's |
 | `make ci` on a fresh clone of c4cff41 | 48 of 48 steps passed in 51 minutes, the ECO'd levels' final DEFs identical to the release run's |
 | ECO | partition 951 cells added (276 synthesized), 1 removed, 139 resized, 23 moved, 2,527 nets rerouted; top 326 added (70 synthesized), 15 removed, 68 resized, 61 moved, 760 nets rerouted (`runs/2026-12-26-load-rate-eco.rst`) |
@@ -230,7 +292,7 @@ release runs are recorded: on f1e6052 (`runs/2026-12-25-release.rst`) and on
 
 ## RTL freeze
 
-Release 1.2 leaves the frozen RTL as it is: its change is the patch
+Releases 1.2 and 1.3 leave the frozen RTL as it is: the change is the patch
 `eco/load_rate.patch`, which `make eco-src` applies to a copy in
 `build/eco/src/`, and the ECO logic that the layout takes
 (`eco/*_load_eco.sv`).
@@ -279,15 +341,16 @@ layout, the floorplan and scan targets with the outline's aspect, the hand-off
 constraints check on a bad input, and the scan shift and four-state reset
 simulations. It then runs the load-rate testbenches on the patched RTL and
 their load-stream run on the frozen RTL, the ECO's function checks through
-the sign-off command, the ECO on both routed levels with its slack, and the
-ECO'd netlists' equivalence with the patched RTL, scan shift and reset
-checks.
+the sign-off command, the function checks alone of the shipping partition
+(`signoff/grf_slice_load_rate_function.toml`, whose verdict is PARTIAL), the
+ECO on both routed levels with its slack, and the ECO'd netlists'
+equivalence with the patched RTL, scan shift and reset checks.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
 partition and then on the top (recording the runs), and the project's own
 checks, then builds the ECO on both levels, runs `signoff run` on the ECO's
-partition and top configurations and the project's own checks on the ECO'd
-levels. The own target checks (cells, clock figures, views against flat
+partition and top configurations, the function checks of the shipping
+partition, and the project's own checks on the ECO'd levels. The own target checks (cells, clock figures, views against flat
 timing) fail on a miss unless `signoff/pending` lists it under
 `targets:LEVEL:ITEM` with its reason, and fail on such a row that names no
 miss (`make check-pending-mutant`). `make views` writes the hand-off views of each level (GDS, LEF,
@@ -310,4 +373,7 @@ hand-off views by `make eco-views`, and its pictures by `make eco-pictures`.
 patched RTL (`eco-targets`, `eco-equiv-final-LEVEL`, `eco-scan-sim-LEVEL`,
 `eco-clock-report-LEVEL` and the others), `make load-rate-sim` the load-rate
 testbenches on the patched RTL, and `make load-rate-sim-frozen` their
-load-stream run on release 1.1's RTL, where it must fail.
+load-stream run on release 1.1's RTL, where it must fail. `make
+hold-estimate-grf_slice-MODE` compares the flow's hold at FF with the ECO'd
+partition's sign-off end by end, and `make hold-estimate` does the same for
+the frozen top.
