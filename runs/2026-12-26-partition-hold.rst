@@ -21,7 +21,7 @@ load register (``u_load_second.second_data_q[*]``, ``second_mask_q[*]``),
 driven from an ``ld_data`` or ``ld_mask`` port through the port buffer that
 it shares with load register 0 and one or two hold cells. The port's hold
 budget (10 ps) counts from the clock arrival at a reference register that
-the constraints' helper (``at_mean_arrival``) picks near the clock's mean
+the constraints' procedure ``at_mean_arrival`` picks near the clock's mean
 arrival when the constraints are read.
 
 Sign-off's own FF session of each mode was run again with 150 paths a group
@@ -114,7 +114,7 @@ flow's (ps, sign-off then flow).
      library hold time                             2.70  160.30    2.52  159.49
 
 The rest is the extraction (up to 1.39 ps at an end), in the same direction
-as at the top, and the register that the helper picks on sign-off's wires in
+as at the top, and the register that the procedure picks on sign-off's wires in
 the layout tool (``u_cache.g_orf[30].entry_q[40]``), 0.32 ps earlier than
 sign-off's. The capture clock of the second register comes through its own
 gate and a slow leaf (53 ps at FF), 37 ps after the reference register, so
@@ -133,7 +133,7 @@ a miss, so nothing took those ends further.
 
 The partition's ECO (``flow/grf_slice/load_eco_repair.tcl``) runs the frozen
 timing ECO unchanged and then one hold round in sign-off's order. It reads
-the constraints again on the extracted wires, so that the helper picks the
+the constraints again on the extracted wires, so that the procedure picks the
 reference register on them, and gives each end under the aim one delay cell
 at its data pin: the first of ``BUFx2`` in SLVT, LVT and RVT that reaches the
 aim and keeps the 5 ps setup margin, else the one that gains the most within
