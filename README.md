@@ -21,7 +21,7 @@ partition's final layout is drawn the same way in
 
 ## Status
 
-Release 1.3 closes four findings of release 1.2 with no new function and no
+Release 1.3 takes up four findings of release 1.2, with no new function and no
 new target. Release 1.2 took one load a cycle, where release 1.1 took one
 every two cycles, as an ECO on release 1.1's routed databases: the frozen
 RTL, layout scripts and sign-off configurations of release 1.1 still build
