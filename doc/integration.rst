@@ -46,7 +46,8 @@ whose budget leaves ample room.
 Both resets are asserted asynchronously and released synchronously inside the
 block, so the chip can drive them from any clean source. Both clocks must run
 while either reset is asserted, for at least the lengths given in the
-interface document, section 8.2. The order of release is free.
+interface document, section 8.2, and either may stop outside a reset
+(section 8.1 there). The order of release is free.
 
 The block follows each release on its own. After ``rst_n`` the ready outputs
 rise three edges after the block's synchronized reset, and the chip must wait
@@ -57,8 +58,8 @@ interface document lists in section 8.4. After either reset the APB side sends C
 to the core again, so software that wrote CTRL before a core reset does not
 need to write it again. A counter read that meets a core reset ends with
 ``apb_pslverr`` and can be repeated. A reset of one domain alone
-leaves the other running, so the chip can reset the core without disturbing
-the APB bus, and the other way round.
+leaves the other running, but the core takes CTRL's reset value from the
+resend that ends an APB reset.
 
 4. Port budgets
 ===============

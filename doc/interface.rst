@@ -81,9 +81,12 @@ unknown value.
 -------------
 
 A transfer on ``iss``, ``res`` or ``ld`` completes at a rising edge of ``clk``
-at which its valid and ready are both 1. Every ready output comes from a
-register, so it does not depend on the valid input in the same cycle. The
-conditions under which each ready is 0 are listed below.
+at which its valid and ready are both 1. A valid may fall before its ready
+rises, and then no transfer takes place. The other inputs of ``iss``, ``res``
+and ``ld`` are ignored in a cycle whose valid is 0, the APB inputs while
+``apb_psel`` is 0, and ``scan_in`` while ``scan_en`` is 0. Every ready output
+comes from a register, so it does not depend on the valid input in the same
+cycle. The conditions under which each ready is 0 are listed below.
 
 ============== ================================================================
 Output         Is 0
@@ -160,7 +163,7 @@ same T cycle writes
 
 Each T cycle serves every source that is immediate or unused or hits the LRF
 or ORF, and the first main-file read of each bank in source order, among the
-sources that do not wait for a load. An
+sources that do not wait for a load or for a result's row. An
 instruction waiting in T holds the instructions behind it in the skid buffer.
 The operands of the sources served by earlier words stay in the partitions'
 operand registers until the last word's O edge, at which ``opd_valid`` rises.
@@ -521,15 +524,17 @@ The outcome of each kind of access is listed below.
 ============================================ =================================
 Access                                       Outcome
 ============================================ =================================
-read or write of ID, CTRL or STATUS          completes in its first access
+read of ID, CTRL or STATUS, or write of CTRL completes in its first access
                                              cycle with ``apb_pslverr`` at 0
 read of COUNT i                              completes after the crossing
                                              (section 7.4), ``apb_pready`` is
                                              0 until then
-write to ID, STATUS or COUNT i               ``apb_pslverr`` at 1, nothing
-                                             changes
-address not in section 7.1, or               ``apb_pslverr`` at 1, nothing
-``apb_paddr[1:0]`` not 0                     changes
+write to ID, STATUS or COUNT i               completes in its first access
+                                             cycle with ``apb_pslverr`` at 1,
+                                             nothing changes
+address not in section 7.1, or               completes in its first access
+``apb_paddr[1:0]`` not 0                     cycle with ``apb_pslverr`` at 1,
+                                             nothing changes
 ============================================ =================================
 
 Every access ends with ``apb_pready`` at 1. A write to CTRL writes bits 1:0
@@ -540,9 +545,10 @@ and ignores the other bits.
 
 CTRL crosses into ``clk`` by a four-phase request and acknowledge handshake
 and is held stable in ``apb_clk`` while the request is up. STATUS bit 1 is 1
-while a transfer is in flight. A write to CTRL completes at once. If a
-transfer is in flight, the newest value is sent when it ends, so values written
-in between may never reach the core. With the counter enable at 0, the
+while a transfer is in flight. A write to CTRL completes at once. A write
+that leaves bits 1:0 at the value last sent to the core starts no transfer. If
+a transfer is in flight, the newest value is sent when it ends, so values
+written in between may never reach the core. With the counter enable at 0, the
 counters hold.
 
 7.4 Counters
@@ -561,7 +567,9 @@ i   Counter        Increment
 4   MRF reads      each bank read
 5   results        each accepted result
 6   loads          each load written to the MRF
-7   load stalls    each cycle with ``ld_valid`` at 1 and ``ld_ready`` at 0
+7   load stalls    each cycle with ``ld_valid`` at 1 and ``ld_ready`` at 0, from
+                   the edge s at which the spine leaves reset (section 8.1), so
+                   cycles before the readies rise count too
 8   reassignments  each slot given to a new warp
 === ============== ===============================================================
 
@@ -579,8 +587,9 @@ cleared by the core reset, so an acknowledged read stays stable.
 -------------
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own clock. Both clocks must run during a reset. A reset of one domain
-alone leaves the other running. The effect of each reset is listed below.
+its own clock. Both clocks must run during a reset. Outside a reset either
+clock may stop, and a CTRL transfer or counter read in flight completes once
+both run. A reset of one domain alone leaves the other running. The effect of each reset is listed below.
 
 =============== ===============================================================
 Reset           Effect
@@ -641,6 +650,11 @@ CTRL write during ``rst_n``          completes at once, the core receives the
 counter read started or pending      ends with ``apb_pslverr`` at 1
 during ``rst_n``
 ==================================== ==========================================
+
+The core's ready state crosses into ``apb_clk`` through two flops, so STATUS
+bit 0 falls only after the ready outputs rise. It reads 0 in an access whose
+setup cycle ends at the third ``apb_clk`` edge after the ready outputs rise,
+or later.
 
 8.4 First access after an APB reset
 -----------------------------------

@@ -166,7 +166,7 @@ read of one bank holds the instruction in T for one more cycle. Each cycle in
 T produces one decision word, which serves the sources that it can. These are
 the immediate and unused sources, the sources that hit the LRF or ORF, and the
 first main-file read of each bank in source order, among the sources that do
-not wait for a load (section 5.2). The operand registers of a partition keep
+not wait for a load (section 5.2) or for a result's row. The operand registers of a partition keep
 the sources already served until the last word arrives, and ``opd_valid`` rises
 with the last word's O edge. Sources that name one register count as one read
 and one ORF allocation.
@@ -431,7 +431,9 @@ i   Counter        Increment
 4   MRF reads      each bank read
 5   results        each accepted result
 6   loads          each load written to the MRF
-7   load stalls    each cycle with ``ld_valid`` at 1 and ``ld_ready`` at 0
+7   load stalls    each cycle with ``ld_valid`` at 1 and ``ld_ready`` at 0, from
+                   the edge at which the spine leaves reset, so cycles before the
+                   readies rise count too
 8   reassignments  each slot given to a new warp, a free slot after reset too
 === ============== ===============================================================
 
@@ -491,7 +493,8 @@ section 8.4, with the case that shows why fewer is not possible.
 
 The minimum lengths below cover the reset pipeline to the partitions and the
 crossing of the core's reset state into ``apb_clk``. Both clocks must run
-during a reset.
+during a reset. Outside a reset either clock may stop, and a CTRL transfer or
+counter read in flight completes once both run.
 
 =============== ===============================================================
 Reset           Minimum assertion
@@ -1089,10 +1092,11 @@ this edge.
 
 * The load buffer has room: its tail is empty, or the head is popped at the
   next edge because a capture is registered at this one.
-* No more than three loads can be pending after the next edge. The pending
-  count after this edge is the loads in the pending record plus a load that
-  arrives at it. A load taken now adds one, and a win in this cycle removes
-  one. The ready register stands at the east edge, far from the tag stage,
+* No more than three loads can be pending after the next edge. With room in
+  the buffer, ``ld_ready`` is 1 after an edge when the loads pending before
+  it, the loads accepted at it and at the edge before, and one that the next
+  edge may take, less a sure win of the T cycle that closes at it, number at
+  most three. The ready register stands at the east edge, far from the tag stage,
   so only a sure win is counted: the oldest pending load is valid, no result
   takes its bank, and no source of the instruction at the head of the issue
   buffer names its register. A sure win is always a win, so the count never
