@@ -39,6 +39,10 @@ netlist_sim_run = $(SIM) sim -nospecify $(1) --top $(2) --seed $(3) > $(4) 2>&1
 # the database
 export ROUTE_HOOK := tools/route_hook.tcl
 
+# The command that holds the top's clock trunk to its layers, which the top's
+# clock script sources after building the tree
+export CLOCK_HOOK := tools/clock_hook.tcl
+
 # =============================================================================
 # Equivalence
 # =============================================================================
