@@ -4,7 +4,7 @@
 # =============================================================================
 
 .PHONY: targets targets-mutants flat-timing check-flat-timing check-cells check-ir
-.PHONY: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-cells-mend-mutant check-pending-mutant check-ir-mutant check-ir-missing
+.PHONY: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-cells-mend-mutant check-cells-round-mutant check-cells-name-mutant check-pending-mutant check-ir-mutant check-ir-missing
 
 TARGETS_DIR := $(BUILD)/targets
 
@@ -140,6 +140,25 @@ check-cells-mend-mutant:
 	! $(call cells_run,$(MUTANT_DIR)/mend.def,$(TOP_FINAL).def) > $(MUTANT_DIR)/cells_mend.txt
 	grep -q 'MISSED hold_share' $(MUTANT_DIR)/cells_mend.txt
 
+# The partition with its setup repair buffers named as the cells of a later
+# hold round whose name holds a letter, as the partition ECO's round 3b does
+check-cells-round-mutant:
+	mkdir -p $(MUTANT_DIR)
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	  inside && $$1 == "-" && $$2 ~ /^rebuffer[0-9]+$$/ {$$2 = "hold_aim_4b_" ++count} {print}' \
+	  $(PARTITION_FINAL).def > $(MUTANT_DIR)/round.def
+	! $(call cells_run,$(MUTANT_DIR)/round.def,$(TOP_FINAL).def) > $(MUTANT_DIR)/cells_round.txt
+	grep -q 'MISSED hold_share' $(MUTANT_DIR)/cells_round.txt
+
+# The same buffers named against the hold cells' rule
+check-cells-name-mutant:
+	mkdir -p $(MUTANT_DIR)
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	  inside && $$1 == "-" && $$2 ~ /^rebuffer[0-9]+$$/ {$$2 = "eco_hold_4_" ++count} {print}' \
+	  $(PARTITION_FINAL).def > $(MUTANT_DIR)/name.def
+	! $(call cells_run,$(MUTANT_DIR)/name.def,$(TOP_FINAL).def) > $(MUTANT_DIR)/cells_name.txt
+	grep -q 'named outside the hold cells. rule' $(MUTANT_DIR)/cells_name.txt
+
 # Reports whose drops sum to more than the target, and a folder with no report
 fake_ir = printf '{"checks": {"ir": {"status": "pass", "items": [%s, %s]}}}\n' \
   '{"name": "drop/VDD", "status": "pass", "text": "$(1) % (at most 5), $(2) mV at fake (0, 0)"}' \
@@ -159,4 +178,4 @@ check-ir-missing:
 	  > $(MUTANT_DIR)/ir/missing.txt
 	grep -q 'top: no report at' $(MUTANT_DIR)/ir/missing.txt
 
-targets-mutants: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-cells-mend-mutant check-pending-mutant check-ir-mutant check-ir-missing
+targets-mutants: check-flat-timing-mutant check-flat-timing-tight check-cells-mutant check-cells-mend-mutant check-cells-round-mutant check-cells-name-mutant check-pending-mutant check-ir-mutant check-ir-missing

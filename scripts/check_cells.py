@@ -11,10 +11,11 @@ Usage: check_cells.py --partition DEF --top DEF --lef LEF...
 A counted cell is a standard cell with at least one signal pin. Cells with
 supply pins alone (fillers, taps, decaps) and blocks (macros and the
 partition) are left out. The flavour is the suffix of the cell name
-(_R, _L or _SL after _ASAP7_75t). A hold cell is an instance named
-hold<number>, the name that hold repair gives, or hold_mend_<round>_<number>,
-the delay cells that the timing ECO puts at single ends. Areas are the LEF
-sizes.
+(_R, _L or _SL after _ASAP7_75t). A hold cell is an instance whose name
+begins with hold: hold<number> is the name that hold repair gives, and every
+scripted hold round of an ECO names its cells hold_<round name>_<number>.
+Any other instance whose name holds "hold" stops the count, since it would
+be a hold cell outside the naming rule. Areas are the LEF sizes.
 The flat design is the top's cells and each copy of the partition.
 """
 
@@ -31,7 +32,7 @@ HOLD_LIMIT = 7.0
 
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-HOLD = re.compile(r"hold([0-9]+|_mend_[0-9]+_[0-9]+)$")
+HOLD = re.compile(r"hold([0-9]+|_[A-Za-z0-9_]+_[0-9]+)$")
 
 
 class Master:
@@ -146,7 +147,10 @@ class Tally:
 def tally(components, masters, blocks):
     result = Tally()
     unknown = set()
+    outside_rule = set()
     for name, master_name in components:
+        if "hold" in name.lower() and not HOLD.match(name):
+            outside_rule.add(name)
         if master_name in blocks:
             result.left_out["block"] += 1
             continue
@@ -170,6 +174,9 @@ def tally(components, masters, blocks):
                 result.odd_hold[master_name] += 1
     if unknown:
         raise ValueError(f"cells with no LEF: {' '.join(sorted(unknown))}")
+    if outside_rule:
+        names = " ".join(sorted(outside_rule)[:5])
+        raise ValueError(f"{len(outside_rule)} instances named outside the hold cells' rule: {names}")
     return result
 
 
