@@ -8,6 +8,9 @@
 # The top's tree reads the latency inside its blocks through this library.
 $(BUILD)/%/4_clock.stamp: private FLOW_LIB += flow/lib/block_clock.tcl
 
+# The top's clock stage holds its trunk to its layers through the hook.
+$(BUILD)/galjoen_rf/4_clock.stamp: private FLOW_LIB += $(CLOCK_HOOK)
+
 # The partition's clock stage puts its scan chains in clock order.
 $(BUILD)/grf_slice/4_clock.stamp: private FLOW_LIB += flow/lib/scan_reorder.tcl
 
@@ -43,3 +46,44 @@ $(BUILD)/$(1)/clock/%.fig: $(BUILD)/$(1)/$(CLOCK_STAGE).odb $($(1).clock_sdc) sc
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call clock_rules,$(level))))
+
+# =============================================================================
+# Layers of the top's trunk and H-tree
+# =============================================================================
+# The trunk and H-tree of the routed top on M6 and M7, but for pin access, on
+# the frozen build's layout, or on another given as CLOCK_LAYERS_DEF (or with
+# BUILD=..., as the ECO's checks run). The pins are located by the
+# partition's abstract of the layout's own build and the kit's cell LEFs; the
+# kit's technology LEF names the layers of its vias. The report goes beside
+# the layout, which is read as it stands: nothing is made from here.
+.PHONY: clock-layers-galjoen_rf clock-layers-mutant
+
+CLOCK_LAYERS_DEF ?= $(BUILD)/galjoen_rf/6_final.def
+CLOCK_LAYERS_DIR  = $(dir $(CLOCK_LAYERS_DEF))clock
+CLOCK_LAYERS_LEF  = $(dir $(CLOCK_LAYERS_DEF))../grf_slice/views/grf_slice.lef \
+                    $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_*.lef)
+
+clock_layers_run = python3 scripts/clock_layers.py $(1) --lef $(CLOCK_LAYERS_LEF)
+
+clock-layers-galjoen_rf:
+	@mkdir -p $(CLOCK_LAYERS_DIR)
+	$(call clock_layers_run,$(CLOCK_LAYERS_DEF)) > $(CLOCK_LAYERS_DIR)/layers.txt; \
+	  status=$$?; cat $(CLOCK_LAYERS_DIR)/layers.txt; exit $$status
+
+# The layout with the first M6 run along the spine of at least 20 um in the
+# root's net moved to M4 must fail the check, which names that wire.
+clock-layers-mutant:
+	mkdir -p $(CLOCK_LAYERS_DIR)/mutants
+	rm -f $(CLOCK_LAYERS_DIR)/mutants/m4_fault.txt
+	awk -v fault=$(CLOCK_LAYERS_DIR)/mutants/m4_fault.txt \
+	  '$$1 == "UNITS" && $$3 == "MICRONS" {units = $$4} /^NETS/ {inside = 1} inside && $$1 == "-" {net = $$2} \
+	  inside && !done && net == "clock_root_out" && (($$1 == "NEW" && $$2 == "M6") || ($$2 == "ROUTED" && $$3 == "M6")) \
+	    && $$(NF - 3) == "(" && $$(NF - 1) == "*" && ($$(NF - 2) - $$(NF - 6)) ^ 2 >= (20 * units) ^ 2 { \
+	    sub(/ M6 /, " M4 "); done = 1; \
+	    printf "fault: %s M4 wire (%.3f, %.3f) to (%.3f, %.3f)\n", net, $$(NF - 6) / units, $$(NF - 5) / units, \
+	      $$(NF - 2) / units, $$(NF - 5) / units > fault} {print}' \
+	  $(CLOCK_LAYERS_DEF) > $(CLOCK_LAYERS_DIR)/mutants/m4.def
+	! $(call clock_layers_run,$(CLOCK_LAYERS_DIR)/mutants/m4.def) > $(CLOCK_LAYERS_DIR)/mutants/m4.txt
+	grep -q 'MISSED$$' $(CLOCK_LAYERS_DIR)/mutants/m4.txt
+	grep -qF -f $(CLOCK_LAYERS_DIR)/mutants/m4_fault.txt $(CLOCK_LAYERS_DIR)/mutants/m4.txt

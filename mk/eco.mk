@@ -204,7 +204,7 @@ ifdef ECO_TAKEN
 $(ECO_TAKEN): ;
 endif
 
-ECO_CHECKS := $(addprefix equiv-final-,$(ECO_LEVELS)) $(addprefix clock-report-,$(ECO_LEVELS)) \
+ECO_CHECKS := $(addprefix equiv-final-,$(ECO_LEVELS)) $(addprefix clock-report-,$(ECO_LEVELS)) clock-layers-galjoen_rf \
               $(addprefix scan-sim-,$(ECO_LEVELS)) $(addprefix xcheck-,$(ECO_LEVELS)) \
               views targets exceptions abstract-vs-flat top-view-vs-flat energy
 

@@ -65,6 +65,8 @@ step "flat timing on a broken netlist" make check-flat-timing-mutant BUILD="$BUI
 step "flat timing against a tighter target" make check-flat-timing-tight BUILD="$BUILD" THREADS=4
 step "cells on a changed layout" make check-cells-mutant BUILD="$BUILD"
 step "hold cells with the ECO's delay cells over the target" make check-cells-mend-mutant BUILD="$BUILD"
+step "hold cells of a round named with a letter" make check-cells-round-mutant BUILD="$BUILD"
+step "hold cells named outside the rule" make check-cells-name-mutant BUILD="$BUILD"
 step "cells with a pending row that names no miss" make check-pending-mutant BUILD="$BUILD"
 step "static drop on reports over the target" make check-ir-mutant BUILD="$BUILD"
 
@@ -79,6 +81,8 @@ step "floorplan grf_slice" make check-floorplan-grf_slice BUILD="$BUILD"
 step "floorplan galjoen_rf" make check-floorplan-galjoen_rf BUILD="$BUILD"
 step "floorplan check on a bad layout" make check-floorplan-mutant BUILD="$BUILD"
 step "floorplan check on the 2.06:1 outline" make check-floorplan-aspect-mutant BUILD="$BUILD"
+step "clock trunk layers galjoen_rf" make clock-layers-galjoen_rf BUILD="$BUILD"
+step "clock trunk layers with a wire moved to M4" make clock-layers-mutant BUILD="$BUILD"
 step "hand-off constraints check on the working constraints" make check-handoff-sdc-mutant BUILD="$BUILD"
 
 # Scan shift and four-state reset simulations
@@ -119,6 +123,7 @@ step "ECO slack galjoen_rf" python3 scripts/check_slack.py galjoen_rf "$BUILD/lo
 # The ECO's routed netlists against the patched RTL
 step "ECO equivalence grf_slice" make eco-equiv-final-grf_slice BUILD="$BUILD" THREADS=4
 step "ECO equivalence galjoen_rf" make eco-equiv-final-galjoen_rf BUILD="$BUILD" THREADS=4
+step "ECO clock trunk layers galjoen_rf" make eco-clock-layers-galjoen_rf BUILD="$BUILD"
 
 # Scan shift through the ECO's chains and the patched RTL's reset check
 step "ECO scan shift grf_slice" make eco-scan-sim-grf_slice BUILD="$BUILD" THREADS=4

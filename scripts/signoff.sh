@@ -47,6 +47,7 @@ step "operand energy" make energy BUILD="$BUILD"
 step "operand energy on bad reports" make energy-mutant BUILD="$BUILD"
 step "clock grf_slice" make clock-report-grf_slice BUILD="$BUILD" THREADS=4
 step "clock galjoen_rf" make clock-report-galjoen_rf BUILD="$BUILD" THREADS=4
+step "clock trunk layers galjoen_rf" make clock-layers-galjoen_rf BUILD="$BUILD"
 step "floorplan grf_slice" make check-floorplan-grf_slice BUILD="$BUILD"
 step "floorplan galjoen_rf" make check-floorplan-galjoen_rf BUILD="$BUILD"
 step "scan shift grf_slice" make scan-sim-grf_slice BUILD="$BUILD" THREADS=4
@@ -77,6 +78,7 @@ step "ECO top views against flat timing" make eco-top-view-vs-flat BUILD="$BUILD
 step "ECO operand energy" make eco-energy BUILD="$BUILD"
 step "ECO clock grf_slice" make eco-clock-report-grf_slice BUILD="$BUILD" THREADS=4
 step "ECO clock galjoen_rf" make eco-clock-report-galjoen_rf BUILD="$BUILD" THREADS=4
+step "ECO clock trunk layers galjoen_rf" make eco-clock-layers-galjoen_rf BUILD="$BUILD"
 step "ECO scan shift grf_slice" make eco-scan-sim-grf_slice BUILD="$BUILD" THREADS=4
 step "ECO scan shift galjoen_rf" make eco-scan-sim-galjoen_rf BUILD="$BUILD" THREADS=4
 step "ECO reset check grf_slice" make eco-xcheck-grf_slice BUILD="$BUILD"

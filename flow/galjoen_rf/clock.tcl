@@ -287,15 +287,22 @@ dict for {index loads} $gate_loads {
   puts [format "Spine tap %d: %d clock gates" $index [llength $loads]]
 }
 
-# Double width and spacing from the corner to the taps
-create_ndr -name clock_double -width *2 -spacing *2
+# Double width and spacing from the corner to the taps, on the trunk's layers
+set trunk_nets [list [$clock_net getName]]
 foreach net [$block getNets] {
   if {[string match clock_* [$net getName]] && ![string match clock_tap_*_spine_out [$net getName]]
       && ![string match clock_tap_*_gates_out [$net getName]]} {
-    assign_ndr -ndr clock_double -net [$net getName]
+    lappend trunk_nets [$net getName]
   }
 }
-assign_ndr -ndr clock_double -net [$clock_net getName]
+create_ndr -name clock_double -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_double -net $net
+}
+
+source $::env(CLOCK_HOOK)
+hold_net_layers $trunk_layers $trunk_nets
+puts [format "Trunk: %d nets on %s" [llength $trunk_nets] $trunk_layers]
 
 detailed_placement
 

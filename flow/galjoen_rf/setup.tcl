@@ -10,6 +10,11 @@
 set signal_layers M2-M7
 set clock_layers  M4-M7
 
+# The trunk and H-tree, from the corner pin to the partition taps, keep to
+# the two top layers, M7 north and M6 east, clear of the spine's M4 signal
+# tracks and on the layers of lowest resistance.
+set trunk_layers  M6-M7
+
 # =============================================================================
 # Scan
 # =============================================================================
