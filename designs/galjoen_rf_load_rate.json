@@ -3,6 +3,7 @@
   "files": [
     "build/eco/src/rtl/galjoen_pkg.sv",
     "build/eco/src/rtl/grf_sync.sv",
+    "build/eco/src/rtl/grf_reset_bypass.sv",
     "build/eco/src/rtl/grf_reset_sync.sv",
     "build/eco/src/rtl/grf_clock_gate.sv",
     "build/eco/src/rtl/grf_sram_128x64.sv",

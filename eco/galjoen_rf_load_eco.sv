@@ -9,15 +9,14 @@
 // the complement (names ending in _n). Two next states are taken where the
 // routed netlist makes them: win_d, the win under the spine's reset at the
 // decision word's load write register, and capture_d, the capture under the
-// same reset ahead of the capture register's buffers.
+// same reset ahead of the capture register's buffers. The spine's reset and
+// the ready enable enter from their test-mode bypass cells.
 module galjoen_rf_load_eco
   import galjoen_pkg::*;
 (
   input  logic        parity_clk,
-  input  logic        test_mode,
-  input  logic        rst_n,
-  input  logic        sync_q_n,
-  input  logic        ready_en_q_n,
+  input  logic        spine_rst_n,
+  input  logic        ready_en,
   input  logic        ld_valid,
   input  logic        ld_ready_n,
   input  logic        ld_capture_n,
@@ -41,18 +40,14 @@ module galjoen_rf_load_eco
 );
 
   // ---------------------------------------------------------------------------
-  // Register values and resets
+  // Register values
   // ---------------------------------------------------------------------------
-  logic spine_rst_n;
-  logic ready_en;
   logic push;
   logic ld_capture;
   logic register_held;
   logic head_valid;
   logic tail_valid;
 
-  assign spine_rst_n   = test_mode ? rst_n : !sync_q_n;
-  assign ready_en      = test_mode ? rst_n : !ready_en_q_n;
   assign push          = ld_valid & !ld_ready_n;
   assign ld_capture    = !ld_capture_n;
   assign register_held = !register_held_n;

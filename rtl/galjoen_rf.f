@@ -8,6 +8,7 @@ rtl/galjoen_pkg.sv
 
 // Wrappers
 rtl/grf_sync.sv
+rtl/grf_reset_bypass.sv
 rtl/grf_reset_sync.sv
 rtl/grf_clock_gate.sv
 rtl/grf_sram_128x64.sv

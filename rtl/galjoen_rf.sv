@@ -76,8 +76,19 @@ module galjoen_rf (
     end
   end
 
-  assign slice_rst_n = test_mode ? rst_n : slice_rst_q;
-  assign ready_en    = test_mode ? rst_n : ready_en_q;
+  grf_reset_bypass u_slice_rst_bypass (
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .stage_n   (slice_rst_q),
+    .rst_out_n (slice_rst_n)
+  );
+
+  grf_reset_bypass u_ready_bypass (
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .stage_n   (ready_en_q),
+    .rst_out_n (ready_en)
+  );
 
   // ---------------------------------------------------------------------------
   // APB reset

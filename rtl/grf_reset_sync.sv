@@ -27,6 +27,11 @@ module grf_reset_sync #(
   end
 
   // Test bypass
-  assign rst_out_n = test_mode ? rst_n : sync_q[STAGES-1];
+  grf_reset_bypass u_test_bypass (
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .stage_n   (sync_q[STAGES-1]),
+    .rst_out_n (rst_out_n)
+  );
 
 endmodule

@@ -112,12 +112,6 @@ to     = ["slice_rst_q", "ready_en_q", "u_issue.iss_ready", "u_load.ld_ready", "
 modes  = ["func"]
 reason = "asynchronously cleared release stages behind the reset synchronizer, and the ready flops; each D input stays 0 until the synchronized reset has ended, so the release cannot change them (the specification, section 8.2)"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "the reset synchronizer's test-mode bypass, which test_mode = 0 closes in this mode; synthesis merged the bypass into the registers' reset gates, and the routed netlist is proved equal to the RTL, where rst_n reaches these registers only through the bypass"
-
 # =============================================================================
 # Structure
 # =============================================================================

@@ -23,21 +23,23 @@ gds   = "build/load_rate/galjoen_rf/6_final.gds"
 start  = "build/galjoen_rf/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_18997_", "_18998_", "_18999_", "hold21247", "hold21248", "rebuffer10136",
-  "rebuffer20667", "rebuffer20671", "rebuffer20673", "rebuffer20675", "rebuffer20676", "rebuffer5361",
-  "rebuffer5365", "rebuffer5367", "rebuffer5369", "hold24317", "hold25856", "hold25858",
-  "hold26013", "input11523", "input12585", "input12594", "input12595", "input12602",
-  "input12620", "input12629", "input12644", "input12645", "input12646", "input12647",
-  "input12648", "input12708", "input12727", "input12737", "input12744", "input12761",
-  "input12817", "input12848", "input12869", "input12879", "input12880", "input12887",
-  "input12904", "input12916", "input12928", "input12929", "input12931", "input12933",
-  "input13026", "input13154", "input13162", "input13164", "input13170", "input13188",
-  "input13198", "input13213", "input13215", "input13216", "input13217", "input13295",
-  "input13305", "input13312", "input13331", "input13356", "input13386", "input13416",
-  "input13438", "input13447", "input13448", "input13455", "input13472", "input13484",
-  "input13497", "input13498", "input13499", "input13501",
+  "_18695_", "_18696_", "_18697_", "load_slew16536", "load_slew16576", "load_slew16577",
+  "load_slew16578", "max_length16539", "rebuffer10088", "rebuffer10089", "rebuffer10209", "rebuffer10214",
+  "rebuffer10215", "rebuffer17328", "hold18845", "hold18942", "hold24751", "input12133",
+  "input12183", "input12196", "input12214", "input12216", "input12229", "input12256",
+  "input12268", "input12284", "input12339", "input12351", "input12357", "input12379",
+  "input12387", "input12389", "input12401", "input12402", "input12404", "input12405",
+  "input12406", "input12412", "input12423", "input12434", "input12445", "input12481",
+  "input12494", "input12499", "input12501", "input12529", "input12543", "input12547",
+  "input12548", "input12615", "input12616", "input12617", "input12619", "input12620",
+  "input12635", "input12649", "input12650", "input12651", "input12652", "input12653",
+  "input12659", "input12699", "input12712", "input12751", "input12764", "input12782",
+  "input12784", "input12797", "input12852", "input12907", "input12911", "input12919",
+  "input12925", "input12955", "input12958", "input12970", "input12972", "input12973",
+  "input12974", "input13050", "input13068", "input13097", "input13112", "input13115",
+  "input13116",
 ]
-reason = "the first 15 made the held register's and the ready register's next states of release 1.1 (an OA211, a NOR2, an inverter and their buffers and hold cells), which the ECO logic replaces; the other 61 are port and hold buffers, most on result inputs at the partitions' outer edges, that the ECO's timing repair resized for the partition's new views and the raised hold aim, and that the legalization then moved by at most 2.3 um"
+reason = "the first 14 made the held register's and the ready register's next states of the frozen top (an OA331, a NOR2, an inverter, and 11 repair buffers left with no load once they went), which the ECO logic replaces; the other 71 are port and hold buffers, most on result inputs at the partitions' outer edges, that the ECO's timing repair resized for the partition's new views and the raised hold aim, and that the legalization then moved by at most 7.5 um"
 
 # =============================================================================
 # ECO goals
@@ -200,12 +202,6 @@ from   = ["rst_n"]
 to     = ["slice_rst_q", "ready_en_q", "u_issue.iss_ready", "u_load.ld_ready", "u_result.res_ready"]
 modes  = ["func"]
 reason = "asynchronously cleared release stages behind the reset synchronizer, and the ready flops; each D input stays 0 until the synchronized reset has ended, so the release cannot change them (the specification, section 8.2)"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "the reset synchronizer's test-mode bypass, which test_mode = 0 closes in this mode; synthesis merged the bypass into the registers' reset gates, and the routed netlist is proved equal to the RTL, where rst_n reaches these registers only through the bypass"
 
 # =============================================================================
 # Structure

@@ -24,40 +24,58 @@ source $::env(ECO_LOGIC)
 # =============================================================================
 # Inputs of the ECO logic
 # =============================================================================
-set held       {u_load.register_held$_DFF_P_}
-set capture    {u_load.ld_capture$_DFF_P_}
-set ready      {u_load.ld_ready$_DFF_PN0_}
-set load_write {u_tag.dec_ld_wr$_DFF_P_}
+# Registers by their RTL names. Synthesis appends the kind of flop that it
+# mapped (such as $_DFF_P_ or $_SDFF_PP0_), which follows the reset's
+# structure, so the suffix is looked up. The database gives bus indices
+# escaped, and takes them plain.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(.*)\$_[A-Z0-9_]+$} $name -> base]} {
+    dict set registers $base $name
+  }
+}
+
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name]} {
+    error "ECO: no register $name"
+  }
+  dict get $registers $name
+}
+
+set held       [register u_load.register_held]
+set capture    [register u_load.ld_capture]
+set ready      [register u_load.ld_ready]
+set load_write [register u_tag.dec_ld_wr]
 
 set inputs [dict create]
 dict set inputs parity_clk      [eco_pin_net $held CLK]
-dict set inputs test_mode       [eco_port_net test_mode]
-dict set inputs rst_n           [eco_port_net rst_n]
+dict set inputs spine_rst_n     [eco_pin_net u_rst_sync.u_test_bypass.u_and_or Y]
+dict set inputs ready_en        [eco_pin_net u_ready_bypass.u_and_or Y]
 dict set inputs ld_valid        [eco_port_net ld_valid]
-dict set inputs sync_q_n        [eco_qn_net {u_rst_sync.sync_q[1]$_DFF_PN0_}]
-dict set inputs ready_en_q_n    [eco_qn_net {ready_en_q$_DFF_PN0_}]
 dict set inputs ld_ready_n      [eco_qn_net $ready]
 dict set inputs ld_capture_n    [eco_qn_net $capture]
 dict set inputs register_held_n [eco_qn_net $held]
 dict set inputs won_n           [eco_qn_net $load_write]
-dict set inputs head_valid_n    [eco_qn_net {u_load.head_valid$_DFF_P_}]
-dict set inputs tail_valid_n    [eco_qn_net {u_load.tail_valid$_DFF_P_}]
-dict set inputs arrival_n       [eco_qn_net {u_load.arrival$_DFF_P_}]
-dict set inputs res_t_valid_n   [eco_qn_net {u_result.res_t_valid$_DFF_P_}]
-dict set inputs issue_valid_n   [eco_qn_net {u_issue.head_valid$_DFF_P_}]
+dict set inputs head_valid_n    [eco_qn_net [register u_load.head_valid]]
+dict set inputs tail_valid_n    [eco_qn_net [register u_load.tail_valid]]
+dict set inputs arrival_n       [eco_qn_net [register u_load.arrival]]
+dict set inputs res_t_valid_n   [eco_qn_net [register u_result.res_t_valid]]
+dict set inputs issue_valid_n   [eco_qn_net [register u_issue.head_valid]]
 for {set bit 0} {$bit < 3} {incr bit} {
-  dict set inputs entry_valid_n\[$bit\] [eco_qn_net "u_load.entry_valid\[$bit\]\$_DFF_P_"]
+  dict set inputs entry_valid_n\[$bit\] [eco_qn_net [register "u_load.entry_valid\[$bit\]"]]
 }
 for {set bit 0} {$bit < 4} {incr bit} {
-  dict set inputs cand_warp_n\[$bit\]  [eco_qn_net "u_load.entry_warp\[$bit\]\$_DFFE_PP_"]
-  dict set inputs res_t_warp_n\[$bit\] [eco_qn_net "u_result.res_t_warp\[$bit\]\$_DFFE_PP_"]
+  dict set inputs cand_warp_n\[$bit\]  [eco_qn_net [register "u_load.entry_warp\[$bit\]"]]
+  dict set inputs res_t_warp_n\[$bit\] [eco_qn_net [register "u_result.res_t_warp\[$bit\]"]]
 }
 for {set bit 0} {$bit < 5} {incr bit} {
-  dict set inputs cand_reg_n\[$bit\]  [eco_qn_net "u_load.entry_reg\[$bit\]\$_DFFE_PP_"]
-  dict set inputs res_t_reg_n\[$bit\] [eco_qn_net "u_result.res_t_reg\[$bit\]\$_DFFE_PP_"]
+  dict set inputs cand_reg_n\[$bit\]  [eco_qn_net [register "u_load.entry_reg\[$bit\]"]]
+  dict set inputs res_t_reg_n\[$bit\] [eco_qn_net [register "u_result.res_t_reg\[$bit\]"]]
 }
 for {set bit 0} {$bit < 25} {incr bit} {
-  dict set inputs head_instr_n\[$bit\] [eco_qn_net "u_issue.head_instr\[$bit\]\$_DFFE_PP_"]
+  dict set inputs head_instr_n\[$bit\] [eco_qn_net [register "u_issue.head_instr\[$bit\]"]]
 }
 
 # The win and the capture under the spine's reset, where the routed netlist
