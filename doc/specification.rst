@@ -470,6 +470,16 @@ s+3. The first transfer after a reset can complete at the first edge at which
 a ready output is 1 (s+4). ``apb_rst_n`` does the same in ``apb_clk``, and holds
 ``apb_pready`` at 0.
 
+The test-mode bypass of the reset synchronizers, of the partitions' release
+stage and of the ready flops' release stage is one AND-OR cell each, behind
+``grf_reset_bypass``: the output is ``test_mode`` and the raw reset, or the
+stage. The stage is cleared by the raw reset itself, so this equals a
+multiplexer on ``test_mode``, and synthesis keeps the cell apart from the
+logic behind it. With ``test_mode`` at 0 the cell passes no path from the raw
+reset, so in the functional mode ``rst_n`` reaches only the reset
+synchronizer, the release stages and the ready flops, and ``apb_rst_n`` only
+its synchronizer and ``apb_pready``.
+
 A reset of one domain alone leaves the other running.
 
 * ``rst_n`` alone clears the spine, the partitions, the counters and the
@@ -666,8 +676,10 @@ and the load buffer to its east end.
 9.3 Layers and power grid
 -------------------------
 
-Signals route on M2 to M6 in a partition and on M2 to M7 at the top. M8 and
-M9 carry power only. The grids are given below.
+Signals route on M2 to M6 in a partition and on M2 to M7 at the top. Clock
+nets route on M4 to M6 in a partition and on M4 to M7 at the top, but for the
+top's trunk and H-tree, which keep to M6 and M7 (section 10.1). M8 and M9
+carry power only. The grids are given below.
 
 ========== ============ =====================================================
 Level      Supply pins  Straps (width and pitch)
@@ -719,7 +731,12 @@ repeater every 100 um at most. From the root an H-tree branches to the centres
 of the west and east halves, then to the four column centres, then to eight
 taps, one beside each partition's ``clk`` pin. The trunk and the H-tree use
 BUFx16f buffers, the taps BUFx12f, all on double-width, double-spaced wires.
-The tree is symmetric, so the taps agree closely.
+Every net from the corner pin to the eight partition pins routes on M6 and M7
+alone, but for the vias and landings at its pins: the trunk runs north on M7
+and along the spine on M6, the H-tree's branches on M6, and each tap reaches
+its partition's pin on M7. These are the top's layers of least resistance,
+and they leave the spine's M4 tracks to signals. The tree is symmetric, so
+the taps agree closely.
 
 Each column centre also feeds a spine tap, behind which a conventional tree
 reaches the spine's registers of that column. The spine's clock gates (66 of
@@ -799,7 +816,12 @@ operands        ``opd_*``                                     --       300 ps
 APB             ``apb_p*``, in ``apb_clk``                    2,500 ps 2,500 ps
 =============== ============================================= ======== ========
 
-The resets are asynchronous, and only their wire is bounded, to 850 ps.
+The resets are asynchronous, and only their wire is bounded, to 850 ps. In
+the functional mode the bound runs from each reset pin to the registers that
+it reaches (section 8.2), and any other path from it is left unconstrained,
+so that it shows in the checks. In the shift mode the bypass makes each
+reset pin the reset of every register of its clock, and the bound covers
+them all.
 ``scan_en`` and ``test_mode`` are held by case analysis, at 0 in the
 functional mode and at 1 in the shift mode, and have no budget. In the
 functional mode the chain ports ``scan_in`` and ``scan_out`` carry nothing,
@@ -1265,3 +1287,19 @@ to run. A round that runs as in release 1.2 counts release 1.2's cells, and
 the partition's new hold round counts two delay cells for each end under its
 aim on release 1.2's layout. The bounds are 1,099 cells in the partition and
 352 at the top, and each configuration lists its terms.
+
+15. Release 1.4: clock layers, hold count and reset bypass
+==========================================================
+
+Release 1.4 adds no function and changes no port, pin, macro, outline or
+target. Three structures of the frozen top change, so the top is built again
+from its RTL and its load-rate ECO runs on the new routed database. The
+partition and its ECO are unchanged.
+
+* The top's trunk and H-tree route on M6 and M7 alone (section 10.1).
+* The test-mode bypass of each reset stage is one cell behind
+  ``grf_reset_bypass`` (section 8.2), and the functional reset bounds end at
+  the registers that the resets reach (section 11.1). The top's ECO logic
+  takes the spine's reset and the ready enable from their bypass cells.
+* Every cell that a hold repair or a scripted hold round inserts has a name
+  that begins with ``hold``, and the hold share counts every such cell.
