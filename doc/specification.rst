@@ -743,7 +743,8 @@ reaches the spine's registers of that column. The spine's clock gates (66 of
 the load buffer, one for each lane of each entry and one for each entry's warp
 and register, and 9 of the event counters) take a gate tap of their own beside
 the spine tap of their nearest column, with a conventional tree to the gates'
-clock pins. A gate drives its 9 to 33 registers directly, as a ``ICGx8DC``.
+clock pins. A gate drives its 9 to 33 registers directly, as a ``ICGx8DC``,
+and stands at the centre of its registers.
 Delay buffers stand ahead of each spine and gate tap until its latest register
 sees the edge 7 ps ahead of the partitions' latest register, which holds the
 port-path registers within 5% of the period of the block's mean arrival.

@@ -187,6 +187,31 @@ foreach iterm [$clock_net getITerms] {
 puts [format "Sinks: %d partitions, %d spine registers, %d spine clock gates" \
   [llength $columns] [llength $spine_registers] [llength $spine_gates]]
 
+# Each gate moves to the centre of its registers, which it drives with no
+# buffer. The placer leaves a gate near its enable logic, up to 24 um from
+# its registers, which put 62 ps of slew on their clock pins at TT.
+set moved 0.0
+foreach iterm $spine_gates {
+  set gate  [$iterm getInst]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set box [[$load getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  set box [$gate getBBox]
+  set x   [expr {$sum_x / $count - [$box getDX] / 2}]
+  set y   [expr {$sum_y / $count - [$box getDY] / 2}]
+  set moved [expr {max($moved, abs($x - [$box xMin]) + abs($y - [$box yMin]))}]
+  $gate setLocation $x $y
+}
+puts [format "Gates: at the centres of their registers, moved %.2f um at most" [um $moved]]
+
 # =============================================================================
 # Trunk
 # =============================================================================
