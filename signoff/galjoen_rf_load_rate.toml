@@ -23,23 +23,26 @@ gds   = "build/load_rate/galjoen_rf/6_final.gds"
 start  = "build/galjoen_rf/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_18695_", "_18696_", "_18697_", "load_slew16536", "load_slew16576", "load_slew16577",
-  "load_slew16578", "max_length16539", "rebuffer10088", "rebuffer10089", "rebuffer10209", "rebuffer10214",
-  "rebuffer10215", "rebuffer17328", "hold18845", "hold18942", "hold24751", "input12133",
-  "input12183", "input12196", "input12214", "input12216", "input12229", "input12256",
-  "input12268", "input12284", "input12339", "input12351", "input12357", "input12379",
-  "input12387", "input12389", "input12401", "input12402", "input12404", "input12405",
-  "input12406", "input12412", "input12423", "input12434", "input12445", "input12481",
-  "input12494", "input12499", "input12501", "input12529", "input12543", "input12547",
-  "input12548", "input12615", "input12616", "input12617", "input12619", "input12620",
-  "input12635", "input12649", "input12650", "input12651", "input12652", "input12653",
-  "input12659", "input12699", "input12712", "input12751", "input12764", "input12782",
-  "input12784", "input12797", "input12852", "input12907", "input12911", "input12919",
-  "input12925", "input12955", "input12958", "input12970", "input12972", "input12973",
-  "input12974", "input13050", "input13068", "input13097", "input13112", "input13115",
-  "input13116",
+  "_18695_", "_18696_", "_18697_", "hold17979", "hold17980", "load_slew16536",
+  "load_slew16576", "load_slew16577", "max_length16538", "max_length16539", "max_length16589", "rebuffer10088",
+  "rebuffer10089", "rebuffer10214", "rebuffer10215", "rebuffer17328", "input12133", "input12183",
+  "input12196", "input12223", "input12301", "input12312", "input12339", "input12342",
+  "input12351", "input12352", "input12359", "input12376", "input12387", "input12389",
+  "input12401", "input12402", "input12404", "input12405", "input12406", "input12412",
+  "input12423", "input12434", "input12445", "input12456", "input12467", "input12481",
+  "input12484", "input12494", "input12495", "input12501", "input12502", "input12529",
+  "input12531", "input12543", "input12545", "input12546", "input12547", "input12548",
+  "input12567", "input12601", "input12615", "input12619", "input12625", "input12631",
+  "input12639", "input12640", "input12649", "input12650", "input12651", "input12652",
+  "input12653", "input12654", "input12655", "input12659", "input12663", "input12665",
+  "input12699", "input12722", "input12751", "input12764", "input12907", "input12910",
+  "input12911", "input12919", "input12920", "input12927", "input12946", "input12955",
+  "input12958", "input12970", "input12971", "input12972", "input12973", "input12974",
+  "input13050", "input13053", "input13062", "input13063", "input13068", "input13070",
+  "input13097", "input13099", "input13112", "input13113", "input13114", "input13115",
+  "input13116", "input13133", "input13156",
 ]
-reason = "the first 14 made the held register's and the ready register's next states of the frozen top (an OA331, a NOR2, an inverter, and 11 repair buffers left with no load once they went), which the ECO logic replaces; the other 71 are port and hold buffers, most on result inputs at the partitions' outer edges, that the ECO's timing repair resized for the partition's new views and the raised hold aim, and that the legalization then moved by at most 7.5 um"
+reason = "the first 16 made the held register's and the ready register's next states of the frozen top (an OA331, a NOR2, an inverter, and 13 repair and hold buffers left with no load once they went), which the ECO logic replaces; the other 89 are port buffers on result inputs at the partitions' outer edges that the ECO's timing repair resized for the partition's new views and the raised hold aim, and that the legalization then moved by at most 0.7 um"
 
 # =============================================================================
 # ECO goals
