@@ -8,13 +8,22 @@
 # arrival that the port budgets count from then takes in the partitions'
 # registers too. The margin is aimed at the registers behind these ports
 # alone, whose clock pins carry the constraints' 8 ps of hold uncertainty and
-# the margin during the repair. Every other end is repaired to a floor of a
-# few picoseconds, for the corners that sign-off times one at a time.
+# the margin during the repair. Every other end is repaired to a floor, for
+# the corners that sign-off times one at a time. The floor is 3 ps at
+# sign-off, the 7.2 ps by which the flow's extraction reads the worst hold
+# ends (the partitions' result inputs at FF) more optimistic than sign-off's,
+# and 0.5 ps for the repair's own cells (runs/2026-12-27-top-closure.rst).
 set eco_setup_margin     5
 set eco_hold_margin      12
-set eco_hold_floor       3
+set eco_hold_floor       10.7
 set eco_hold_ports       {ld_valid ld_warp[*] ld_reg[*] ld_mask[*] ld_data[*]}
 set eco_hold_uncertainty [expr {8 + $eco_hold_margin - $eco_hold_floor}]
+
+# The load ready register at the east end takes its room bits over two
+# 200 um wires from the tag stage, which sign-off reads 28 ps slower than
+# the flow's extraction does, so its setup margin covers that too.
+set eco_setup_ends       {u_load.ld_ready*/CLK}
+set eco_setup_end_margin 30
 
 # Port buffer, and delay cells for the hold leftovers from the least delay
 set port_buffer_cell BUFx2_ASAP7_75t_R

@@ -138,6 +138,16 @@ repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
+# A level that names ends whose long wires sign-off reads slower than the
+# flow's extraction gets more setup margin there alone, as setup uncertainty
+# on their clock pins through the later repairs of the session. It comes
+# after the first repair, which would otherwise set such an end apart as too
+# far behind the others to repair.
+if {[info exists eco_setup_ends]} {
+  set_clock_uncertainty -setup [expr {25 + $eco_setup_end_margin}] [get_pins $eco_setup_ends]
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+}
+
 # A level that names the ports whose registers need the hold margin gets it
 # there alone, as hold uncertainty on their clock pins during the repair. Its
 # other ends are repaired to its floor and no repair keeps more in hand. The
