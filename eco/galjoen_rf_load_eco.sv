@@ -74,16 +74,23 @@ module galjoen_rf_load_eco
   // ---------------------------------------------------------------------------
   // ld_valid arrives late at the east edge, so the next ready is chosen by
   // it last, between the cases with and without a load taken now, which come
-  // from registers alone. The room bits are kept as nets, so that the logic
-  // behind them can stand beside the tag stage's registers and a single wire
-  // carries each bit to the east edge.
+  // from registers alone. The pending record stands beside the tag stage at
+  // the west end, and the load buffer's arrival register at the east end with
+  // the ready register. The record's room bits (at most k of its loads
+  // pending, less a sure win, for k = 0 to 2) are kept as nets, so that the
+  // logic behind them stands beside the tag stage and a single wire carries
+  // each bit east, where the arrival chooses between them.
   logic       capture_next;
-  logic [2:0] pending_count;
+  logic [2:0] record_count;
+  logic       arrival;
   logic [2:0] names_cand;
   logic       cand_bank_taken;
   logic       ld_win_sure;
-  (* keep *) logic room_push;
-  (* keep *) logic room_idle;
+  (* keep *) logic room_0;
+  (* keep *) logic room_1;
+  (* keep *) logic room_2;
+  logic       room_push;
+  logic       room_idle;
   logic       ready_push;
   logic       ready_idle;
   logic [3:0] cand_warp;
@@ -91,7 +98,8 @@ module galjoen_rf_load_eco
   logic [3:0] head_warp;
 
   assign capture_next  = !register_held & (ld_capture ? tail_valid : head_valid);
-  assign pending_count = 3'(!entry_valid_n[0]) + 3'(!entry_valid_n[1]) + 3'(!entry_valid_n[2]) + 3'(!arrival_n);
+  assign record_count  = 3'(!entry_valid_n[0]) + 3'(!entry_valid_n[1]) + 3'(!entry_valid_n[2]);
+  assign arrival       = !arrival_n;
 
   assign cand_warp = ~cand_warp_n;
   assign cand_reg  = ~cand_reg_n;
@@ -110,8 +118,13 @@ module galjoen_rf_load_eco
 
   assign cand_bank_taken = !res_t_valid_n && bank_of(~res_t_warp_n, ~res_t_reg_n) == bank_of(cand_warp, cand_reg);
   assign ld_win_sure     = !entry_valid_n[0] && !cand_bank_taken && !(!issue_valid_n && |names_cand);
-  assign room_push       = pending_count <= 3'd1 + 3'(ld_win_sure);
-  assign room_idle       = pending_count <= 3'd2 + 3'(ld_win_sure);
+  assign room_0          = record_count <= 3'(ld_win_sure);
+  assign room_1          = record_count <= 3'd1 + 3'(ld_win_sure);
+  assign room_2          = record_count <= 3'd2 + 3'(ld_win_sure);
+
+  // An arrival adds one load to the count
+  assign room_push = arrival ? room_0 : room_1;
+  assign room_idle = arrival ? room_1 : room_2;
 
   // Tail after this edge with and without a load taken
   assign ready_push = ready_en & room_push

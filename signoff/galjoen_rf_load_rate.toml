@@ -25,24 +25,14 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
   "_18695_", "_18696_", "_18697_", "hold17979", "hold17980", "load_slew16536",
   "load_slew16576", "load_slew16577", "max_length16538", "max_length16539", "max_length16589", "rebuffer10088",
-  "rebuffer10089", "rebuffer10214", "rebuffer10215", "rebuffer17328", "input12133", "input12183",
-  "input12196", "input12223", "input12301", "input12312", "input12339", "input12342",
-  "input12351", "input12352", "input12359", "input12376", "input12387", "input12389",
-  "input12401", "input12402", "input12404", "input12405", "input12406", "input12412",
-  "input12423", "input12434", "input12445", "input12456", "input12467", "input12481",
-  "input12484", "input12494", "input12495", "input12501", "input12502", "input12529",
-  "input12531", "input12543", "input12545", "input12546", "input12547", "input12548",
-  "input12567", "input12601", "input12615", "input12619", "input12625", "input12631",
-  "input12639", "input12640", "input12649", "input12650", "input12651", "input12652",
-  "input12653", "input12654", "input12655", "input12659", "input12663", "input12665",
-  "input12699", "input12722", "input12751", "input12764", "input12907", "input12910",
-  "input12911", "input12919", "input12920", "input12927", "input12946", "input12955",
-  "input12958", "input12970", "input12971", "input12972", "input12973", "input12974",
-  "input13050", "input13053", "input13062", "input13063", "input13068", "input13070",
-  "input13097", "input13099", "input13112", "input13113", "input13114", "input13115",
-  "input13116", "input13133", "input13156",
+  "rebuffer10089", "rebuffer10214", "rebuffer10215", "rebuffer17328", "hold21205", "hold24380",
+  "input12201", "input12330", "input12364", "input12365", "input12368", "input12369",
+  "input12414", "input12451", "input12466", "input12472", "input12473", "input12507",
+  "input12510", "input12629", "input12898", "input12932", "input12935", "input12937",
+  "input12938", "input12982", "input13019", "input13035", "input13040", "input13041",
+  "input13079",
 ]
-reason = "the first 16 made the held register's and the ready register's next states of the frozen top (an OA331, a NOR2, an inverter, and 13 repair and hold buffers left with no load once they went), which the ECO logic replaces; the other 89 are port buffers on result inputs at the partitions' outer edges that the ECO's timing repair resized for the partition's new views and the raised hold aim, and that the legalization then moved by at most 0.7 um"
+reason = "the first 16 made the held register's and the ready register's next states of the frozen top (an OA331, a NOR2, an inverter, and 13 repair and hold buffers left with no load once they went), which the ECO logic replaces; the other 27 are port and hold buffers, most on result inputs at the partitions' outer edges, that the ECO's timing repair resized for the partition's new views, and that the legalization then moved by at most 13.6 um"
 
 # =============================================================================
 # ECO goals

@@ -104,9 +104,12 @@ eco_move [[eco_inst $ready] findITerm D] [dict get $nets ld_ready_d]
 # =============================================================================
 # The parity registers follow the held register on its chain.
 proc twin_of {name} {
-  global held
+  global held room_cone pending_record
   if {[string match {u_load.*parity*} $name]} {
     return $held
+  }
+  if {$name in $room_cone} {
+    return $pending_record
   }
   return ""
 }
@@ -124,15 +127,20 @@ eco_sweep $reports/7_1_edit_removed.txt
 # =============================================================================
 # The room for a load comes from the tag stage's registers at the west end
 # and the ready register stands at the east end, so the room bits are the
-# paths' long wires.
+# paths' long wires. Every cell of the room bits' cone stands at the pending
+# record beside the tag stage, where its inputs come from: placed at the
+# middle of its drivers, a cell with one input from the east end put the
+# wire twice across the spine on a path to the ready register.
 set room_nets {}
-foreach name {eco_load_netroom_push eco_load_netroom_idle} {
+foreach name {eco_load_netroom_0 eco_load_netroom_1 eco_load_netroom_2} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "ECO: no net $name"
   }
   lappend room_nets $net
 }
+set room_cone      [lmap cell [eco_source_cone $room_nets] {$cell getName}]
+set pending_record [register "u_load.entry_valid\[0\]"]
 eco_place twin_of {60 20} $room_nets
 
 # A repeater halves each room bit's wire, whose slew at the east end came
