@@ -485,3 +485,24 @@ every case. The findings are listed below.
      - load-rate testbench run ``apb_reset_waits`` (eight release phases,
        setups at E0 to E3); the run ``apb_reset`` is listed in the pending
        file
+   * - 40
+     - The top's trunk and H-tree took any clock layer from M4 to M7. On the
+       routed top of release 1.3, 15.1 um of them lay on M4, in the spine's
+       signal tracks, and each tap reached its partition's pin on M5.
+     - minor
+     - The trunk and H-tree nets keep to M6 and M7 (specification, section
+       10.1); the spine's trees keep M4 to M7.
+     - ``make clock-layers-galjoen_rf``, which fails on release 1.3's top
+       with 13 wires off M6 and M7, and ``make clock-layers-mutant``
+   * - 41
+     - Synthesis merged the reset synchronizers' test-mode bypass into the
+       registers' reset gates with a consensus term, so in the functional
+       mode ``rst_n`` reached 611 D pins through a gate that the timer could
+       not cut. A crossing entry and a reset bound without an end list
+       passed them, and would pass any later raw use of ``rst_n``.
+     - minor
+     - Each bypass is one kept cell (specification, section 8.2). The
+       reset bounds end at the registers that the resets reach, and the
+       open crossing entry is gone.
+     - ``make exceptions`` (seven endpoints under the ``rst_n`` bound),
+       sign-off ``crossings`` and ``constrained``

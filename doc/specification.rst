@@ -1208,9 +1208,9 @@ sweep                 cells left without loads are removed, with their names wri
 clock                 the partition's second gate is register 0's gate cell and drives 12
                       leaves beside register 0's 12
 placement             a new register or gate starts on its twin, other cells at their
-                      neighbours' middle (at the top, the room logic at the tag stage's
-                      registers and the rest at the register that it drives); legalization
-                      moves new cells alone
+                      neighbours' middle (at the top, the room logic at the pending record
+                      beside the tag stage and the rest at the register that it drives);
+                      legalization moves new cells alone
 routing               every net whose pins changed loses its wires, global routing is
                       incremental, and the detailed router lays them again; any violation fails
                       the step
@@ -1304,3 +1304,13 @@ partition and its ECO are unchanged.
   takes the spine's reset and the ready enable from their bypass cells.
 * Every cell that a hold repair or a scripted hold round inserts has a name
   that begins with ``hold``, and the hold share counts every such cell.
+* The top's spine clock gates stand at the centres of their registers
+  (section 10.1).
+* The top's timing ECO repairs hold to a floor of 10.7 ps, which covers the
+  flow's reading of the partitions' result inputs against sign-off's, and
+  gives the load ready register 30 ps more setup margin for the room wires.
+* The top's ECO logic computes three room bits of the pending record alone
+  (at most k of its loads pending, less a sure win, for k = 0 to 2) beside
+  the tag stage, and the load buffer's arrival register chooses between
+  them at the east edge, so that every path to the ready register crosses
+  the spine once.
