@@ -73,14 +73,14 @@ set_output_delay {*}$apb_outside -min 0    [get_ports {apb_prdata[*] apb_pready 
 # =============================================================================
 # Resets
 # =============================================================================
+set core_reset_release [get_cells {u_rst_sync.sync_q* slice_rst_q* ready_en_q* u_issue.iss_ready* u_result.res_ready* u_load.ld_ready*}]
+set apb_reset_release  [get_cells {u_apb_rst_sync.sync_q* u_apb.apb_pready*}]
+
 # The resets are asynchronous to both clocks. Their assertion reaches the reset
 # synchronizers, the release stages and the ready flops directly, so only a
 # bound on the wire to those registers is kept. With test_mode at 0 the
 # bypass cells pass no path from the pins, so any other path from them is
 # left unconstrained and shows in the checks.
-set core_reset_release [get_cells {u_rst_sync.sync_q* slice_rst_q* ready_en_q* u_issue.iss_ready* u_result.res_ready* u_load.ld_ready*}]
-set apb_reset_release  [get_cells {u_apb_rst_sync.sync_q* u_apb.apb_pready*}]
-
 set_max_delay 850 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_release
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_release
 set_max_delay 850 -ignore_clock_latency -from [get_ports apb_rst_n] -to $apb_reset_release
