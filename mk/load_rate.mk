@@ -10,7 +10,8 @@ load_rate.top.rtl     := $(ECO_SRC)/rtl/galjoen_rf.f
 load_rate.top.bench   := tb/load_rate/galjoen_rf_load_rate_tb.f
 load_rate.top.module  := galjoen_rf_load_rate_tb
 load_rate.top.tests   := load_stream back_to_back second_register win_after_capture full_buffer \
-                         loads_under_results masks core_reset apb_reset apb_reset_waits random_loads model_cases
+                         loads_under_results masks core_reset apb_reset apb_reset_waits random_loads model_cases \
+                         test_mode_resets
 
 load_rate.slice.rtl    := $(ECO_SRC)/rtl/grf_slice.f
 load_rate.slice.bench  := tb/load_rate/grf_slice_load_rate_tb.f

@@ -13,6 +13,16 @@ def   = "build/galjoen_rf/6_final.def"
 gds   = "build/galjoen_rf/6_final.gds"
 
 # =============================================================================
+# Benches
+# =============================================================================
+# The load-rate testbench's test-mode run: each reset's bypass passes the
+# release at the first edge, which the locked testbench never drives
+[[extra_bench]]
+top      = "galjoen_rf_load_rate_tb"
+files    = ["model/galjoen_model_pkg.sv", "tb/load_rate/galjoen_rf_load_rate_tb.sv"]
+plusargs = ["+test=test_mode_resets"]
+
+# =============================================================================
 # Modes
 # =============================================================================
 [[mode]]

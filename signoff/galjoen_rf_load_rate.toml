@@ -75,7 +75,7 @@ top      = "galjoen_rf_load_rate_tb"
 files    = ["model/galjoen_model_pkg.sv", "tb/load_rate/galjoen_rf_load_rate_tb.sv"]
 plusargs = ["+test=load_stream", "+test=back_to_back", "+test=second_register", "+test=win_after_capture",
             "+test=full_buffer", "+test=loads_under_results", "+test=masks", "+test=core_reset",
-            "+test=random_loads", "+test=model_cases", "+test=apb_reset_waits"]
+            "+test=random_loads", "+test=model_cases", "+test=apb_reset_waits", "+test=test_mode_resets"]
 
 # The locked testbench with the partitions' ORF fill gates checked against
 # the way order after a reset (specification, section 5.3)

@@ -1920,6 +1920,68 @@ module galjoen_rf_load_rate_tb;
     return 1'b0;
   endfunction
 
+  // Test mode passes each reset around its synchronizer and release stages,
+  // so the logic behind each port leaves reset at the first edge after the
+  // release: the ready outputs are 1 after that edge of clk, and an APB
+  // access set up at that edge of apb_clk takes no wait cycle.
+  task automatic test_test_mode_resets();
+    int clk_start;
+    int apb_start;
+
+    reset_all();
+    test_mode = 1'b1;
+    wait_cycles(4);
+
+    // Core reset
+    @(posedge clk);
+    #(0.3);
+    rst_n     = 1'b0;
+    clk_start = clk_rises;
+    apb_start = apb_rises;
+    wait ((clk_rises - clk_start >= RESET_CLK_CYCLES) && (apb_rises - apb_start >= RESET_APB_CYCLES));
+    #(0.2);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #(clk_period_ns / 2.0);
+    if ({iss_ready, res_ready, ld_ready} !== 3'b111) begin
+      fail($sformatf("test mode: ready outputs %b after the first clk edge of the release, expected 111",
+                     {iss_ready, res_ready, ld_ready}));
+    end
+    wait_cycles(4);
+
+    // APB reset, then an ID read whose setup cycle ends at the first edge
+    apb_idle();
+    @(posedge apb_clk);
+    #(APB_PERIOD_NS / 4.0);
+    apb_rst_n = 1'b0;
+    clk_start = clk_rises;
+    apb_start = apb_rises;
+    wait ((clk_rises - clk_start >= APB_RESET_CLOCKS) && (apb_rises - apb_start >= APB_RESET_CYCLES));
+    @(negedge apb_clk);
+    #(APB_PERIOD_NS / 4.0);
+    apb_rst_n = 1'b1;
+    ctrl_apb  = CTRL_RESET;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = 12'h000;
+    @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    #(APB_PERIOD_NS / 2.0 - SAMPLE_GUARD_NS);
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("test mode: ID read set up at the first apb_clk edge of the release waits (apb_pready %b)",
+                     apb_pready));
+    end else if (apb_prdata !== ID_VALUE) begin
+      fail($sformatf("test mode: ID read %08h after the APB reset, expected %08h", apb_prdata, ID_VALUE));
+    end
+    @(posedge apb_clk);
+    apb_idle();
+
+    test_mode = 1'b0;
+    reset_all();
+  endtask
+
   task automatic test_random_loads();
     int cycles = 3000;
     int id;
@@ -2260,6 +2322,7 @@ module galjoen_rf_load_rate_tb;
       "apb_reset_waits":     test_apb_reset_waits();
       "random_loads":        test_random_loads();
       "model_cases":         test_model_cases();
+      "test_mode_resets":    test_test_mode_resets();
       default:               fail($sformatf("unknown test %s", name));
     endcase
     wait_quiet();
