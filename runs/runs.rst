@@ -471,6 +471,56 @@ the detailed router's violation count. Area is the die.
      - --
      - 0
      - as hold-round
+   * - top-rebuild
+     - bba4b25
+     - galjoen_rf and its ECO
+     - final database of both
+     - +10.5 (frozen), +10.5 (ECO)
+     - 0
+     - +3.3 (frozen, FF), +6.6 (ECO, FF)
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - gate-centres
+     - cec0c3c
+     - galjoen_rf and its ECO
+     - final, sign-off slack
+     - sign-off: met (frozen), -18.2 (ECO)
+     - --
+     - sign-off: -3.8 (frozen, FF), -0.9 (ECO, FF)
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - hold-floor
+     - between cec0c3c and 473c118
+     - galjoen_rf ECO
+     - final database
+     - -124.8
+     - -124.8
+     - +10.8 (FF)
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - room-bits
+     - 5b20a53
+     - galjoen_rf and its ECO
+     - final, sign-off slack
+     - +6.1 (frozen), +5.8 (ECO); sign-off +2.0, +5.2
+     - 0
+     - +10.8 (FF); sign-off +3.8, +4.8
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - release-1.4
+     - 8771b96
+     - both, and both ECOs
+     - sign-off, own checks
+     - as room-bits
+     - 0
+     - as room-bits
+     - --
+     - 0
+     - as room-bits
 
 The commit of a row is the one whose files the run built. The ``w6-place``
 runs built the flow files before their first commit, and the ``w8-place``
@@ -510,6 +560,22 @@ constraints come before the wires. Run ``release-1.3`` is ``make signoff`` on
 a fresh clone of d1792cb with an empty build folder; its final DEFs of every
 frozen and ECO'd level and the ECO'd partition's views equal those of
 ``hold-round``, and its DEFs those of a ``make ci`` run on a fresh clone.
+
+The release 1.4 runs built the top again from its RTL in the working folder
+at 8 threads, on the partition of release 1.3, whose final DEFs and views
+every one of them left byte-identical (``runs/2026-12-27-top-closure.rst``).
+``top-rebuild`` held the trunk to M6 and M7 with the reset bypass cells, and
+missed the 60 ps clock-pin slew at TT (61.9 ps); ``gate-centres`` moved the
+spine's clock gates and was judged by ``signoff run --only slack``;
+``hold-floor`` raised the top ECO's hold floor and added the ready
+register's setup margin on files that were not committed, and its repair
+set the ready register apart; ``room-bits`` split the room bits by the
+arrival. Built again at 8771b96 (view guard bands and a constraint comment
+since 5b20a53), the working folder's top gave the same flow slack and passed
+sign-off's slack, electrical and frozen checks. Run ``release-1.4`` is ``make
+signoff`` on a fresh clone of 8771b96 with an empty build folder and a copy
+of the locked files beside it, beside a ``make ci`` run on another fresh
+clone.
 
 Run ``release-1.2-repeat`` is ``make signoff`` at 6 threads on a new machine,
 in a checkout of e6ffcd0 with an empty build folder, beside a ``make ci`` run
@@ -581,6 +647,13 @@ The runs that decided something have a record of their own:
 * ``2026-12-26-release-1.3.rst``: the release run of version 1.3, on
   d1792cb: steps and times, the verdicts of the frozen, the ECO's and the
   function configurations, and the README's figures against the run.
+* ``2026-12-27-top-closure.rst``: closing the top rebuilt with its trunk on
+  M6 and M7 and the reset bypass cells: the clock-pin slew of the load
+  buffer's lanes, the flow's hold optimism at the partitions' result inputs
+  and the 10.7 ps floor, and the room bits' single crossing.
+* ``2026-12-27-release-1.4.rst``: the release run of version 1.4, on
+  8771b96: steps and times, the verdicts, the layers of the trunk, the hold
+  shares and the reset exceptions before and after.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
 --record`` in ``signoff.csv``. The RTL was frozen at the files of 3722b9b, whose change the reader-wait record gives; release 1.1 changes it in 9ee0998 for operand power, with the power record as its reason and the review of the design review record, section 6.
