@@ -21,108 +21,118 @@ partition's final layout is drawn the same way in
 
 ## Status
 
-Release 1.3 takes up four findings of release 1.2, with no new function and no
-new target. Release 1.2 took one load a cycle, where release 1.1 took one
-every two cycles, as an ECO on release 1.1's routed databases: the frozen
-RTL, layout scripts and sign-off configurations of release 1.1 still build
-and judge its databases, the change is a patch (`eco/load_rate.patch`) that
-make applies to a copy of the RTL, and a script on each level's routed
-database adds the ECO's cells (`make eco`, specification section 13). Each
-partition has a second load register, filled and written in turn by two
-pointers, and the spine keeps at most three loads pending with a ready
-computed from registers. No port, partition pin, macro, outline or target
-changed. The locked testbench's load-stream run takes 32 loads in 32 cycles
-(release 1.1: 52).
+Release 1.4 takes up three findings of release 1.3 in the layout and its
+checks, and ten sentences of the interface documents, with no new function
+and no new target. Release 1.2 took one load a cycle, where release 1.1 took
+one every two cycles, as an ECO on the frozen routed databases: the frozen
+RTL, layout scripts and sign-off configurations still build and judge those
+databases, the change is a patch (`eco/load_rate.patch`) that make applies to
+a copy of the RTL, and a script on each level's routed database adds the
+ECO's cells (`make eco`, specification section 13). Each partition has a
+second load register, filled and written in turn by two pointers, and the
+spine keeps at most three loads pending with a ready computed from
+registers. No port, partition pin, macro, outline or target changed. The
+locked testbench's load-stream run takes 32 loads in 32 cycles (release 1.1:
+52).
 
-Release 1.3 (specification section 14) changes the following:
+Release 1.4 (specification section 15) changes the frozen top, which is
+built again from its RTL, and the load-rate ECO on it; the partition and its
+ECO are as in release 1.3:
 
-- The first APB access after `apb_rst_n` takes two wait cycles when its setup
-  cycle ends at the first `apb_clk` edge after the release, one at the
-  second, none later. The specification had given one; fewer would need the
-  port to answer while the APB logic is still in reset, so the design stands
-  and the specification (section 8.2) and the interface (section 8.4) give
-  the count. The load-rate testbench's run `apb_reset_waits` checks it at
-  eight release phases; the run of the old sentence stays listed.
-- The ECO'd partition's hold at sign-off rises from +0.46 ps to +3.63 ps.
-  The flow read it 3.1 ps more optimistic than sign-off, mostly because the
-  frozen ECO reads the constraints before the wires and so counts the load
-  ports' budgets from a later reference register
-  (`runs/2026-12-26-partition-hold.rst`). The partition's ECO now ends with a
-  hold round in sign-off's order, aimed at 6.6 ps, which added 35 delay cells.
-- The shipping partition's design, bench, coverage and mutant checks run in
-  a configuration of their own (`signoff/grf_slice_load_rate_function.toml`),
-  a run of the function checks alone in `make ci` and `make signoff`: 30 of
-  30 and 20 of 20 mutants caught, 100% of lines and branches.
-- A check bound into the counters holds the counter snapshot to the read
-  handshake; it fails every locked top run on the counter read capture
-  mutant, but the sign-off command's mutant check simulates a flattened
-  design where it binds to nothing, so that mutant still survives there.
-- The ECOs' bounds on cells added follow one rule, stated in each
-  configuration before the run.
+- The top's clock trunk and H-tree, the 20 nets from the corner pin to the
+  eight partition taps, route on M6 and M7 alone but for pin access, and the
+  spine's trees keep M4 to M7. `make clock-layers-galjoen_rf` reports the
+  layers of each net and fails on any other wire; on release 1.3's top it
+  finds 13 (15.1 um on M4 in the spine's tracks, and each tap's drop to its
+  partition on M5), on release 1.4's none.
+- The hold share counts every cell that a hold repair or a scripted hold
+  round inserts, by one naming rule. The partition ECO's hold round had been
+  left out, so release 1.3's shares were 4.34% and 5.49%, not the 4.29% and
+  5.44% reported. `make check-cells-round-mutant` fails the old count.
+- The test-mode bypass of each reset stage is one kept cell, so in the
+  functional mode `rst_n` reaches only the reset synchronizer, the release
+  stages and the ready flops. The crossing entry that took every crossing
+  from `rst_n` is gone, and the functional reset bounds end at those seven
+  registers (three for `apb_rst_n`), which `make exceptions` lists. Release
+  1.3's netlist judged by the new configuration fails the crossing check with
+  637 unlisted crossings from `rst_n`.
+- Closing the rebuilt top took three more changes, each traced to its cause
+  (`runs/2026-12-27-top-closure.rst`): the spine's clock gates stand at the
+  centres of their registers, the top's timing ECO repairs hold to 10.7 ps
+  (the flow's extraction read the partitions' result inputs up to 7.2 ps more
+  optimistic than sign-off), and the ECO's room logic crosses the spine once.
+- The interface and the integration notes state ten points exactly: the
+  outcome of every APB access, withdrawn valids and ignored inputs, the bank
+  ports of a source waiting for a result's row, unchanged CTRL writes, the
+  load-stall count after a reset, stopped clocks, STATUS bit 0 after a core
+  reset, CTRL after an APB reset, and the ready's pending count.
 
-The release run `release-1.3` (`make signoff` on a fresh clone of commit
-d1792cb with an empty build folder, `runs/2026-12-26-release-1.3.rst`)
-rebuilt release 1.1 and both ECOs. Release 1.1's configurations read SIGNOFF
-OPEN at both levels, as before. The ECO's configurations read **SIGNOFF
-OPEN** at both levels, on items that `signoff/pending` lists, so the design
-is not signed off at release 1.3. At the partition the locked testbench's
+The release run `release-1.4` (`make signoff` on a fresh clone of commit
+8771b96 with an empty build folder and the specification's locked files
+beside it, `runs/2026-12-27-release-1.4.rst`) rebuilt both levels and both
+ECOs. The frozen configurations read SIGNOFF OPEN at both levels, on their
+power goals and the top's levels check as before. The ECO's configurations
+read **SIGNOFF OPEN** at both levels (partition 24 checks passed, top 28), on items that `signoff/pending` lists, so the design is
+not signed off at release 1.4. At the partition the locked testbench's
 directed and retention runs fail, and with them its gate-level runs, coverage
 and mutants: both runs capture a load that they never write, which release
 1.1's single load register allowed and two registers filled in turn cannot
 serve (specification section 13.1, `doc/design_review.rst` row 33). Both
-power goals stay open, at 53.93 mW and 441.48 mW. The top's ECO configuration
-is open on its power goal and on its levels check, which reads the
-partition's verdict. The function configuration of the shipping partition
-gives SIGNOFF PARTIAL with its four checks passed. The ECO's own goals are
-met, and so is every own target of the table below on the ECO'd layouts.
-Releases 1.1 (350f221) and 1.2 (c4cff41) stay buildable. The ECO's cells on
-the final layouts are drawn in `doc/images/grf_slice_load_rate_eco.png` and
+power goals stay open, at 53.93 mW and 441.71 mW. The function
+configuration of the shipping partition gives SIGNOFF PARTIAL with its four
+checks passed. The ECO's own goals are met, and so is every own target of the
+table below on the ECO'd layouts. The ECO's cells on the final layouts are
+drawn in `doc/images/grf_slice_load_rate_eco.png` and
 `doc/images/galjoen_rf_load_rate_eco.png`.
 
-The figures below come from run `release-1.3`, and release 1.2's from run
-`release-1.2`, unless a row says otherwise. Sign-off figures are the
-`signoff` command's; flat timing, the cell mix, the clock figures, the summed
-drop, the floorplan figures, the views against flat timing, the operand
-energy and the exception record are the project's own checks, run on the
-ECO'd levels (`make eco-targets`, `make eco-abstract-vs-flat`, `make
-eco-top-view-vs-flat`, `make eco-energy`, `make eco-exceptions`, `make
-eco-clock-report-LEVEL`) and on release 1.1's (the same without `eco-`, and
-`make check-floorplan-LEVEL`, whose placement the ECO keeps).
+The figures below come from run `release-1.4`, and release 1.3's from run
+`release-1.3`, unless a row says otherwise. Sign-off figures are the
+`signoff` command's; flat timing, the cell mix, the clock figures, the
+trunk's layers, the summed drop, the floorplan figures, the views against
+flat timing, the operand energy and the exception record are the project's
+own checks, run on the ECO'd levels (`make eco-targets`, `make
+eco-abstract-vs-flat`, `make eco-top-view-vs-flat`, `make eco-energy`, `make
+eco-exceptions`, `make eco-clock-report-LEVEL`, `make
+eco-clock-layers-galjoen_rf`) and on the frozen levels (the same without
+`eco-`, and `make check-floorplan-LEVEL`, whose placement the ECO keeps).
 
-| Target (the specification's) | Limit | Release 1.3 | Release 1.2 | Source |
+| Target (the specification's) | Limit | Release 1.4 | Release 1.3 | Source |
 |---|---|---|---|---|
 | Load stream, 32 loads (ECO goal) | 34 cycles | **32 cycles** | 32 cycles | bench `+test=load_rate`, sign-off |
-| Cells added by the ECO (ECO goal) | 1,099 partition, 352 top (release 1.2: 1,104, 350) | 986 partition, 326 top | 951, 326 | sign-off `frozen` |
+| Cells added by the ECO (ECO goal) | 1,099 partition, 352 top, as derived for release 1.3 | 986 partition, 94 top | 986, 326 | sign-off `frozen` |
 | Operand power, partition (goal) | 53.0 mW | **53.93 mW, open** | 53.93 mW | sign-off, grf_slice_load_rate |
-| Operand power, block (goal) | 437.0 mW | **441.48 mW, open** (top's own 10.01 mW) | 441.45 mW (10.01 mW) | sign-off, galjoen_rf_load_rate |
-| Operand energy (a line item, no limit) | -- | 426.0 pJ an issued instruction, estimate | 425.9 pJ | `make eco-energy` |
+| Operand power, block (goal) | 437.0 mW | **441.71 mW, open** (top's own 10.23 mW) | 441.48 mW (10.01 mW) | sign-off, galjoen_rf_load_rate |
+| Operand energy (a line item, no limit) | -- | 426.3 pJ an issued instruction, estimate | 426.0 pJ | `make eco-energy` |
 | Outline, top die aspect | 2.4 to 2.6 | 2.53 (596.160 x 235.440 um), frozen | same | sign-off `frozen` |
 | Die area, partition | 12,700 um2 | 12,233 um2 | same | sign-off |
 | Die area, top | 143,000 um2 | 140,360 um2 | same | sign-off |
-| Clock period, partition | 850 ps | setup +6.5 ps, hold **+3.6 ps** | +7.9, +0.5 ps | sign-off |
-| Clock period, top | 850 ps | setup +6.2 ps, hold +4.0 ps, partitions by their views | same | sign-off |
-| Flat timing, both levels | >= 0 ps | setup +14.4 ps at SS; hold +31.4 SS / +7.2 FF, both modes | +15.9; +31.4 / +7.2 ps | `make eco-targets` |
-| Insertion delay from the corner pin | 650 ps | 597.1 ps at SS | same | flat timing |
-| Skew | 120 ps | 95.2 ps | same | flat timing |
-| Partition taps within | 20 ps | 4.6 ps | same | flat timing |
-| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 360.7 ps, 236.4 ps at SS | same | flat timing |
-| Port-path registers from the mean clock arrival | 42.5 ps | 39.7 ps top, 38.9 ps partition, at SS on the final databases | same | `make eco-clock-report-LEVEL` |
-| Clock-pin slew at TT | 60 ps | 47.6 ps top, 44.9 ps partition | same | `make eco-clock-report-LEVEL` |
-| Hold cells (repair buffers and ECO delay cells) | < 7% of cell area | 5.44% flat (4.29% partition, 18.7% top alone) | 5.45% (4.30%) | `make eco-targets` |
-| SLVT share | 35% | 2.26% flat | 2.15% | `make eco-targets` |
+| Clock period, partition | 850 ps | setup +6.5 ps, hold +3.6 ps | same | sign-off |
+| Clock period, top | 850 ps | setup +5.2 ps, hold +4.8 ps, partitions by their views (frozen top +2.0, +3.8 ps) | +6.2, +4.0 ps | sign-off |
+| Flat timing, both levels | >= 0 ps | setup +5.5 ps at SS; hold +38.4 SS / +10.8 FF, both modes | +14.4; +31.4 / +7.2 ps | `make eco-targets` |
+| Insertion delay from the corner pin | 650 ps | 598.2 ps at SS | 597.1 ps | flat timing |
+| Skew | 120 ps | 96.7 ps | 95.2 ps | flat timing |
+| Partition taps within | 20 ps | 6.4 ps | 4.6 ps | flat timing |
+| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 361.3 ps, 237.2 ps at SS | 360.7, 236.4 ps | flat timing |
+| Clock trunk and H-tree on M6-M7 | every net from the corner pin to the taps | 904.2 um on M6, 351.1 um on M7, no wire off them beyond pin access | 13 wires off them (15.1 um on M4, 20.2 um on M5) | `make eco-clock-layers-galjoen_rf` |
+| Port-path registers from the mean clock arrival | 42.5 ps | 39.5 ps top, 38.9 ps partition, at SS on the final databases | 39.7, 38.9 ps | `make eco-clock-report-LEVEL` |
+| Clock-pin slew at TT | 60 ps | 30.5 ps top, 44.9 ps partition | 47.6, 44.9 ps | `make eco-clock-report-LEVEL` |
+| Hold cells (repair buffers and every hold round's delay cells) | < 7% of cell area | 5.54% flat (4.34% partition, 19.0% top alone) | 5.49% (4.34%) as counted now, 5.44% (4.29%) as reported | `make eco-targets` |
+| SLVT share | 35% | 2.27% flat | 2.26% | `make eco-targets` |
 | Partition utilization | 63% | 62.8% placed, frozen; 67% of the core with the ECO's cells at the end | same | floorplan check, routed report |
 | Plain channels | 12 um | 0 um between partitions; 6.48 um lane strips, frozen | same | floorplan check |
 | Static IR drop, per rail | 3% | 0.37% + 1.74% = 2.11% (VDD); 0.31% + 1.69% = 2.00% (VSS) | same | sign-off ir, `make eco-targets` |
 | Router DRC | 0 | 0 at both levels | same | flow |
-| Layout DRC | no rule beyond a stock block's | none at either level | same | sign-off drc |
-| Partition views against flat timing | no view slack above flat | every row pessimistic, by 0.79 ps at least (the load ports' setup at SS) | 0.07 ps | `make eco-abstract-vs-flat` |
-| Top's views against flat timing | no view slack above flat | every port class pessimistic at SS and FF, by 0.20 ps at least | same | `make eco-top-view-vs-flat` |
+| Layout DRC | no rule beyond a stock block's | none at either level | none at either level | sign-off drc |
+| Partition views against flat timing | no view slack above flat | every row pessimistic, by 0.92 ps at least (the load ports' setup at SS) | every row pessimistic, by 0.79 ps at least | `make eco-abstract-vs-flat` |
+| Top's views against flat timing | no view slack above flat | every port class pessimistic at SS and FF, by 0.15 ps at least (APB outputs' setup at FF) | every port class pessimistic, by 0.20 ps at least | `make eco-top-view-vs-flat` |
 | Reader wait in T | 18 T cycles | 16 worst in the load-stream run | same | bench `+test=load_rate,reader_wait` |
-| First APB access after `apb_rst_n` | specification section 8.2 | 2, 1, 0 wait cycles for a setup at E0, E1, E2 and later, at eight release phases | not checked | load-rate bench `+test=apb_reset_waits` |
-| Timing exceptions on clk-to-clk paths | none | none; 4,131 endpoints under exceptions in `func`, each listed | same | `make eco-exceptions` |
+| First APB access after `apb_rst_n` | specification section 8.2 | 2, 1, 0 wait cycles for a setup at E0, E1, E2 and later, at eight release phases | same | load-rate bench `+test=apb_reset_waits` |
+| Timing exceptions on clk-to-clk paths | none | none; 4,110 endpoints under exceptions in `func`, each listed | none; 4,131 | `make eco-exceptions` |
+| Bounds on the raw resets, `func` | the registers that their reason names | 7 endpoints under the `rst_n` bound, 3 under `apb_rst_n`'s | 651 and 4 | `make exceptions` |
+| Crossings from `rst_n` | each listed with the registers that it reaches | 11 of 11 entries passed, none open-ended | one entry took any crossing from `rst_n` | sign-off `crossings` |
 | Issue rate, conflict-free | 100% | 100% | same | bench `+test=workload` |
 | Issue to operands | 7 cycles | 4 cycles | same | bench `+test=pipeline` |
-| Cells, eight partitions and the top | about 189,000 planned; limits 44,000 a partition and 27,000 at the top, twice the planned counts | 186,792 synthesized from the patched RTL (21,937 a partition, 11,296 at the top), 265,398 placed and routed | 186,761; 265,118 | sign-off, `make eco-targets` |
+| Cells, eight partitions and the top | about 189,000 planned; limits 44,000 a partition and 27,000 at the top, twice the planned counts | 186,606 synthesized from the patched RTL (21,937 a partition, 11,110 at the top), 265,411 placed and routed | 186,792; 265,398 | sign-off, `make eco-targets` |
 
 The power and energy figures rest on the register-file macro's typical-only
 Liberty and the 3.5 mW that the sign-off adds to each macro, so they are
@@ -155,7 +165,7 @@ Open items and known weaknesses:
   (`runs/2026-12-26-load-rate-eco.rst`). The configuration
   `grf_slice_load_rate_function` judges the patched partition's coverage and
   mutants with the runs that pass.
-- The power goals of both levels, now 53.93 mW and 441.48 mW: the ECO's
+- The power goals of both levels, now 53.93 mW and 441.71 mW: the ECO's
   second register, its gate and leaves and its repair's 667 hold cells add
   0.31 mW a partition. Three attempts of release 1.1 are recorded.
 - The load-rate testbench's APB reset run checks the one wait cycle that
@@ -172,16 +182,33 @@ Open items and known weaknesses:
   extraction still reads these ends up to 1.9 ps more optimistic than
   sign-off's, which the round's aim allows for; timing the ECO on wires cut
   as sign-off cuts them would remove that at its cause.
-- One mutant of the patched top survives the ECO configuration's mutant
-  check: the counter read capture of release 1.0, whose capture edge no port
-  or cell shows. The counter check (`tb/checks/galjoen_rf_counter_check.sv`)
+- The frozen top's mutant check in the release run left three survivors
+  among its 50 mutants (the check passed its bars): the counter read capture
+  below, the way-order mutant shown equivalent at the ports in release 1.0's
+  mutant record, and the new APB bypass cell's reset input stuck at 0, which
+  only test mode shows. The load-rate testbench's run `test_mode_resets`,
+  added after the release run as an extra bench of both top configurations,
+  fails on that mutant and on the ready bypass's, applied by hand; the
+  sign-off's mutant check has not yet run with it.
+- The ECO configuration's mutant check of the top passed with two survivors
+  of 50: the counter read capture below, and the APB bypass cell's reset
+  input stuck at 0, which the new `test_mode_resets` run catches in RTL
+  simulation and which the next sign-off run will judge with it.
+- The top's hold floor of 10.7 ps rests on the flow's optimism measured on
+  one layout of the rebuilt top (4.2 to 7.2 ps over the 100 worst ends); the
+  release run met hold at sign-off with it but the difference was not
+  measured again.
+- The counter read capture mutant of release 1.0 survives both top
+  configurations' mutant checks, since no port or cell shows its capture
+  edge. The counter check (`tb/checks/galjoen_rf_counter_check.sv`)
   fails every locked top run on it in RTL simulation, but the mutant check
   simulates a flattened design that keeps neither the counters' instance nor
   their signal names, so the check binds to nothing there (specification,
   section 14.4). The ORF way-order survivor is caught by the gate check
   (specification, section 5.3).
-- The partition's views read every port class 0.79 ps pessimistic at least
-  (the load ports' setup at SS), and the top's views 0.20 ps.
+- The partition's views read every port class 0.92 ps pessimistic at least
+  (the load ports' setup at SS), and the top's views 0.15 ps (the APB
+  outputs' setup at FF).
 - The message Murphi model checks the load rule's record and single hold in
   every order of events but has no cycles (`model/murphi/README.rst`). The
   models' two-register configurations ran beside the patch and ended after
@@ -195,6 +222,42 @@ Open items and known weaknesses:
   bumps.
 - The top's own scan chains are stitched by location only; the ECO's
   registers follow their twins on the chains.
+
+## Release 1.4
+
+Version 1.4 is built by `make signoff` from commit 8771b96. It holds the top's
+trunk and H-tree to M6 and M7 (eaa09e6, 9e96013) and checks their layers,
+counts every hold round's cells (25fb57f), keeps the reset bypass as one cell
+with the crossing entries and reset bounds narrowed to the registers that
+the resets reach (bba4b25, a2a9c37), and closes the rebuilt top with the
+spine's clock gates at their registers (e2b46f2), the top ECO's hold floor
+and ready margin (473c118), the room bits' single crossing (5b20a53), its
+frozen-placement exceptions (cec0c3c and 5b20a53) and the views' guard
+bands (8771b96). The interface and integration documents changed in
+085bf13. Later commits change documents, records and pictures only, which no
+layout stage or sign-off run reads.
+
+| Item | Result |
+|---|---|
+| `grf_slice_load_rate` sign-off | SIGNOFF OPEN, 24 checks passed, open: bench, gatesim, coverage and mutants (the locked runs that leave captures unwritten) and goals (power_mw 53.93 mW); hold +3.6 ps, cells added 986 against 1,099 |
+| `galjoen_rf_load_rate` sign-off | SIGNOFF OPEN, 28 checks passed, open: levels (the partition's OPEN) and goals (power_mw 441.71 mW); setup +5.2 ps, hold +4.8 ps, bench_load_stream_cycles 32, cells added 94 against 352; mutants 29 of 30 and 19 of 20 |
+| `grf_slice_load_rate_function`, `--only design,bench,coverage,mutants` | SIGNOFF PARTIAL, the four checks passed: 30 of 30 and 20 of 20 mutants caught, 100% of lines and branches |
+| `grf_slice`, `galjoen_rf` sign-off of the frozen levels in the same run | SIGNOFF OPEN at both, 27 checks passed each; the partition open on its power goal (53.62 mW), the top on its levels check and power goal (439.24 mW), setup +2.0 ps, hold +3.8 ps |
+| Lock check | passed in every run, with the locked files beside the clone |
+| Own checks of `make signoff` | 44 of 44 steps passed, 213 minutes beside the CI run, the frozen levels' and the ECO's |
+| `make ci` (`.ci/run`, empty home folder) on a fresh clone of 8771b96, beside the release run | 54 of 54 steps passed in 100.5 minutes; the final DEFs of every frozen and ECO'd level identical to the release run's and the working folder's |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each ECO'd level (`make eco-views`) |
+
+Closed: the trunk and H-tree on M6 and M7 with a check of their routed
+layers, the hold share with every round's cells counted, the reset bypass
+kept apart with the crossing entries and reset bounds narrowed to the
+registers that their reasons name, and the ten documentation points. Open:
+the items listed under Status.
+
+Release 1.3's layout stays buildable from d1792cb, release 1.2's from
+c4cff41 and release 1.1's from 350f221. Release 1.4 changed the top's
+scripts, constraints and ECO logic in place, so release 1.3's versions run
+at d1792cb.
 
 ## Release 1.3
 
@@ -292,7 +355,10 @@ release runs are recorded: on f1e6052 (`runs/2026-12-25-release.rst`) and on
 
 ## RTL freeze
 
-Releases 1.2 and 1.3 leave the frozen RTL as it is: the change is the patch
+Release 1.4 changes the frozen RTL in bba4b25: the test-mode bypass of each
+reset stage becomes one kept cell (`rtl/grf_reset_bypass.sv`), for the
+reason that the exception record (section 5) and design review row 41 give.
+Releases 1.2 and 1.3 left the frozen RTL as it was: the change is the patch
 `eco/load_rate.patch`, which `make eco-src` applies to a copy in
 `build/eco/src/`, and the ECO logic that the layout takes
 (`eco/*_load_eco.sv`).
@@ -337,9 +403,9 @@ ECO and writes their hand-off views, checks the routed slack against
 `signoff/pending`, proves the routed netlists equal to the RTL, runs flat
 timing, the cell-mix check and the exception record and the views against flat
 timing with their bad-input runs, the early constraint check on each placed
-layout, the floorplan and scan targets with the outline's aspect, the hand-off
-constraints check on a bad input, and the scan shift and four-state reset
-simulations. It then runs the load-rate testbenches on the patched RTL and
+layout, the floorplan and scan targets with the outline's aspect, the layers
+of the top's clock trunk and H-tree, the hand-off constraints check on a bad
+input, and the scan shift and four-state reset simulations. It then runs the load-rate testbenches on the patched RTL and
 their load-stream run on the frozen RTL, the ECO's function checks through
 the sign-off command, the function checks alone of the shipping partition
 (`signoff/grf_slice_load_rate_function.toml`, whose verdict is PARTIAL), the
@@ -357,7 +423,10 @@ miss (`make check-pending-mutant`). `make views` writes the hand-off views of ea
 Liberty a corner, netlist, SPEF, and an SDC a mode with every value resolved
 and no file sourced) under `build/LEVEL/handoff/`. `make exceptions` lists
 the endpoints under each of the top's timing exceptions, and `make pictures`
-copies the final overviews and the top's spine pictures into `doc/images/`. `make abstract-vs-flat`
+copies the final overviews and the top's spine pictures into `doc/images/`.
+`make clock-layers-galjoen_rf` reports the routed layers of each net from the
+corner pin to the partition taps and fails on wire off M6 and M7 beyond pin
+access (`make clock-layers-mutant` moves one wire to M4). `make abstract-vs-flat`
 compares the top's timing on the partition's views with flat timing and
 fails where a view reads more slack than flat. `make top-view-vs-flat` does
 the same for the top's own hand-off views, in a harness of registers around
@@ -371,7 +440,8 @@ under the frozen flow's stage names, from the frozen final databases), its
 hand-off views by `make eco-views`, and its pictures by `make eco-pictures`.
 `make eco-CHECK` runs any of the project's checks on the ECO'd levels with the
 patched RTL (`eco-targets`, `eco-equiv-final-LEVEL`, `eco-scan-sim-LEVEL`,
-`eco-clock-report-LEVEL` and the others), `make load-rate-sim` the load-rate
+`eco-clock-report-LEVEL`, `eco-clock-layers-galjoen_rf` and the others),
+`make load-rate-sim` the load-rate
 testbenches on the patched RTL, and `make load-rate-sim-frozen` their
 load-stream run on release 1.1's RTL, where it must fail. `make
 hold-estimate-grf_slice-MODE` compares the flow's hold at FF with the ECO'd
