@@ -14,3 +14,11 @@ set_signoff_parts -noise_cures 0
 # ends that met hold, and put 3,715 buffers on operand outputs that already
 # had 15 to 43 ps of hold slack at FF.
 set hold_repair_options {-hold_missed_only}
+
+# Setup repair before detailed routing changes the cells of failing paths
+# alone, where the top's global route script asks for it. Without
+# -few_cells laypnr resizes every cell for slack and area even when no end
+# fails: on release 1.4's top it resized 3,097 cells with every end met and
+# raised the BUFx6f_SL repair buffers from 59 to 805, 581 of them on the
+# load data bus.
+set setup_repair_options {-few_cells}
