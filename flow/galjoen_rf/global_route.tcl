@@ -12,7 +12,8 @@ set ::clock_tree_built 1
 open_stage {SS FF}
 
 # Tool settings for the routing stages
-set hold_repair_options {}
+set hold_repair_options  {}
+set setup_repair_options {}
 if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
 }
@@ -31,7 +32,7 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
