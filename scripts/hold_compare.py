@@ -157,23 +157,29 @@ def compare(hold_dir, signoff_dir):
         print(f"{name:<14} {low:7.2f} {mean:7.2f} {high:7.2f} {above:6d} {min(tables[name][end] for end in top):8.2f} {under:8d}")
 
     print()
-    print("3. Parts of the difference, mean (min, max) over the 100 ends, ps")
+    # Register-to-register ends have no port budget, so the reference and the
+    # data from it are taken over the ends that start at a port.
+    ported = [end for end in top if "reference" in signoff_paths.get(end, {})]
+    print(f"3. Parts of the difference, mean (min, max) over the 100 ends, ps ({len(ported)} start at a port)")
     parts = ("reference_at", "data", "capture_at", "uncertainty", "crpr", "hold")
     print(f"{'session':<14}" + "".join(f" {part:>22}" for part in parts))
     for name in sessions:
         cells = []
         for part in parts:
             values = [reports[name][end][part] - signoff_paths[end][part] for end in top
-                      if end in reports[name] and end in signoff_paths]
+                      if part in reports[name].get(end, {}) and part in signoff_paths.get(end, {})]
+            if not values:
+                cells.append("-")
+                continue
             low, mean, high = stats(values)
             cells.append(f"{mean:7.2f} ({low:5.2f},{high:5.2f})")
         print(f"{name:<14}" + "".join(f" {cell:>22}" for cell in cells))
 
     print()
     print("4. Reference registers of the port budgets")
-    print(f"{'signoff':<14} {sorted(set(signoff_paths[end].get('reference') for end in top))}")
+    print(f"{'signoff':<14} {sorted(set(signoff_paths[end]['reference'] for end in ported))}")
     for name in sessions:
-        print(f"{name:<14} {sorted(set(reports[name][end].get('reference') for end in top))}")
+        print(f"{name:<14} {sorted(set(reports[name][end].get('reference', '-') for end in ported))}")
 
     print()
     print("5. Probes, hold slack at FF, ps")
