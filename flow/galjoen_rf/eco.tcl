@@ -9,13 +9,15 @@
 # registers too. The margin is aimed at the registers behind these ports
 # alone, whose clock pins carry the constraints' 8 ps of hold uncertainty and
 # the margin during the repair. Every other end is repaired to a floor, for
-# the corners that sign-off times one at a time. The floor is 3 ps at
-# sign-off, the 7.2 ps by which the flow's extraction reads the worst hold
-# ends (the partitions' result inputs at FF) more optimistic than sign-off's,
-# and 0.5 ps for the repair's own cells (runs/2026-12-27-top-closure.rst).
+# the corners that sign-off times one at a time. The flow's extraction reads
+# the worst hold ends (the partitions' result inputs at FF) 3.8 to 7.0 ps
+# more optimistic than sign-off's, and which end is worst changes with every
+# repair. Of the floors tried, 8.5 ps is the lowest that kept 3 ps at
+# sign-off on both the frozen and the ECO'd top
+# (runs/2026-12-27-top-power.rst).
 set eco_setup_margin     5
 set eco_hold_margin      12
-set eco_hold_floor       10.7
+set eco_hold_floor       8.5
 set eco_hold_ports       {ld_valid ld_warp[*] ld_reg[*] ld_mask[*] ld_data[*]}
 set eco_hold_uncertainty [expr {8 + $eco_hold_margin - $eco_hold_floor}]
 
