@@ -25,14 +25,14 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
   "_18695_", "_18696_", "_18697_", "hold17979", "hold17980", "load_slew16536",
   "load_slew16576", "load_slew16577", "max_length16538", "max_length16539", "max_length16589", "rebuffer10088",
-  "rebuffer10089", "rebuffer10214", "rebuffer10215", "rebuffer17328", "hold21205", "hold24380",
-  "input12201", "input12330", "input12364", "input12365", "input12368", "input12369",
-  "input12414", "input12451", "input12466", "input12472", "input12473", "input12507",
-  "input12510", "input12629", "input12898", "input12932", "input12935", "input12937",
-  "input12938", "input12982", "input13019", "input13035", "input13040", "input13041",
-  "input13079",
+  "rebuffer10089", "rebuffer10214", "rebuffer10215", "rebuffer17328", "hold21415", "hold24379",
+  "hold24635", "hold25122", "hold25124", "hold25136", "input12188", "input12193",
+  "input12205", "input12224", "input12225", "input12226", "input12227", "input12232",
+  "input12272", "input12309", "input12480", "input12568", "input12757", "input12761",
+  "input12773", "input12793", "input12794", "input12795", "input12801", "input12840",
+  "input12842", "input12877", "input13049", "input13136",
 ]
-reason = "the first 16 made the held register's and the ready register's next states of the frozen top (an OA331, a NOR2, an inverter, and 13 repair and hold buffers left with no load once they went), which the ECO logic replaces; the other 27 are port and hold buffers, most on result inputs at the partitions' outer edges, that the ECO's timing repair resized for the partition's new views, and that the legalization then moved by at most 13.6 um"
+reason = "the first 16 made the held register's and the ready register's next states of the frozen top (an OA331, a NOR2, an inverter, and 13 repair and hold buffers left with no load once they went), which the ECO logic replaces; the other 30 are port buffers on result inputs at the partitions' outer edges and hold buffers by the load ports, that the ECO's timing repair resized for the partition's new views, and that the legalization then moved by at most 6.4 um"
 
 # =============================================================================
 # ECO goals
