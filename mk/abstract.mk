@@ -59,11 +59,14 @@ abstract-vs-flat: $(ABSTRACT_DIR)/abstract_compare.txt
 	python3 scripts/check_abstract.py $< --pending signoff/pending > $(ABSTRACT_DIR)/abstract_check.txt; \
 	  status=$$?; cat $(ABSTRACT_DIR)/abstract_check.txt; exit $$status
 
-# The views without their guard bands must fail it.
+# The views without their guard bands must fail it, on the operands' setup
+# at SS at least, whose band is among the widest. The result inputs' hold at
+# SS, under the widest band, reads 1.80 ps pessimistic unbanded on this top,
+# so it is not the row checked.
 abstract-vs-flat-mutant:
 	! $(MAKE) --no-print-directory abstract-vs-flat ABSTRACT_VIEW_SUFFIX=_unguarded \
 	  ABSTRACT_DIR=$(BUILD)/targets/mutants/abstract > /dev/null 2>&1
-	grep -q '^FAIL SS res_data hold' $(BUILD)/targets/mutants/abstract/abstract_check.txt
+	grep -q '^FAIL SS opd_src setup' $(BUILD)/targets/mutants/abstract/abstract_check.txt
 
 # =============================================================================
 # The top's own views against flat timing
