@@ -1306,11 +1306,32 @@ partition and its ECO are unchanged.
   that begins with ``hold``, and the hold share counts every such cell.
 * The top's spine clock gates stand at the centres of their registers
   (section 10.1).
-* The top's timing ECO repairs hold to a floor of 10.7 ps, which covers the
-  flow's reading of the partitions' result inputs against sign-off's, and
-  gives the load ready register 30 ps more setup margin for the room wires.
+* The top's timing ECO repairs hold to a floor above sign-off's 3 ps, which
+  covers the flow's reading of the partitions' result inputs against
+  sign-off's (section 16), and gives the load ready register 30 ps more
+  setup margin for the room wires.
 * The top's ECO logic computes three room bits of the pending record alone
   (at most k of its loads pending, less a sure win, for k = 0 to 2) beside
   the tag stage, and the load buffer's arrival register chooses between
   them at the east edge, so that every path to the ready register crosses
   the spine once.
+
+16. Release 1.5: the top's own power
+====================================
+
+Release 1.5 adds no function and changes no port, pin, macro, outline,
+target, RTL or partition. It takes back the top's own power that release
+1.4's rebuild added. Two steps of the top's flow change from the global
+route on, and the load-rate ECO runs again on the new routed top.
+
+* The setup repair before detailed routing changes the cells of failing
+  paths alone. Sizing every cell for slack and area had put larger buffers
+  on the load data buses, where no end failed.
+* The top's timing ECO repairs hold to a floor of 8.5 ps. The flow reads the
+  worst hold ends, the partitions' result inputs at FF, 3.8 to 7.0 ps more
+  optimistic than sign-off, and this floor keeps at least 3 ps at sign-off
+  on both the frozen and the ECO'd top.
+
+The top's own logic draws 10.01 mW on the frozen top and 9.93 mW on the
+ECO'd top, at most release 1.3's 10.02 and 10.01 mW, and both power goals
+stay open (section 12).
