@@ -521,6 +521,96 @@ the detailed router's violation count. Area is the die.
      - --
      - 0
      - as room-bits
+   * - power-1.3
+     - d54d022
+     - galjoen_rf and its ECO
+     - sign-off power
+     - as release-1.3
+     - 0
+     - as release-1.3
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - spend-slack
+     - 02bfa25 and a setting
+     - galjoen_rf and its ECO
+     - final, sign-off power and slack
+     - +4.8 (frozen), +5.0 (ECO); sign-off +4.3, +1.7
+     - 0
+     - +10.8, +10.9 (FF); sign-off +4.3, +4.7
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - few-cells
+     - 02bfa25 and the option
+     - galjoen_rf and its ECO
+     - final, sign-off power and slack
+     - +5.7 (frozen), +5.6 (ECO); sign-off +1.5, +1.6
+     - 0
+     - +10.8, +10.7 (FF); sign-off +7.0, +6.1
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - floor-9.5
+     - as few-cells, floor 9.5
+     - galjoen_rf and its ECO
+     - final, sign-off power and slack
+     - +4.9, +6.1; sign-off +4.2, +1.9
+     - 0
+     - +9.6, +9.4 (FF); sign-off +5.7, +5.0
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - floor-9.0
+     - as few-cells, floor 9.0
+     - galjoen_rf and its ECO
+     - final, sign-off power and slack
+     - +5.3, +5.2; sign-off +4.6, +1.4
+     - 0
+     - +9.1, +8.9 (FF); sign-off +5.2, +5.5
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - floor-8.75
+     - as few-cells, floor 8.75
+     - galjoen_rf and its ECO
+     - final, sign-off power and slack
+     - +4.9, +6.1; sign-off +0.9, +1.9
+     - 0
+     - +8.8, +8.6 (FF); sign-off +2.7, +5.4
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - floor-8.5
+     - c8641b6
+     - galjoen_rf and its ECO
+     - final, sign-off power and slack
+     - +4.9, +5.9; sign-off +4.2, +1.7
+     - 0
+     - +8.6, +8.5 (FF); sign-off +4.7, +5.0
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - floor-8.0
+     - as few-cells, floor 8.0
+     - galjoen_rf and its ECO
+     - final, sign-off power and slack
+     - +4.9, +5.9; sign-off +3.9, +1.5
+     - 0
+     - +8.1, +7.9 (FF); sign-off +2.1, +4.4
+     - --
+     - 0
+     - 596.2 x 235.4
+   * - release-1.5
+     - b992680
+     - both, and both ECOs
+     - sign-off, own checks of the top
+     - as floor-8.5; sign-off +4.2 (frozen), +1.7 (ECO)
+     - 0
+     - as floor-8.5; sign-off +4.7, +5.0
+     - --
+     - 0
+     - 596.2 x 235.4
 
 The commit of a row is the one whose files the run built. The ``w6-place``
 runs built the flow files before their first commit, and the ``w8-place``
@@ -576,6 +666,19 @@ sign-off's slack, electrical and frozen checks. Run ``release-1.4`` is ``make
 signoff`` on a fresh clone of 8771b96 with an empty build folder and a copy
 of the locked files beside it, beside a ``make ci`` run on another fresh
 clone.
+
+The release 1.5 runs rebuilt only the top's global route and later stages
+in the working folder, at 4 threads, on release 1.4's placed and clocked top
+(``runs/2026-12-27-top-power.rst``). ``power-1.3`` is sign-off's power check
+alone on release 1.3's layouts built again from d54d022, and reads release
+1.3's recorded figures. ``spend-slack`` and ``few-cells`` changed only the
+global route step's setup repair, and the ``floor-`` runs also the top ECO's
+hold floor, each judged by ``signoff run --only power,slack`` on both tops.
+The working folder's build of c8641b6 at 8 threads wrote the same final DEFs
+of both tops as ``floor-8.5``, and the partition's DEFs and views of release
+1.4. Run ``release-1.5`` is ``signoff run --record`` on the four
+configurations of that folder and the project's own checks of both tops,
+beside ``make ci`` on a fresh clone of fbcdb22.
 
 Run ``release-1.2-repeat`` is ``make signoff`` at 6 threads on a new machine,
 in a checkout of e6ffcd0 with an empty build folder, beside a ``make ci`` run
@@ -654,6 +757,12 @@ The runs that decided something have a record of their own:
 * ``2026-12-27-release-1.4.rst``: the release run of version 1.4, on
   8771b96: steps and times, the verdicts, the layers of the trunk, the hold
   shares and the reset exceptions before and after.
+* ``2026-12-27-release-1.5.rst``: the sign-off runs of version 1.5 on
+  b992680, the verdicts of the four configurations and the own checks'
+  figures.
+* ``2026-12-27-top-power.rst``: the top's own power after its rebuild, the
+  setup repair that sized every cell before routing and the hold floor that
+  exceeded sign-off's need, and the runs that set the floor at 8.5 ps.
 
 The sign-off runs that decide a verdict are recorded by ``signoff run
 --record`` in ``signoff.csv``. The RTL was frozen at the files of 3722b9b, whose change the reader-wait record gives; release 1.1 changes it in 9ee0998 for operand power, with the power record as its reason and the review of the design review record, section 6.
