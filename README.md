@@ -21,9 +21,26 @@ partition's final layout is drawn the same way in
 
 ## Status
 
-Release 1.4 takes up three findings of release 1.3 in the layout and its
-checks, and ten sentences of the interface documents, with no new function
-and no new target. Release 1.2 took one load a cycle, where release 1.1 took
+Release 1.5 takes back the top's own power that release 1.4's rebuild had
+added, with no change of function, RTL, partition or target (specification
+section 16). Release 1.4 built the top again for its trunk layers and reset
+bypass cells, and its own logic then drew 10.31 mW on the frozen top and
+10.23 mW on the ECO'd top, where release 1.3's drew 10.02 and 10.01 mW. The
+power reports of the two release runs put the rise in two groups of inserted
+cells (`runs/2026-12-27-top-power.rst`):
+
+- The setup repair before detailed routing sized every cell for slack and
+  area although no end failed, and put larger buffers on the load data
+  buses. It now changes the cells of failing paths alone.
+- The top ECO's hold floor of 10.7 ps, sized on a trial layout, kept more
+  hold than sign-off's 3 ps aim on the partitions' result inputs (777 hold
+  cells there, release 1.3: 166). The floor is now 8.5 ps.
+
+The top's own logic now draws 10.01 mW on the frozen top and 9.93 mW on the
+ECO'd top, so the block draws 438.95 mW and 441.41 mW, against release 1.3's
+438.96 and 441.48 mW. Both power goals stay open.
+
+Release 1.2 took one load a cycle, where release 1.1 took
 one every two cycles, as an ECO on the frozen routed databases: the frozen
 RTL, layout scripts and sign-off configurations still build and judge those
 databases, the change is a patch (`eco/load_rate.patch`) that make applies to
@@ -35,58 +52,31 @@ registers. No port, partition pin, macro, outline or target changed. The
 locked testbench's load-stream run takes 32 loads in 32 cycles (release 1.1:
 52).
 
-Release 1.4 (specification section 15) changes the frozen top, which is
-built again from its RTL, and the load-rate ECO on it; the partition and its
-ECO are as in release 1.3:
-
-- The top's clock trunk and H-tree, the 20 nets from the corner pin to the
-  eight partition taps, route on M6 and M7 alone but for pin access, and the
-  spine's trees keep M4 to M7. `make clock-layers-galjoen_rf` reports the
-  layers of each net and fails on any other wire; on release 1.3's top it
-  finds 13 (15.1 um on M4 in the spine's tracks, and each tap's drop to its
-  partition on M5), on release 1.4's none.
-- The hold share counts every cell that a hold repair or a scripted hold
-  round inserts, by one naming rule. The partition ECO's hold round had been
-  left out, so release 1.3's shares were 4.34% and 5.49%, not the 4.29% and
-  5.44% reported. `make check-cells-round-mutant` fails the old count.
-- The test-mode bypass of each reset stage is one kept cell, so in the
-  functional mode `rst_n` reaches only the reset synchronizer, the release
-  stages and the ready flops. The crossing entry that took every crossing
-  from `rst_n` is gone, and the functional reset bounds end at those seven
-  registers (three for `apb_rst_n`), which `make exceptions` lists. Release
-  1.3's netlist judged by the new configuration fails the crossing check with
-  637 unlisted crossings from `rst_n`.
-- Closing the rebuilt top took three more changes, each traced to its cause
-  (`runs/2026-12-27-top-closure.rst`): the spine's clock gates stand at the
-  centres of their registers, the top's timing ECO repairs hold to 10.7 ps
-  (the flow's extraction read the partitions' result inputs up to 7.2 ps more
-  optimistic than sign-off), and the ECO's room logic crosses the spine once.
-- The interface and the integration notes state ten points exactly: the
-  outcome of every APB access, withdrawn valids and ignored inputs, the bank
-  ports of a source waiting for a result's row, unchanged CTRL writes, the
-  load-stall count after a reset, stopped clocks, STATUS bit 0 after a core
-  reset, CTRL after an APB reset, and the ready's pending count.
-
-The release run `release-1.4` (`make signoff` on a fresh clone of commit
-8771b96 with an empty build folder and the specification's locked files
-beside it, `runs/2026-12-27-release-1.4.rst`) rebuilt both levels and both
-ECOs. The frozen configurations read SIGNOFF OPEN at both levels, on their
-power goals and the top's levels check as before. The ECO's configurations
-read **SIGNOFF OPEN** at both levels (partition 24 checks passed, top 28), on items that `signoff/pending` lists, so the design is
-not signed off at release 1.4. At the partition the locked testbench's
-directed and retention runs fail, and with them its gate-level runs, coverage
-and mutants: both runs capture a load that they never write, which release
-1.1's single load register allowed and two registers filled in turn cannot
-serve (specification section 13.1, `doc/design_review.rst` row 33). Both
-power goals stay open, at 53.93 mW and 441.71 mW. The function
-configuration of the shipping partition gives SIGNOFF PARTIAL with its four
-checks passed. The ECO's own goals are met, and so is every own target of the
-table below on the ECO'd layouts. The ECO's cells on the final layouts are
-drawn in `doc/images/grf_slice_load_rate_eco.png` and
+The release 1.5 runs (`runs/2026-12-27-release-1.5.rst`) built the working
+folder at the layout files of commit b992680 from release 1.4's databases:
+the top from its global route on, the load-rate ECO on it and the hand-off
+views. The
+partition's databases and views came out byte for byte as in release 1.4,
+and `signoff run --record` judged all four configurations in that folder,
+with the specification's locked files beside it. The frozen configurations
+read SIGNOFF OPEN at both levels, on their power goals and the top's levels
+check as before. The ECO's configurations read **SIGNOFF OPEN** at both
+levels (partition 24 checks passed, top 28), on items that
+`signoff/pending` lists, so the design is not signed off at release 1.5. At
+the partition the locked testbench's directed and retention runs fail, and
+with them its gate-level runs, coverage and mutants: both runs capture a
+load that they never write, which release 1.1's single load register
+allowed and two registers filled in turn cannot serve (specification section
+13.1, `doc/design_review.rst` row 33). Both power goals stay open, at
+53.93 mW and 441.41 mW. The function configuration of the shipping partition
+gives SIGNOFF PARTIAL with its four checks passed (run `release-1.4`, on the
+same partition). The ECO's own goals are met, and so is every own target of
+the table below on the ECO'd layouts. The ECO's cells on the final layouts
+are drawn in `doc/images/grf_slice_load_rate_eco.png` and
 `doc/images/galjoen_rf_load_rate_eco.png`.
 
-The figures below come from run `release-1.4`, and release 1.3's from run
-`release-1.3`, unless a row says otherwise. Sign-off figures are the
+The figures below come from the release 1.5 runs, and release 1.4's from run
+`release-1.4`, unless a row says otherwise. Sign-off figures are the
 `signoff` command's; flat timing, the cell mix, the clock figures, the
 trunk's layers, the summed drop, the floorplan figures, the views against
 flat timing, the operand energy and the exception record are the project's
@@ -96,43 +86,43 @@ eco-exceptions`, `make eco-clock-report-LEVEL`, `make
 eco-clock-layers-galjoen_rf`) and on the frozen levels (the same without
 `eco-`, and `make check-floorplan-LEVEL`, whose placement the ECO keeps).
 
-| Target (the specification's) | Limit | Release 1.4 | Release 1.3 | Source |
+| Target (the specification's) | Limit | Release 1.5 | Release 1.4 | Source |
 |---|---|---|---|---|
 | Load stream, 32 loads (ECO goal) | 34 cycles | **32 cycles** | 32 cycles | bench `+test=load_rate`, sign-off |
-| Cells added by the ECO (ECO goal) | 1,099 partition, 352 top, as derived for release 1.3 | 986 partition, 94 top | 986, 326 | sign-off `frozen` |
+| Cells added by the ECO (ECO goal) | 1,099 partition, 352 top, as derived for release 1.3 | 986 partition, 100 top | 986, 94 | sign-off `frozen` |
 | Operand power, partition (goal) | 53.0 mW | **53.93 mW, open** | 53.93 mW | sign-off, grf_slice_load_rate |
-| Operand power, block (goal) | 437.0 mW | **441.71 mW, open** (top's own 10.23 mW) | 441.48 mW (10.01 mW) | sign-off, galjoen_rf_load_rate |
-| Operand energy (a line item, no limit) | -- | 426.3 pJ an issued instruction, estimate | 426.0 pJ | `make eco-energy` |
+| Operand power, block (goal) | 437.0 mW | **441.41 mW, open** (top's own 9.93 mW; frozen block 438.95 mW, top's own 10.01 mW) | 441.71 mW (10.23 mW; frozen 439.24 mW, 10.31 mW) | sign-off, galjoen_rf_load_rate and galjoen_rf |
+| Operand energy (a line item, no limit) | -- | 425.8 pJ an issued instruction, estimate | 426.3 pJ | `make eco-energy` |
 | Outline, top die aspect | 2.4 to 2.6 | 2.53 (596.160 x 235.440 um), frozen | same | sign-off `frozen` |
 | Die area, partition | 12,700 um2 | 12,233 um2 | same | sign-off |
 | Die area, top | 143,000 um2 | 140,360 um2 | same | sign-off |
 | Clock period, partition | 850 ps | setup +6.5 ps, hold +3.6 ps | same | sign-off |
-| Clock period, top | 850 ps | setup +5.2 ps, hold +4.8 ps, partitions by their views (frozen top +2.0, +3.8 ps) | +6.2, +4.0 ps | sign-off |
-| Flat timing, both levels | >= 0 ps | setup +5.5 ps at SS; hold +38.4 SS / +10.8 FF, both modes | +14.4; +31.4 / +7.2 ps | `make eco-targets` |
-| Insertion delay from the corner pin | 650 ps | 598.2 ps at SS | 597.1 ps | flat timing |
-| Skew | 120 ps | 96.7 ps | 95.2 ps | flat timing |
-| Partition taps within | 20 ps | 6.4 ps | 4.6 ps | flat timing |
-| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 361.3 ps, 237.2 ps at SS | 360.7, 236.4 ps | flat timing |
-| Clock trunk and H-tree on M6-M7 | every net from the corner pin to the taps | 904.2 um on M6, 351.1 um on M7, no wire off them beyond pin access | 13 wires off them (15.1 um on M4, 20.2 um on M5) | `make eco-clock-layers-galjoen_rf` |
-| Port-path registers from the mean clock arrival | 42.5 ps | 39.5 ps top, 38.9 ps partition, at SS on the final databases | 39.7, 38.9 ps | `make eco-clock-report-LEVEL` |
-| Clock-pin slew at TT | 60 ps | 30.5 ps top, 44.9 ps partition | 47.6, 44.9 ps | `make eco-clock-report-LEVEL` |
-| Hold cells (repair buffers and every hold round's delay cells) | < 7% of cell area | 5.54% flat (4.34% partition, 19.0% top alone) | 5.49% (4.34%) as counted now, 5.44% (4.29%) as reported | `make eco-targets` |
-| SLVT share | 35% | 2.27% flat | 2.26% | `make eco-targets` |
+| Clock period, top | 850 ps | setup +1.7 ps, hold +5.0 ps, partitions by their views (frozen top +4.2, +4.7 ps) | +5.2, +4.8 ps (frozen +2.0, +3.8 ps) | sign-off |
+| Flat timing, both levels | >= 0 ps | setup +5.4 ps at SS; hold +29.0 SS / +10.2 FF, both modes | +5.5 ps; +38.4 / +10.8 ps | `make eco-targets` |
+| Insertion delay from the corner pin | 650 ps | 597.6 ps at SS | 598.2 ps | flat timing |
+| Skew | 120 ps | 96.3 ps | 96.7 ps | flat timing |
+| Partition taps within | 20 ps | 6.1 ps | 6.4 ps | flat timing |
+| Corner pin to a tap, partition tree (own split) | 390 ps, 260 ps | 360.6 ps, 237.2 ps at SS | 361.3, 237.2 ps | flat timing |
+| Clock trunk and H-tree on M6-M7 | every net from the corner pin to the taps | 904.2 um on M6, 351.5 um on M7, no wire off them beyond pin access | 904.2, 351.1 um, none off them | `make eco-clock-layers-galjoen_rf` |
+| Port-path registers from the mean clock arrival | 42.5 ps | 39.5 ps top, 38.9 ps partition, at SS on the final databases | 39.5, 38.9 ps | `make eco-clock-report-LEVEL` |
+| Clock-pin slew at TT | 60 ps | 30.5 ps top, 44.9 ps partition | 30.5, 44.9 ps | `make eco-clock-report-LEVEL` |
+| Hold cells (repair buffers and every hold round's delay cells) | < 7% of cell area | 5.52% flat (4.34% partition, 19.0% top alone) | 5.54% (4.34%, 19.0%) | `make eco-targets` |
+| SLVT share | 35% | 1.54% flat | 2.27% | `make eco-targets` |
 | Partition utilization | 63% | 62.8% placed, frozen; 67% of the core with the ECO's cells at the end | same | floorplan check, routed report |
 | Plain channels | 12 um | 0 um between partitions; 6.48 um lane strips, frozen | same | floorplan check |
-| Static IR drop, per rail | 3% | 0.37% + 1.74% = 2.11% (VDD); 0.31% + 1.69% = 2.00% (VSS) | same | sign-off ir, `make eco-targets` |
+| Static IR drop, per rail | 3% | 0.37% + 1.74% = 2.11% (VDD); 0.31% + 1.69% = 2.00% (VSS) | 2.11% (VDD); 2.00% (VSS) | sign-off ir, `make eco-targets` |
 | Router DRC | 0 | 0 at both levels | same | flow |
 | Layout DRC | no rule beyond a stock block's | none at either level | none at either level | sign-off drc |
-| Partition views against flat timing | no view slack above flat | every row pessimistic, by 0.92 ps at least (the load ports' setup at SS) | every row pessimistic, by 0.79 ps at least | `make eco-abstract-vs-flat` |
-| Top's views against flat timing | no view slack above flat | every port class pessimistic at SS and FF, by 0.15 ps at least (APB outputs' setup at FF) | every port class pessimistic, by 0.20 ps at least | `make eco-top-view-vs-flat` |
+| Partition views against flat timing | no view slack above flat | every row pessimistic, by 0.64 ps at least (the operands' hold at FF) | by 0.92 ps at least | `make eco-abstract-vs-flat` |
+| Top's views against flat timing | no view slack above flat | every port class pessimistic at SS and FF, by 0.20 ps at least (APB outputs' setup at SS and FF) | by 0.15 ps at least | `make eco-top-view-vs-flat` |
 | Reader wait in T | 18 T cycles | 16 worst in the load-stream run | same | bench `+test=load_rate,reader_wait` |
 | First APB access after `apb_rst_n` | specification section 8.2 | 2, 1, 0 wait cycles for a setup at E0, E1, E2 and later, at eight release phases | same | load-rate bench `+test=apb_reset_waits` |
-| Timing exceptions on clk-to-clk paths | none | none; 4,110 endpoints under exceptions in `func`, each listed | none; 4,131 | `make eco-exceptions` |
-| Bounds on the raw resets, `func` | the registers that their reason names | 7 endpoints under the `rst_n` bound, 3 under `apb_rst_n`'s | 651 and 4 | `make exceptions` |
-| Crossings from `rst_n` | each listed with the registers that it reaches | 11 of 11 entries passed, none open-ended | one entry took any crossing from `rst_n` | sign-off `crossings` |
+| Timing exceptions on clk-to-clk paths | none | none; 4,110 endpoints under exceptions in `func`, each listed | none; 4,110 | `make eco-exceptions` |
+| Bounds on the raw resets, `func` | the registers that their reason names | 7 endpoints under the `rst_n` bound, 3 under `apb_rst_n`'s | same | `make exceptions` |
+| Crossings from `rst_n` | each listed with the registers that it reaches | 11 of 11 entries passed, none open-ended | same | sign-off `crossings` |
 | Issue rate, conflict-free | 100% | 100% | same | bench `+test=workload` |
 | Issue to operands | 7 cycles | 4 cycles | same | bench `+test=pipeline` |
-| Cells, eight partitions and the top | about 189,000 planned; limits 44,000 a partition and 27,000 at the top, twice the planned counts | 186,606 synthesized from the patched RTL (21,937 a partition, 11,110 at the top), 265,411 placed and routed | 186,792; 265,398 | sign-off, `make eco-targets` |
+| Cells, eight partitions and the top | about 189,000 planned; limits 44,000 a partition and 27,000 at the top, twice the planned counts | 186,606 synthesized from the patched RTL (21,937 a partition, 11,110 at the top), 265,241 placed and routed | 186,606; 265,411 | sign-off, `make eco-targets` |
 
 The power and energy figures rest on the register-file macro's typical-only
 Liberty and the 3.5 mW that the sign-off adds to each macro, so they are
@@ -165,9 +155,11 @@ Open items and known weaknesses:
   (`runs/2026-12-26-load-rate-eco.rst`). The configuration
   `grf_slice_load_rate_function` judges the patched partition's coverage and
   mutants with the runs that pass.
-- The power goals of both levels, now 53.93 mW and 441.71 mW: the ECO's
-  second register, its gate and leaves and its repair's 667 hold cells add
-  0.31 mW a partition. Three attempts of release 1.1 are recorded.
+- The power goals of both levels, now 53.93 mW and 441.41 mW (frozen levels
+  53.62 mW and 438.95 mW): the ECO's second register, its gate and leaves
+  and its repair's 667 hold cells add 0.31 mW a partition, and the top's own
+  logic draws 9.93 mW (frozen 10.01 mW) against its 13.0 mW share. Three
+  attempts of release 1.1 are recorded.
 - The load-rate testbench's APB reset run checks the one wait cycle that
   release 1.2's specification gave to an access set up in the synchronized
   APB reset, and finds two for a setup at the first edge after the release.
@@ -182,22 +174,21 @@ Open items and known weaknesses:
   extraction still reads these ends up to 1.9 ps more optimistic than
   sign-off's, which the round's aim allows for; timing the ECO on wires cut
   as sign-off cuts them would remove that at its cause.
-- The frozen top's mutant check in the release run left three survivors
-  among its 50 mutants (the check passed its bars): the counter read capture
-  below, the way-order mutant shown equivalent at the ports in release 1.0's
-  mutant record, and the new APB bypass cell's reset input stuck at 0, which
-  only test mode shows. The load-rate testbench's run `test_mode_resets`,
-  added after the release run as an extra bench of both top configurations,
-  fails on that mutant and on the ready bypass's, applied by hand; the
-  sign-off's mutant check has not yet run with it.
-- The ECO configuration's mutant check of the top passed with two survivors
-  of 50: the counter read capture below, and the APB bypass cell's reset
-  input stuck at 0, which the new `test_mode_resets` run catches in RTL
-  simulation and which the next sign-off run will judge with it.
-- The top's hold floor of 10.7 ps rests on the flow's optimism measured on
-  one layout of the rebuilt top (4.2 to 7.2 ps over the 100 worst ends); the
-  release run met hold at sign-off with it but the difference was not
-  measured again.
+- The frozen top's mutant check left two survivors among its 50 mutants (the
+  check passed its bars): the counter read capture below, and the way-order
+  mutant shown equivalent at the ports in release 1.0's mutant record. The
+  APB bypass cell's reset input stuck at 0, which release 1.4's run left
+  alive, is caught by the load-rate testbench's run `test_mode_resets`, an
+  extra bench of both top configurations; the locked testbench alone, which
+  never drives test mode, catches 29 of 30.
+- The ECO configuration's mutant check of the top passed with one survivor of
+  50, the counter read capture below; the locked testbench alone catches 29
+  of 30 and 17 of 20, and `test_mode_resets` the rest.
+- The top's hold floor of 8.5 ps was chosen among ECO runs on one routed
+  top (`runs/2026-12-27-top-power.rst`). Sign-off's hold there did not
+  follow the floor in order (+2.1 to +7.0 ps for floors of 8.0 to 10.7 ps),
+  since the end that it reads worst changes with each repair, so a change of
+  the top before its ECO needs the floor checked against sign-off again.
 - The counter read capture mutant of release 1.0 survives both top
   configurations' mutant checks, since no port or cell shows its capture
   edge. The counter check (`tb/checks/galjoen_rf_counter_check.sv`)
@@ -206,9 +197,9 @@ Open items and known weaknesses:
   their signal names, so the check binds to nothing there (specification,
   section 14.4). The ORF way-order survivor is caught by the gate check
   (specification, section 5.3).
-- The partition's views read every port class 0.92 ps pessimistic at least
-  (the load ports' setup at SS), and the top's views 0.15 ps (the APB
-  outputs' setup at FF).
+- The partition's views read every port class 0.64 ps pessimistic at least
+  (the operands' hold at FF), and the top's views 0.20 ps (the APB outputs'
+  setup at SS and FF).
 - The message Murphi model checks the load rule's record and single hold in
   every order of events but has no cycles (`model/murphi/README.rst`). The
   models' two-register configurations ran beside the patch and ended after
@@ -223,7 +214,70 @@ Open items and known weaknesses:
 - The top's own scan chains are stitched by location only; the ECO's
   registers follow their twins on the chains.
 
+## Release 1.5
+
+Version 1.5 is built from commit b992680 (`make signoff` builds it from an
+empty folder; the release runs rebuilt the stages that changed). It limits
+the top's setup repair before detailed routing to failing paths (2ef9bce,
+110d9cd), sets the top ECO's hold floor to 8.5 ps (c8641b6) with the ECO's
+frozen-placement exceptions of the new top (fbcdb22), and looks for another
+failing row in the bad-input run of the partition views' check (b992680).
+Later commits change documents, records and pictures only, which no layout
+stage or sign-off run reads.
+
+| Item | Result |
+|---|---|
+| `grf_slice_load_rate` sign-off | SIGNOFF OPEN, 24 checks passed, open: bench, gatesim, coverage and mutants (the locked runs that leave captures unwritten) and goals (power_mw 53.93 mW); hold +3.6 ps, cells added 986 against 1,099 |
+| `galjoen_rf_load_rate` sign-off | SIGNOFF OPEN, 28 checks passed, open: levels (the partition's OPEN) and goals (power_mw 441.41 mW); setup +1.7 ps, hold +5.0 ps, bench_load_stream_cycles 32, cells added 100 against 352; mutants 30 of 30 and 19 of 20 |
+| `grf_slice`, `galjoen_rf` sign-off of the frozen levels | SIGNOFF OPEN at both, 27 checks passed each; the partition open on its power goal (53.62 mW), the top on its levels check and power goal (438.95 mW), setup +4.2 ps, hold +4.7 ps; mutants 30 of 30 and 18 of 20 |
+| `grf_slice_load_rate_function` | not run again: the partition is release 1.4's, byte for byte (run `release-1.4`: SIGNOFF PARTIAL, the four checks passed) |
+| Lock check | passed in every run, with the locked files beside the working folder |
+| Own checks | the top's steps of `make signoff`, frozen and ECO'd, passed in the working folder: targets, exceptions, views against flat timing and without guard bands, energy, clock reports and trunk layers, floorplan, scan shift, reset checks and equivalence |
+| `make ci` (`.ci/run`, empty home folder) on a fresh clone of fbcdb22 | 53 of 54 steps passed in 103 minutes, beside the sign-off runs; the failed step, the partition views' bad-input run, looked for a row that this top no longer fails, and passes at b992680 in the working folder. The final DEFs of every frozen and ECO'd level equal the working folder's |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each level, frozen and ECO'd (`make views`, `make eco-views`) |
+
+Closed: the top's own power back at or under release 1.3's figures, with
+the cause of the rise found and mended in both top configurations, and the
+APB bypass mutant caught by both top configurations' mutant checks. Open:
+the items listed under Status.
+
+Release 1.4's layout stays buildable from 8771b96. Release 1.5 changes the
+top's global route script, routing hook and ECO settings in place, so
+release 1.4's versions run at 8771b96.
+
 ## Release 1.4
+
+Release 1.4 (specification section 15) changed the frozen top, which was
+built again from its RTL, and the load-rate ECO on it; the partition and its
+ECO were as in release 1.3:
+
+- The top's clock trunk and H-tree, the 20 nets from the corner pin to the
+  eight partition taps, route on M6 and M7 alone but for pin access, and the
+  spine's trees keep M4 to M7. `make clock-layers-galjoen_rf` reports the
+  layers of each net and fails on any other wire; on release 1.3's top it
+  finds 13 (15.1 um on M4 in the spine's tracks, and each tap's drop to its
+  partition on M5), on release 1.4's none.
+- The hold share counts every cell that a hold repair or a scripted hold
+  round inserts, by one naming rule. The partition ECO's hold round had been
+  left out, so release 1.3's shares were 4.34% and 5.49%, not the 4.29% and
+  5.44% reported. `make check-cells-round-mutant` fails the old count.
+- The test-mode bypass of each reset stage is one kept cell, so in the
+  functional mode `rst_n` reaches only the reset synchronizer, the release
+  stages and the ready flops. The crossing entry that took every crossing
+  from `rst_n` is gone, and the functional reset bounds end at those seven
+  registers (three for `apb_rst_n`), which `make exceptions` lists. Release
+  1.3's netlist judged by the new configuration fails the crossing check with
+  637 unlisted crossings from `rst_n`.
+- Closing the rebuilt top took three more changes, each traced to its cause
+  (`runs/2026-12-27-top-closure.rst`): the spine's clock gates stand at the
+  centres of their registers, the top's timing ECO repairs hold to 10.7 ps
+  (the flow's extraction read the partitions' result inputs up to 7.2 ps more
+  optimistic than sign-off), and the ECO's room logic crosses the spine once.
+- The interface and the integration notes state ten points exactly: the
+  outcome of every APB access, withdrawn valids and ignored inputs, the bank
+  ports of a source waiting for a result's row, unchanged CTRL writes, the
+  load-stall count after a reset, stopped clocks, STATUS bit 0 after a core
+  reset, CTRL after an APB reset, and the ready's pending count.
 
 Version 1.4 is built by `make signoff` from commit 8771b96. It holds the top's
 trunk and H-tree to M6 and M7 (eaa09e6, 9e96013) and checks their layers,
@@ -252,7 +306,7 @@ Closed: the trunk and H-tree on M6 and M7 with a check of their routed
 layers, the hold share with every round's cells counted, the reset bypass
 kept apart with the crossing entries and reset bounds narrowed to the
 registers that their reasons name, and the ten documentation points. Open:
-the items listed under Status.
+the items that its run record lists.
 
 Release 1.3's layout stays buildable from d1792cb, release 1.2's from
 c4cff41 and release 1.1's from 350f221. Release 1.4 changed the top's
